@@ -1,0 +1,225 @@
+=================
+pbd design review
+=================
+
+The plan was reviewed twice before design work, each time from the
+requirements and the plan alone, by working concrete cases through it. Each
+finding below gives the failing case, its severity, the fix or the reason
+for none, and the run or check that covers it. The specification carries
+all fixes. A finding is serious when it returns wrong data, loses a transfer
+or misses a target, and moderate when it gives a wrong figure or leaves a
+rule open.
+
+Bench runs are named by their plusargs. None of the runs or checks listed
+exists yet, so each is marked planned.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - Slot 5 (bank 1) holds block B, ready. A fetch of (B, 0) is accepted at
+       edge W-1 and its hit is registered at W. At W the re-decode of block
+       A writes its vertex 0 to word 32 of bank 1 and the tag becomes A. The
+       fetch reads word 32 at W+1 and returns A's vertex 0 as B's with
+       ``vx_miss`` low. In the other direction, ready set when the last
+       write is issued, while a fetch holds that write back, lets a fetch
+       sent on decode-done read the previous block's vertex 31.
+     - Serious
+     - A block claims its slot at least two edges before its first store
+       write (three with the spare stage E6). Ready and decode-done follow
+       the edge at which the last vertex enters the macros.
+     - ``+test=redecode`` fetches the old block in each cycle around the claim
+       and first write of a re-decode. ``+test=races`` fetches (A, 31) on
+       decode-done while another slot of the bank is fetched in each cycle.
+       Both planned.
+   * - R2
+     - ``hresetn`` is released synchronously, and the AHB master drives its
+       first address phase at once. A two-flop synchronizer would hold the
+       slave in reset for two more edges, and HREADYOUT high would end the
+       data phase with OKAY and the write dropped.
+     - Serious
+     - ``hresetn`` is timed as an ``hclk`` input and applied directly.
+       ``rst_n`` keeps its synchronizer.
+     - ``+test=fabric_reset``, a write and a read in the first cycle after
+       the release (planned).
+   * - R3
+     - Twelve line reads are outstanding when ``rst_n`` falls, and the reset
+       clears the request-tag FIFO. After the release the old block's line 1
+       is taken as the next block's header, and all later blocks are shifted
+       by twelve lines.
+     - Serious
+     - The L2 serves four blocks and is not reset with this one. CTRL.STOP
+       stops new decode commands, STATUS.L2_IDLE shows that no read is
+       outstanding, and ``rst_n`` is asserted only then. A reset with reads
+       outstanding is outside the specification.
+     - ``+test=core_reset``, a reset in mid-traffic after the link is drained
+       by STOP, then a decode and a fetch in the first cycle after the
+       release. ``+test=stop_idle``. Both planned.
+   * - R4
+     - Software writes STOP = 1 and ``rst_n`` pulses alone. The core's copy
+       returns to 0 while CTRL still reads 1, and nothing sends it again.
+       After ``hresetn`` alone, CTRL reads 0 while the core still runs with
+       STOP = 1.
+     - Serious
+     - The fabric side sends all control registers again when the core
+       leaves reset, and sends the defaults after a fabric reset.
+     - ``+test=core_reset`` and ``+test=fabric_reset``, each reset alone,
+       then a register read and traffic that shows the core running on the
+       value read (planned).
+   * - R5
+     - Eight planes, blocks back to back, L2 latency 60 cycles. A block's
+       data lines can be requested only after its header returns, so its
+       first residual comes about 2L + 10 cycles after the header request.
+       With four entries held until decode the steady state is about 40
+       cycles a block, or 0.79 vertices a cycle.
+     - Serious
+     - The descriptor queue has 8 entries. Line 0 is requested when the
+       command is accepted and read once, with its upper 128 bits kept in
+       the entry. This covers an L2 latency of up to about 80 cycles.
+     - ``+test=workload`` with an L2 latency of 80 cycles prints a decode
+       rate of at least 1.0 (planned).
+   * - R6
+     - With all planes at 32 bits a block is 8,320 bits in 33 lines, so one
+       line a cycle gives 0.97 vertices a cycle, and 0.94 if line 0 is read
+       twice. With all lengths at 17 to 32 bits, the step over a block's
+       padding and the next header needs two new lines in one cycle, and one
+       cycle is lost at each block.
+     - Serious
+     - The decode rate is min(``LANES``/8, 32/lines), so 1.0 at 8 lanes for
+       blocks of 32 lines or fewer. Line 0 is read once, and at a block start
+       the unpacker loads the entry's line 0 bits together with line 1
+       through a one-line read-ahead register.
+     - ``+test=workload`` with 32-line blocks and lengths near 31 bits prints
+       at least 1.0. ``+test=wide`` checks 32/33 on 33-line blocks. Both
+       planned.
+   * - R7
+     - ``vx_ready`` drops for two cycles while hits are in flight, and a hit
+       accepted at E0 transfers at E7, so the latency figure reads 7.
+     - Moderate
+     - The limit of 6 applies to hits with ``vx_ready`` high from acceptance
+       to transfer. A wait in the output queue is queueing, not latency.
+     - Every run checks each such hit and prints its largest.
+       ``+test=backpressure`` drives ``vx_ready`` at random. Planned.
+   * - R8
+     - M6 and M8 both run horizontally. Without M7 straps the mesh meets the
+       lower grid only where straps cross, with vias on reserved M7 tracks.
+     - Moderate
+     - M7 straps, only between the reserved bands, join M6 to M8. No supply
+       shape or via lies in a band.
+     - The floorplan check finds no block shape in a band, and the sign-off
+       grid check passes (planned).
+   * - R9
+     - The specified macro power is added to each macro's Liberty power, so
+       the drop analysis sees about 7 mW per 256x128 macro and 8 mW per
+       64x256, against the required 4 and 5.
+     - Moderate
+     - No change. The fakeram Liberty power is a placeholder with the same
+       figures for both shapes, so the specified power is applied in full
+       on top of it. The drop is then judged on at least the required power,
+       about 30 mW more in all, and the grid is sized for that.
+     - The IR-drop check of each full sign-off run (planned).
+   * - R10
+     - The locked cell limit of 100,000 lets synthesis reach about 150,000
+       logic cells, three times the estimate, before the size check fails.
+     - Moderate
+     - No change. The 50,000 is an estimate, and synthesis settings alone
+       move the count by half, so the limit is a ceiling at twice the
+       estimate. The count at the first synthesis is recorded against
+       50,000, ``LANES`` is set from it, and utilization is held by the
+       fixed outline.
+     - The cell count in the run table at each synthesis (planned).
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R11
+     - Blocks A and B are decoded into slot 7 one after the other, and B's
+       vertex 0 reaches the store the cycle after A's vertex 31. B's claim
+       marks the entry (B, valid, not ready) before A's last write enters
+       the macros. A's last write then sets ready on the entry, which now
+       names B, so a fetch of B hits and returns A's vertices until B's
+       writes replace them.
+     - Serious
+     - A block's last write sets ready only if no later block has claimed
+       the slot, and no flush or claim of the same address has cleared the
+       entry, since its claim. B becomes ready at its last write.
+     - ``+test=redecode``, back-to-back decodes into one slot with fetches
+       of both addresses in each cycle (planned).
+   * - R12
+     - STOP is written while a command waits in the descriptor queue for its
+       data-line requests. L2_IDLE can read 1 because no read happens to be
+       outstanding, or because a status sent before STOP reached the core
+       arrives after the write. The core reset then meets reads still to be
+       issued, with the misalignment of R3.
+     - Serious
+     - L2_IDLE is 1 only after the core has applied STOP with
+       ``tl_dec_ready`` low, and the descriptor queue, the pending request
+       and the outstanding reads are all empty. A CTRL write clears the
+       reported status at once, and only a status sent after the core
+       applied the write sets it again.
+     - ``+test=stop_idle``, STOP written with commands queued and reads in
+       flight, checking that no request follows L2_IDLE = 1 (planned).
+   * - R13
+     - The plan normalized with the plane exponent without saying whether
+       the byte is biased, how values wider than 24 bits round, or what
+       happens out of range. For V = 2\ :sup:`30` with E = 230, or
+       V = 2\ :sup:`24` + 1, the reference model and the RTL could disagree.
+     - Moderate
+     - The result is V x 2\ :sup:`E-127`, rounded to nearest even at 24
+       bits. Overflow gives infinity with the sign, underflow (only V = ±1
+       at E = 0) gives zero with the sign, and V = 0 gives +0.0.
+     - ``+test=random`` with exponents over 0 to 255 and values that round,
+       overflow and underflow. ``+test=headers`` with exponents 0 and 255
+       and full-range values. Both planned.
+   * - R14
+     - ``vx_ready`` is low and the output queue is full, so a hit that has
+       been compared waits before its bank read. A re-decode meanwhile
+       claims the slot and writes it, and the late read returns the new
+       block's vertex as a hit for the old address.
+     - Serious
+     - The output queue entry is reserved when the fetch is accepted, before
+       the compare, and ``tl_fet_ready`` is high only while fewer than six
+       fetches are outstanding. Nothing stalls between the compare and the
+       bank read.
+     - ``+test=backpressure`` with fetches at full rate and ``vx_ready`` at
+       random, and ``+test=redecode`` with ``vx_ready`` held low across a
+       re-decode. Both planned.
+   * - R15
+     - Routing blockages that keep the block's wires out of the reserved M7
+       bands are written into the hand-off abstract as obstructions. The chip
+       router then sees the bands closed, and the reservation serves no one.
+     - Serious
+     - The blockages exist only while the block is routed. The abstract
+       obstructs M7 outside the bands and leaves the bands open.
+     - A check of the hand-off LEF that the bands are open, and the
+       floorplan check (planned).
+   * - R16
+     - Software sets STOP, waits for L2_IDLE and pulses ``rst_n``. The
+       core's STOP returns to 0, and the next decode command is accepted
+       before the resent control arrives, starting L2 reads while software
+       still holds the link stopped.
+     - Serious
+     - ``tl_dec_ready``, ``tl_fet_ready`` and ``l2_rsp_ready`` stay low
+       after a core reset until the control registers have been received
+       again.
+     - ``+test=core_reset``, a decode offered from the first cycle after the
+       release, accepted only after CORE_RESET reads 0 and STOP is cleared
+       (planned).

@@ -1,0 +1,791 @@
+=======================================================
+Parameter-buffer decompressor and vertex fetch (pbd)
+=======================================================
+
+The design
+==========
+
+pbd decodes compressed vertex blocks from the parameter buffer into a store of
+decoded vertices, and returns single vertices to rasterizer setup on request.
+The tiler sends decode commands (block address and store slot) and fetch
+requests (block address and vertex index). Compressed data comes from L2 over
+a 256-bit request and return link, and a 32-bit AHB-Lite port on the fabric
+clock holds control, status and counters. The GPU has four copies of the
+block, one per shader cluster.
+
+The block is implemented flat in ASAP7 as one level named ``pbd``, with about
+50,000 standard-cell instances (estimate) and ten SRAM macros. The ports and
+registers are specified in the interface document.
+
+.. list-table:: Targets
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Target
+   * - Core clock ``clk``
+     - 0.943 ns (1.06 GHz) at SS, 0.63 V, 100 C. Setup uncertainty 28 ps,
+       hold 8 ps. Hold is also closed at FF.
+   * - Fabric clock ``hclk``
+     - 2.5 ns (400 MHz), asynchronous to ``clk``. Setup uncertainty 60 ps,
+       hold 8 ps.
+   * - Scan shift
+     - 10 ns on both clocks.
+   * - Decode rate
+     - At least 1.0 vertex per cycle with ``LANES`` = 8 on blocks of 32
+       lines or fewer (workload figure ``decode_vertices_per_cycle``).
+   * - Fetch rate
+     - At least 1.0 vertex per cycle (workload figure
+       ``fetch_vertices_per_cycle``).
+   * - Fetch hit latency
+     - At most 6 core cycles (figure ``hit_latency_cycles``, every run).
+   * - Outline
+     - 3:2 rectangle at 46% starting utilization, fixed at RTL freeze.
+   * - Routing
+     - Signals on M1 to M7, a third of the M7 tracks reserved for the chip.
+       M8 and M9 carry power only.
+   * - Static IR drop
+     - 3% per rail, with 4 mW per 256x128 macro and 5 mW per 64x256 macro.
+   * - Vt mix
+     - SLVT at most 25% of the cells. LVT is unrestricted.
+   * - Macros
+     - No instance of the withdrawn ``fakeram7_256x256`` in any netlist.
+
+Compressed block format
+=======================
+
+Memory is addressed in 256-bit lines (32 bytes) by a 27-bit line address. A
+block starts on a line, and line *i* of the block at address *A* lies at
+*A* + *i* modulo 2\ :sup:`27`. Bit *n* of a line is bit *n* of
+``l2_rsp_data``. Block bit *b* lies in line floor(*b* / 256) at bit
+*b* mod 256.
+
+A block holds 32 vertices of eight 32-bit planes. Its header is bits 127:0 of
+line 0.
+
+.. list-table:: Block header
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Bits
+     - Field
+   * - 7:0
+     - Plane enable mask. Bit *p* enables plane *p*.
+   * - 8+6\ *p*\ +5 : 8+6\ *p*
+     - Residual length of plane *p* in bits, *p* = 0 to 7 (bits 55:8).
+   * - 56+8\ *p*\ +7 : 56+8\ *p*
+     - Exponent byte *E* of plane *p* (bits 119:56).
+   * - 127:120
+     - Reserved and ignored.
+
+A length above 32 is taken as 32. A block whose header has an enabled plane
+with a length above 32 is counted once in the header error counter and is
+decoded with the clamped lengths. A disabled plane's length is not checked.
+A plane is active when it is enabled and its clamped length is not 0. An
+inactive plane takes no bits in the stream and decodes to +0.0
+(``0x00000000``) at all 32 vertices.
+
+The residual stream starts at bit 128 of line 0 and continues at bit 0 of
+line 1, and each residual is packed lowest bit first. The stream holds four
+groups of eight vertices (group *g* holds vertices 8\ *g* to 8\ *g* + 7). Each
+group holds the active planes in ascending order, and each plane holds the
+group's eight residuals in vertex order. With *S* the sum of the clamped
+lengths of the active planes and *B*\ (*p*) the sum over active planes below
+*p*, the residual of active plane *p* at vertex *v* = 8\ *g* + *j* starts at
+block bit
+
+   *o*\ (*p*, *v*) = 128 + 8 *S g* + 8 *B*\ (*p*) + *j* len(*p*)
+
+and takes len(*p*) bits. A residual is a two's-complement number of len(*p*)
+bits, sign-extended to 32 bits.
+
+The extent of a block is 128 + 32 *S* bits, and it occupies
+ceil(extent / 256) lines, from 1 to 33. Lines 1 and up are its data lines.
+Bits after the stream in the last line are padding and are ignored, and no
+line past the last is read. The largest block (eight planes of 32 bits) has
+8,320 bits in 33 lines. A block fits in 32 lines when *S* is 252 or less.
+
+Prediction and FP32 normalization
+=================================
+
+Each residual is the difference from the previous vertex of the same plane.
+The value of plane *p* at vertex *v* is
+
+   value(*p*, *v*) = value(*p*, *v* - 1) + r(*p*, *v*) modulo 2\ :sup:`32`,
+   with value(*p*, -1) = 0,
+
+so each plane's running base restarts at 0 with a new block.
+
+The value *V* is a signed 32-bit integer, and the plane's result is
+*V* x 2\ :sup:`E-127`, rounded to FP32. The steps below give the result bit
+for bit.
+
+1. If *V* = 0 the result is +0.0 (``0x00000000``). This includes a zero sum
+   of nonzero residuals.
+2. The sign *s* is 1 when *V* < 0. *M* = \|\ *V*\ \| is taken as a 33-bit
+   number, so *V* = -2\ :sup:`31` gives *M* = 2\ :sup:`31`. *k* =
+   floor(log2 *M*) is 0 to 31.
+3. For *k* up to 23 the significand is *M* x 2\ :sup:`23-k`. For *k* above
+   23 the low *k* - 23 bits of *M* are dropped and the rest is rounded to
+   nearest, ties to even. A carry out of rounding makes the significand
+   2\ :sup:`23` and adds 1 to *k*.
+4. The biased exponent is *X* = *k* + *E*. If *X* is 255 or more the result
+   is infinity with the sign (``0x7F800000`` or ``0xFF800000``). If *X* is 0
+   (only *k* = 0 with *E* = 0, the value 2\ :sup:`-127`) the result is zero
+   with the sign (``0x00000000`` or ``0x80000000``). Subnormals are not
+   produced.
+5. Otherwise the result is {*s*, *X*\ [7:0], significand[22:0]}.
+
+A decoded vertex is 256 bits, with plane *p* at bits 32\ *p* + 31 : 32\ *p*.
+
+Decode rate and LANES
+=====================
+
+The parameter ``LANES`` is the number of residuals decoded per cycle. It is
+legal from 6 to 10 and planned at 8, and it sets the width of the unpacker,
+the prediction stage and the transpose writes. One cycle of the unpacker
+output (a beat) carries up to ``LANES`` residuals of one group. A beat never
+spans two groups or two blocks. Where ``LANES`` is not 8 a beat can hold the
+end of one plane and the start of the next, so each lane carries its plane
+and vertex tags.
+
+A group with *P* active planes takes ceil(8\ *P* / ``LANES``) beats, and one
+empty beat when *P* = 0. Three limits then set the steady decode rate. The
+store write port and the transpose read take one vertex a cycle, the
+unpacker gives eight vertices per group of beats, and L2 returns one line a
+cycle, so a block of *n* lines takes *n* cycles. In vertices per cycle the
+rate is
+
+   32 / max(32, 4 beats, *n*), with beats = max(1, ceil(8\ *P* / ``LANES``)).
+
+With all eight planes active and ``LANES`` dividing 64 this is
+min(``LANES``/8, 32/*n*). At the planned 8 lanes the rate is 1.0 for any
+block of 32 lines or fewer and 32/33 (0.970) for the 33-line block. Where
+``LANES`` does not divide 64 the last beat of each group is partly empty, and
+the unpacker gives 8 / ceil(64 / ``LANES``) of a vertex per cycle.
+
+.. list-table:: Decode rate with eight active planes and at most 32 lines
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - LANES
+     - Beats per group
+     - Vertices per cycle
+   * - 6
+     - 11
+     - 0.727
+   * - 7
+     - 10
+     - 0.800
+   * - 8
+     - 8
+     - 1.000
+   * - 9
+     - 8
+     - 1.000
+   * - 10
+     - 7
+     - 1.000 (store write limit)
+
+Values above 8 add no throughput, and ``LANES`` is not raised to reach a cell
+count. The rates hold while fetches use banks other than the one being
+written, since a fetch takes its bank ahead of the decode write, and while
+the tiler keeps the descriptor queue filled. The descriptor queue covers an
+L2 latency of up to about 80 cycles. The workload run measures the decode
+rate at 8 lanes on blocks of at most 32 lines with an L2 latency of 80
+cycles, and the fetch rate with ``vx_ready`` held high and a fetch offered
+every cycle.
+
+Units and pipeline
+==================
+
+All logic except the register block runs on ``clk``. Inside the decode path
+only the store write port pushes back. It holds the transpose, and the
+transpose holds the unpacker through its buffer credits. Prediction has no
+stall.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 56 26
+
+   * - Unit (instance)
+     - Function
+     - Queues and depths
+   * - Fetcher (``u_front/u_fetcher``)
+     - Accepts decode commands and requests the block's line 0 at once.
+       Line 0 is read once. Its header goes to the parser and its bits
+       255:128 (the first residuals) stay in the descriptor entry. After the
+       header returns, lines 1 and up are requested in block order into
+       staging, one request a cycle, only against free staging lines. A
+       descriptor entry is freed once all its data lines are requested and
+       the unpacker has taken its fields at the block's first beat. L2
+       returns lines in request order, so each line-0 request records its
+       position in the request stream, and a count of returns steers each
+       line to the parser or to staging.
+     - Descriptor queue, 8 entries. Up to 136 reads outstanding (8 line-0
+       reads and 128 data lines).
+   * - Header parser (``u_front/u_parser``)
+     - Clamps the lengths, forms the active mask and the line count from a
+       multi-operand sum of the eight lengths (a compressor tree), and flags
+       header errors. One cycle.
+     - None.
+   * - Staging (``u_front/u_staging``)
+     - Two 64x256 macros, even lines in ``u_stage_even`` and odd lines in
+       ``u_stage_odd``, as one circular buffer of 128 lines. The L2 return
+       writes one macro while the unpacker reads the other, and a one-line
+       write buffer takes a return whose macro is being read. The L2 return
+       is not held off, since lines are requested only against free space.
+     - 128 lines, one-line write buffer.
+   * - Unpacker (``u_front/u_unpacker``)
+     - Slides a 512-bit window over the stream, refilled a line at a time
+       through a one-line read-ahead register, and extracts ``LANES``
+       sign-extended residuals a beat at per-lane bit offsets. The coarse
+       (word) and fine (bit) shifts are separate stages. At a block start
+       the entry's 128 bits of line 0 and line 1 load in one cycle, so the
+       jump over the previous block's padding costs no cycle.
+     - Window 512 bits, read-ahead 256 bits. Transpose credits, 2.
+   * - Prediction reversal (``u_back/u_predict``)
+     - Per-lane prefix sums of the lanes of the same plane (compressor trees
+       and one carry-propagate adder a lane), eight per-plane running bases,
+       and FP32 normalization in two stages per lane (``pbd_normalize``).
+       Fixed latency, no stall.
+     - None.
+   * - Transpose (``u_back/u_transpose``)
+     - Two buffers of 8 vertices x 8 planes x 32 bits in flops (4,096
+       flops), buffer = group mod 2, written by the lane tags, rows
+       clock-gated. Reads one 256-bit vertex a cycle in order with inactive
+       planes forced to +0.0, and returns a credit to the unpacker when the
+       store has accepted a buffer's eight vertices.
+     - 2 buffers of 8 vertices.
+   * - Decoded-block store (``u_store``)
+     - 32 slots of 32 vertices in four banks, a fully associative tag array
+       of 32 entries (27-bit address, valid, ready), write arbitration and
+       the claim and ready rules below.
+     - Write-data register per bank pair.
+   * - Fetch path (``u_store``)
+     - Request register, tag compare, bank read, bank select, vertex output
+       queue and the vertex port.
+     - Vertex output queue, 6 entries.
+   * - Register block (``u_regs`` on ``hclk``, ``u_ctrl`` on ``clk``)
+     - AHB-Lite slave, control, status and counters, and the crossings
+       between the clocks.
+     - One transfer in flight per handshake.
+
+Prediction
+----------
+
+Each plane has a separate 32-bit running base, updated as
+base[*p*] += the total of this beat's lanes of plane *p*. The loop is one
+32-bit add with a clear at the block start, and it has no plane select in it.
+A lane's value is the base of its plane before the beat plus the prefix sum
+of the beat's lanes of the same plane up to and including that lane. The
+lane picks its plane's base in the stage after the loop, so the fan-out to
+the lane adders is outside the loop.
+
+The lane prefix sums and the header length sum are carry-save compressor
+trees with one carry-propagate adder at the end, the form surveyed in
+*Accelerating Population Count with a Hardware Co-Processor for MicroBlaze*,
+section 3.2 (Hardware Implementations of Population Count).
+
+Store and fetch rules
+---------------------
+
+Slot *s* lies in bank *s* mod 4 at word {*s*\ [4:2], vertex} (8 bits, 256
+words). Bank *b* is the pair ``u_store_b``\ *b*\ ``_lo`` (vertex bits 127:0)
+and ``u_store_b``\ *b*\ ``_hi`` (bits 255:128), which share address, chip
+enable and write enable and are read and written together.
+
+A vertex accepted from the transpose at edge W0 is in the pair's write-data
+register at W1 and reaches the macros at W2 at the earliest. The rules that
+follow keep a fetch from returning the wrong block.
+
+* Claim. When vertex 0 of a block is accepted (W0), its slot's tag entry is
+  written with the address, valid and not ready, and every other entry with
+  the same address is cleared. A fetch compared before the claim reads its
+  bank before the block's first write, which comes two edges later at the
+  earliest.
+* Ready. Ready is set at the edge where vertex 31 enters the macros, not
+  when it is issued. It is set only if the entry is still the one this block
+  claimed, that is, no later block has claimed the slot, no later claim of
+  the same address has cleared it and no flush has cleared it. The
+  decode-done output pulses at that edge for each block, ready or not, in
+  command order.
+* Bank conflict. A fetch and a decode write that want one bank at one edge
+  go in favour of the fetch. The write waits in the write-data register and
+  the write stream stalls back to the transpose.
+* Flush. A flush clears all valid bits at one edge. A block claimed before
+  that edge ends invalid, and a block claimed after it ends ready as usual.
+
+A fetch hits when an entry is valid, ready and holds the fetch address. The
+claim rule leaves at most one such entry. A miss returns ``vx_miss`` with
+zero data through the same pipeline, so the fetch pipeline does not wait on
+the tags. The output queue entry is reserved when the fetch is accepted,
+before the compare, and ``tl_fet_ready`` is high only while fewer than six
+fetches are outstanding. Nothing stalls between the compare and the bank
+read.
+
+Six entries is the smallest queue that sustains one fetch a cycle. A fetch
+holds its entry from E0 to E5, and the admission decision is registered one
+edge ahead. A deeper queue would let a backlog left by back-pressure persist
+at full rate.
+
+Hit latency
+-----------
+
+Latency is counted in ``clk`` edges from the edge that accepts the fetch to
+the edge that transfers its vertex. The measurement rule is given in the
+interface document.
+
+.. list-table:: Fetch pipeline
+   :header-rows: 1
+   :widths: 10 55 35
+
+   * - Edge
+     - Register boundary
+     - Location
+   * - E0
+     - Fetch accepted into the request register
+     - West edge
+   * - E1
+     - 32-bit hit vector from the tag compare
+     - Beside the tag array
+   * - E2
+     - Bank address and chip enable sampled by the macro pair
+     - Pair pins
+   * - E3
+     - 256-bit read data in the bank output register
+     - Pair channel
+   * - E4
+     - Bank select into the vertex output queue (``vx_valid`` high)
+     - Gap between pairs 1 and 2
+   * - E5
+     - Transfer on the vertex port when ``vx_ready`` is high
+     - South edge
+   * - E6
+     - Spare (an address register beside each pair)
+     - Pair channels
+
+The planned pipeline gives 5 edges, and 6 when a vertex left by earlier
+back-pressure is still in the queue ahead, within the limit of 6. The spare
+stage E6 is for the case where the path from the hit vector to the farthest
+pair does not close. Taking it adds an edge to both figures, which puts the
+case after back-pressure at 7, and moves the claim to three edges before the
+first write. It is therefore an architecture change that needs a new
+review.
+
+Memories
+========
+
+.. list-table:: Macros
+   :header-rows: 1
+   :widths: 34 20 16 10 20
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Orient.
+     - Use
+   * - ``u_store/u_store_b{0..3}_lo/u_macro``
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - MY
+     - Bank *b*, vertex bits 127:0
+   * - ``u_store/u_store_b{0..3}_hi/u_macro``
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - R0
+     - Bank *b*, vertex bits 255:128
+   * - ``u_front/u_staging/u_stage_even/u_macro``
+     - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - MY
+     - Staging, even lines
+   * - ``u_front/u_staging/u_stage_odd/u_macro``
+     - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - R0
+     - Staging, odd lines
+
+The architecture's store used four ``fakeram7_256x256`` (33.25 x 84.0 um),
+one per bank. The current memory release withdraws that shape, and the
+technology set-up removes its views from the run-time copy of the kit, so any
+instance of it fails. Each bank is now a pair of ``fakeram_256x128`` of the
+same depth. The low macro holds vertex bits 127:0 and the high macro bits
+255:128, and both take one address, chip enable and write enable. The slot
+mapping and the word of each vertex are unchanged, so the pair behaves as
+the withdrawn macro did and the fetch pipeline keeps its stages. The eight
+macros take 11,236 um\ :sup:`2` against 11,172 um\ :sup:`2` for the four
+withdrawn ones. The cost is distance, since a vertex now comes from two
+macros. The pair is therefore placed as one unit with both pin edges facing
+a shared channel.
+
+Every macro, clock gate and synchronizer sits behind a wrapper
+(``pbd_store_ram``, ``pbd_stage_ram``, ``pbd_clock_gate``, ``pbd_sync``,
+``pbd_reset_sync``). The macros have one port. On an edge with ``ce_in`` high
+a macro writes the word when ``we_in`` is high (a plain write) and presents
+the old word on ``rd_out``, which holds while ``ce_in`` is low. The design
+uses ``rd_out`` only in the cycle after a read and does not read and write
+one word in the same cycle. The project supplies simulation models
+of both shapes with this behaviour.
+
+The macro Liberty is typical only and the same at all corners. It gives a
+clock-to-output time of 218 ps on ``rd_out`` and a setup and hold time of
+50 ps on all inputs, so timing that rests on these figures is an estimate.
+
+Clocks and modes
+================
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 12 10 10 14 14 20 20
+
+   * - Clock
+     - Port
+     - Edge
+     - ``func``
+     - ``shift``
+     - Uncertainty, setup / hold
+     - Serves
+   * - Core
+     - ``clk``
+     - West
+     - 0.943 ns
+     - 10 ns
+     - 28 / 8 ps (60 / 8 ps in shift)
+     - All logic but the register block
+   * - Fabric
+     - ``hclk``
+     - East
+     - 2.5 ns
+     - 10 ns
+     - 60 / 8 ps
+     - ``u_regs`` and the fabric side of the crossings
+
+The modes are ``func``, with ``scan_en`` held at 0 by case analysis, and
+``shift``, with ``scan_en`` held at 1. Setup is signed off at SS (0.63 V,
+100 C) and hold at SS and FF, with extracted parasitics and 5% OCV.
+
+The two clocks are asynchronous. Control crosses to the core through a
+request and acknowledge handshake with held data. Status and counters cross
+back the same way, sent continually, and the core reset reaches the fabric
+side through a two-flop synchronizer. Every path between the clocks ends at
+a synchronizer or at held handshake data, and is bounded by a maximum delay
+of one core period (0.943 ns), which also bounds ``rst_n`` to its
+synchronizer. Each handshake recovers from a reset of either side alone. The
+sender starts a transfer only while its request and the synchronized
+acknowledge agree, and a receiver leaving reset takes a request that is
+already pending.
+
+Clock gates are ``pbd_clock_gate`` instances (``ICGx1``) with their test
+enable on ``scan_en``. They gate wide registers that load in parts or
+seldom, such as the transpose rows, the descriptor entries and the block
+fields in the unpacker.
+
+Resets
+======
+
+Both resets act synchronously, and the two domains can be reset alone or
+together. The port-level behaviour of each reset is specified in the
+interface document.
+
+``rst_n`` is asynchronous to ``clk`` and passes through ``pbd_reset_sync``
+(two flops without a reset) to ``core_reset``, active high. The ready and
+valid outputs of the tiler, L2 and vertex ports are cleared by
+``core_reset`` itself. The rest of the core resets from ``core_reset``
+registered once more, so it enters reset one edge after those outputs have
+fallen. A transfer that completes at the edge where a ready output falls is
+taken by logic still out of reset, and then dropped with the rest of the work
+in flight. No port accepts a transfer at an edge where the logic behind it is
+in reset. ``rst_n`` is held low for at least eight ``clk`` cycles, so that
+the ports have closed and the logic has been reset before the release.
+
+A core reset clears the tags, all queues and pipelines, the counters and the
+core's copy of the control registers. The L2 serves four blocks and is not
+reset with this one, so an outstanding read would return into a reset block
+and shift all later returns. ``rst_n`` is therefore asserted only while
+STATUS.L2_IDLE reads 1. Software sets CTRL.STOP, and L2_IDLE rises once the
+core has applied STOP, ``tl_dec_ready`` is low, and the descriptor queue,
+the pending L2 request and the outstanding reads are all empty. A core reset
+with L2 reads outstanding is outside this specification. The fabric side
+sends all control registers again for as long as the core reports its ports
+closed, so even a short core reset is followed by a resend. The tiler and L2
+return ports stay closed until that transfer has arrived, so a STOP set
+before the reset is in force before any command is accepted.
+
+``hresetn`` is released synchronously to ``hclk``, as AHB requires. It is
+timed as an ``hclk`` input and applied directly to the fabric flops without
+a synchronizer, so the register block leaves reset on the same edge as the
+AHB master and takes a transfer in the first cycle. A fabric reset alone
+returns the registers to their defaults and clears the fabric copies of
+status and counters. The core keeps running with the control it holds until
+the fabric side sends the defaults after the release, so both sides agree.
+
+Floorplan
+=========
+
+Data flows from north to south. L2 data enters on the north edge into the
+staging macros, passes through the unpacker, prediction and transpose in the
+middle band, and is written into the store macros along the south edge,
+where the vertex port leaves. The tiler enters on the west edge and the AHB
+port on the east edge.
+
+Size
+----
+
+.. list-table:: Outline derivation
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Quantity
+     - Value
+   * - Store macros
+     - 8 x 16.72 x 84.0 = 11,236 um\ :sup:`2`
+   * - Staging macros
+     - 2 x 33.25 x 46.8 = 3,112 um\ :sup:`2`
+   * - Standard cells (estimate)
+     - About 50,000 instances at about 0.15 um\ :sup:`2`, so about
+       7,500 um\ :sup:`2`
+   * - Core area at 46%
+     - (7,500 + 14,348) / 0.46 = 47,496 um\ :sup:`2`, about 267 x 178 um
+       at 3:2
+   * - Core on the grid
+     - The height is a whole number of 2.16 um steps (the least common
+       multiple of the 0.27 um row and the 0.048 um M4 pitch), so a macro
+       flush with the north edge keeps its M4 pins on tracks. The width is
+       1.5 times the height, which lands on the 0.054 um site grid. The step
+       count nearest to 46% is 82, giving 265.68 x 177.12 um (46.4%).
+   * - Die
+     - A margin of 2.16 um on each side for the pins, giving
+       270.00 x 181.44 um.
+
+The cell area is an estimate. The floorplan takes the cell area of the
+synthesized netlist at each run, so the outline follows the measured figure
+and is fixed at RTL freeze. The flop count estimated for scan (about 16,500
+scan flops of 0.36 um\ :sup:`2`) already takes about 6,000 um\ :sup:`2`, so
+the measured area is more likely to raise the outline than to lower it.
+
+Placement
+---------
+
+Every macro has a halo of 1.08 um, by which the rows are cut back. The kit
+places taps only in rows of 14 um or more, so a pin channel holds 14.04 um of
+rows between two halos. Positions below are for the estimated core, in um
+from its lower-left corner.
+
+.. list-table:: Placement
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Item
+     - Position
+     - Derivation
+   * - Store pairs
+     - South edge, y = 0. A pair is 49.64 um wide (low macro, 16.2 um
+       channel, high macro). Pairs 0 and 1 stand from the west edge and
+       pairs 3 and 2 from the east edge, 2.16 um apart.
+     - The channel (14.04 um of rows and two halos) holds the bank output
+       and write-data registers (about 520 flops, 190 um\ :sup:`2`) with
+       room for hold buffers. The 2.16 um between pairs is two halos, kept
+       free of logic by a soft blockage.
+   * - Middle gap
+     - Between pairs 1 and 2, about 63 um (x = 101 to 164), and at least
+       30 um
+     - Vertex output queue and bank select (about 900 um\ :sup:`2`), with
+       the vertex pins below it.
+   * - Staging macros
+     - North edge, y = 130.32. 36 um channel centred on the core, even macro
+       to the west (x = 81.5), odd macro to the east (x = 150.9).
+     - The channel holds the return register and the write buffer under the
+       L2 pins. The band between store and staging macros is 46.3 um, and at
+       least 20 um.
+   * - Unpacker, prediction, transpose
+     - Middle band, y = 84 to 130, north to south in that order
+     - Follows the data from the staging channel to the pair channels.
+   * - Tag array, fetch control
+     - Between the west pins and the middle gap
+     - Near the ``tl_fet`` pins and the E1 to E2 budget below.
+   * - Register block, ``hclk`` domain
+     - East edge, above pair 3
+     - Near the AHB pins.
+
+The fakeram pins lie on the macro's west edge. The low macro of each pair
+is mirrored (MY) and the high macro is not, so both pin edges face the pair
+channel and the 256 bits of a vertex are read in one place. The even staging
+macro is mirrored in the same way, so both staging pin edges face their
+channel. Macros stand flush with the core edge.
+
+With the tag array beside the west pins, the farthest pair channel (pair 3,
+at about x = 241) lies about 240 um away, which sets the E1 to E2 budget.
+The channel of pair 0 lies about 108 um from the middle of the gap, which
+sets the E3 to E4 path.
+
+.. list-table:: Pins
+   :header-rows: 1
+   :widths: 12 40 10 38
+
+   * - Edge
+     - Ports
+     - Pins
+     - Place
+   * - North
+     - ``l2_req_*``, ``l2_rsp_*``
+     - 287
+     - Above the staging channel, M5
+   * - West
+     - ``clk``, ``rst_n``, ``tl_*``, ``scan_en``, ``scan_in[30:0]``,
+       ``scan_out[30:0]``
+     - 139
+     - Above the store pairs, M4, scan pins in chain order
+   * - South
+     - ``vx_*``
+     - 259
+     - Below the middle gap, M5
+   * - East
+     - ``hclk``, ``hresetn``, ``ahb_*``, ``scan_in[31]``, ``scan_out[31]``
+     - 90
+     - Above the store pairs, M4
+
+Pins stand at least two tracks apart, and buses keep their bit order. The
+287 north pins take about 28 um of the 36 um channel, and the 259 south pins
+about 25 um of the gap.
+
+Timing budgets
+==============
+
+The figures below are estimates until the first placed timing run. Those on
+macro paths rest on the typical-only macro Liberty. A repeated wire on M5 and
+M6 is taken at about 2.5 ps per um at SS (estimate).
+
+.. list-table:: Budgets
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Path
+     - Available
+     - Use (estimate)
+   * - Inputs to the first flop
+     - 943 ps less the external delay and 28 ps: ``l2_*`` 490 ps,
+       ``tl_*`` 540 ps, ``vx_ready`` 445 ps. ``ahb_*`` 1,440 ps of 2.5 ns.
+     - A port flop beside the pin, at most one shallow gate before it. The
+       AHB read select is the one deeper input path, within its 1,440 ps.
+   * - Outputs from the last flop
+     - The same figures.
+     - Clock insertion delay at the port flop, clock-to-output and a short
+       wire. The skew at port flops is held by the clock tree.
+   * - E0 to E1, tag compare
+     - 915 ps
+     - 32 compares of 27 bits near the tag array, about 0.35 ns.
+   * - E1 to E2, to the farthest pair
+     - 865 ps (943 ps less 28 ps and the 50 ps macro setup)
+     - 50 ps clock-to-output and about 120 ps of select and address logic
+       leave about 695 ps, or about 265 um of repeated wire with 5% OCV,
+       against about 240 um to pair 3 from a tag array beside the west pins.
+       That path takes about 0.81 ns before the macro setup. The E0 to E1
+       path has time to spare, so the tag array is better placed toward the
+       middle gap.
+   * - E2 to E3, macro read
+     - 915 ps
+     - 218 ps macro clock-to-output and under 20 um across the channel.
+   * - E3 to E4, bank select
+     - 915 ps
+     - About 108 um of 256-bit bus over the macros on M6, a 4:1 select and
+       the queue write, about 0.5 ns.
+   * - Running-base loop
+     - 915 ps
+     - A 32-bit add and the block-start clear, about 0.35 ns.
+   * - Crossings
+     - 943 ps maximum delay
+     - Flop to synchronizer or to held data.
+
+Macro hold (50 ps at all corners) is met by hold buffers in the soft halos
+of the pin channels.
+
+Power grid and M7
+=================
+
+.. list-table:: Grid
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Layer
+     - Direction
+     - Use
+   * - M1, M2
+     - Horizontal
+     - Rails on the cell rows, 0.018 um on a 0.54 um pitch.
+   * - M5
+     - Vertical
+     - Straps of 0.12 um on a 5.4 um pitch, and on a 2.7 um pitch over each
+       macro, where they join its M4 supply pins.
+   * - M6
+     - Horizontal
+     - Straps of 0.288 um on a 5.4 um pitch.
+   * - M7
+     - Vertical
+     - A pair of 0.544 um straps in each space between reserved bands,
+       joining M6 to M8.
+   * - M8, M9
+     - Horizontal, vertical
+     - Mesh of 1.6 um straps on a 21.6 um pitch that forms the block's
+       ``VDD`` and ``VSS`` pins.
+
+M6 and M8 both run horizontally, so the M7 straps join them, and no supply
+shape or via lies in a reserved M7 band.
+
+A third of the M7 tracks is reserved for the chip's routing over the block,
+in evenly spaced vertical bands across the die. The number of bands is the
+die's M7 track count divided by 192 and rounded, and each band takes a third
+of its period, rounded up to whole tracks, centred in the period. For the
+estimated die (about 4,220 tracks on the 0.064 um pitch) this gives 22 bands
+of 64 tracks (4.096 um), one every 191 tracks, which leaves 1,408 tracks
+(33.4%) open. The bands are
+routing blockages only while the block is routed. The hand-off abstract
+(LEF) obstructs M7 outside the bands and leaves the bands open, so the chip
+router can use them. The floorplan check finds no block shape in a band, and
+a check of the hand-off LEF confirms that the bands are open.
+
+The static IR drop is at most 3% of the supply on each of ``VDD`` and
+``VSS`` (21 mV at 0.7 V), measured from the M8 and M9 pins. The analysis
+uses the workload activity for the logic and the specified 4 mW per
+``fakeram_256x128`` and 5 mW per ``fakeram7_64x256``, added to the macros'
+placeholder Liberty power, so it sees about 7 and 8 mW per macro. The block
+is one level, so the full 3% is its share. The drop in the chip's grid above
+the pins is budgeted by the chip.
+
+Vt mix
+======
+
+Synthesis maps to RVT and LVT cells. SLVT cells are used only where timing
+repair needs them, and they are at most 25% of the standard cells, counted
+without tap, fill and end cells. LVT is unrestricted.
+
+Scan
+====
+
+The block has full scan with the kit's scan flop (``SDFHx*``). The flops
+carry synchronous resets or none. The scan flops are swapped in after the
+floorplan, and the chains are stitched by location after the first global
+placement. ``scan_out`` is tied low in the RTL until then.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 20 15 15 50
+
+   * - Chains
+     - Clock
+     - Pins
+     - Flops (estimate)
+   * - 0 to 30
+     - ``clk``
+     - West
+     - About 16,500 in all, about 530 a chain
+   * - 31
+     - ``hclk``
+     - East
+     - About 300
+
+A chain holds at most about 700 flops and stays within one clock domain.
+The core chains are balanced to within one flop. A synchronizer flop sits on
+a chain of the clock that drives it. Clock gates take their test enable from
+``scan_en``, so the gated clocks run during shift. ``scan_en`` is buffered as
+a tree.
