@@ -1,0 +1,32 @@
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQCHECK := eqcheck
+
+# synthesis
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_DONT_USE := DFFHQx4_* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R *_ASAP7_75t_SL
+
+define run_synthesis
+mkdir -p $(@D)
+DESIGN=$(DESIGN) SYNTH_DIR=$(@D) THREADS=$(THREADS) SYNTH_SDC=$(FUNC_SDC) \
+SYNTH_LIBS="$(LIBS_SS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" \
+$(SYNTH) --run-record $(@D)/run.json $(SYNTH_SCRIPT) > $(@D)/synth.log 2>&1 \
+  || { tail -n 40 $(@D)/synth.log; exit 1; }
+endef
+
+# equivalence: $(1) names the check, $(2) is the netlist, $(3) the stages that guide the proof
+define run_equivalence
+DESIGN=$(DESIGN) THREADS=$(THREADS) SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) EQCHECK_LIBS="$(LIBS_SS)" \
+RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" \
+tools/eqcheck.sh $(BUILD)/eqcheck-$(1) $(2) $(3)
+endef
+
+# layout: $(1) names the stage, whose script flow/$(1).tcl reads $< and writes into $(BUILD)/$(1)
+define run_layout
+mkdir -p $(BUILD)/$(1)
+DESIGN=$(DESIGN) THREADS=$(THREADS) STAGE_INPUT=$< STAGE_DIR=$(BUILD)/$(1) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
+$(PNR) -exit -no_splash -threads $(THREADS) -log $(BUILD)/$(1)/$(1).log flow/$(1).tcl > /dev/null \
+  || { tail -n 40 $(BUILD)/$(1)/$(1).log; exit 1; }
+endef
