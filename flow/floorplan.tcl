@@ -1,0 +1,69 @@
+set design $::env(DESIGN)
+set flow_dir [file dirname [info script]]
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+read_verilog $::env(STAGE_INPUT)
+link_design $design
+
+# cell and macro area of the synthesized netlist
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# core outline
+# The height is a whole number of 2.16 um steps, the least common multiple of the 0.27 um row and
+# the 0.048 um M4 pitch, so that a macro flush with the top edge keeps its M4 pins on tracks.
+# The width is 1.5 times the height, which lands on the 0.054 um site grid.
+set utilization 0.46
+set aspect 1.5
+set step 2.16
+set area_needed [expr {($cell_area + $macro_area) / $utilization}]
+set steps [expr {sqrt($area_needed / $aspect) / $step}]
+set best_height 0
+foreach count [list [expr {int(floor($steps))}] [expr {int(ceil($steps))}]] {
+  set height [expr {$count * $step}]
+  set fit [expr {abs(($cell_area + $macro_area) / ($aspect * $height * $height) - $utilization)}]
+  if {$best_height == 0 || $fit < $best_fit} {
+    set best_height $height
+    set best_fit $fit
+  }
+}
+set core_height $best_height
+set core_width [expr {$aspect * $core_height}]
+
+# die with a margin for the pins
+set margin 2.16
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+initialize_floorplan \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]] \
+  -site $::env(SITE)
+source $::env(KIT_DIR)/openRoad/make_tracks.tcl
+
+set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
+puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, utilization %.2f%%" \
+  $core_width $core_height $die_width $die_height [expr {100 * $start_utilization}]]
+
+source $flow_dir/macros.tcl
+source $flow_dir/taps.tcl
+source $flow_dir/pins.tcl
+source $flow_dir/m7_reserve.tcl
+source $flow_dir/pdn.tcl
+
+write_db $::env(STAGE_DIR)/$design.odb
+write_def $::env(STAGE_DIR)/$design.def
