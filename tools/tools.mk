@@ -30,3 +30,6 @@ DESIGN=$(DESIGN) THREADS=$(THREADS) STAGE_INPUT=$< STAGE_DIR=$(BUILD)/$(1) FUNC_
 $(PNR) -exit -no_splash -threads $(THREADS) -log $(BUILD)/$(1)/$(1).log flow/$(1).tcl > /dev/null \
   || { tail -n 40 $(BUILD)/$(1)/$(1).log; exit 1; }
 endef
+
+# four-state simulation of a testbench from X: $(1) is the top, $(2) the sources
+four_state_simulation = $(SIM) sim --threads $(THREADS) --build-threads $(THREADS) --seed 1 --top $(1) $(2)
