@@ -1,0 +1,24 @@
+module pbd (a, b, y, z);
+ input a;
+ input b;
+ output y;
+ output z;
+ wire n1;
+ wire n2;
+ wire n3;
+ wire n4;
+ wire n5;
+ INVx1_ASAP7_75t_SL u1 (.A(a), .Y(n1));
+ NAND2xp5_ASAP7_75t_SL u2 (.A(n1), .B(b), .Y(n2));
+ BUFx2_ASAP7_75t_SL u3 (.A(n2), .Y(n3));
+ INVx1_ASAP7_75t_L u4 (.A(n3), .Y(n4));
+ AND2x2_ASAP7_75t_L u5 (.A(n4), .B(a), .Y(n5));
+ BUFx2_ASAP7_75t_L u6 (.A(n5), .Y(y));
+ INVx1_ASAP7_75t_L u7 (.A(b), .Y(z));
+ ICGx1_ASAP7_75t_R u8 (.CLK(a), .ENA(b), .SE(b), .GCLK());
+ TAPCELL_ASAP7_75t_L tap1 ();
+ TAPCELL_ASAP7_75t_L tap2 ();
+ TAPCELL_ASAP7_75t_L tap3 ();
+ TAPCELL_ASAP7_75t_L tap4 ();
+ sky130_fd_sc_hd__inv_1 u9 (.A(a), .Y());
+endmodule
