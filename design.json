@@ -16,6 +16,7 @@
   "rtl/pbd_leading_zeros.sv",
   "rtl/pbd_normalize.sv",
   "rtl/pbd_predict.sv",
+  "rtl/pbd_prefix_adder.sv",
   "rtl/pbd_prefix_sum.sv",
   "rtl/pbd_regs.sv",
   "rtl/pbd_reset_sync.sv",

@@ -58,16 +58,21 @@ module pbd_carry_save_tree #(
       localparam int ROWS = rows_after(level);
       localparam int GROUPS = ROWS / 3;
 
+      // The counter outputs are kept, or synthesis turns the tree into a chain of adders where the
+      // cycle has room. A level lists its carry rows first, then its sums, then the rows passed on,
+      // and counter k takes rows k, k + GROUPS and k + 2 * GROUPS. The carry rows, whose bit 0 is
+      // zero, are so spread over the counters that no output carry bit is constant (checked for 3 to
+      // 12 operands), which would cost a register that holds zero.
       for (genvar group = 0; group < GROUPS; group++) begin : g_counter
-        logic [WIDTH-1:0] a;
-        logic [WIDTH-1:0] b;
-        logic [WIDTH-1:0] c;
-        logic [WIDTH-1:0] partial_sum;
-        logic [WIDTH-1:1] majority;
+        logic [WIDTH-1:0]            a;
+        logic [WIDTH-1:0]            b;
+        logic [WIDTH-1:0]            c;
+        (* keep *) logic [WIDTH-1:0] partial_sum;
+        (* keep *) logic [WIDTH-1:1] majority;
 
-        assign a = row[FROM + 3 * group];
-        assign b = row[FROM + 3 * group + 1];
-        assign c = row[FROM + 3 * group + 2];
+        assign a = row[FROM + group];
+        assign b = row[FROM + GROUPS + group];
+        assign c = row[FROM + 2 * GROUPS + group];
         assign partial_sum = a ^ b ^ c;
         assign majority = (a[WIDTH-2:0] & b[WIDTH-2:0]) | (a[WIDTH-2:0] & c[WIDTH-2:0]) | (b[WIDTH-2:0] & c[WIDTH-2:0]);
 
@@ -75,8 +80,8 @@ module pbd_carry_save_tree #(
           assign sum = partial_sum;
           assign carry = majority;
         end else begin : g_next
-          assign row[TO + 2 * group] = partial_sum;
-          assign row[TO + 2 * group + 1] = {majority, 1'b0};
+          assign row[TO + group] = {majority, 1'b0};
+          assign row[TO + GROUPS + group] = partial_sum;
         end
       end
 

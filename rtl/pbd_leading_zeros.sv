@@ -37,21 +37,31 @@ module pbd_leading_zeros #(
     localparam int ZEROS_BELOW = zeros_offset(level - 1);
     localparam int ZEROS_HERE = zeros_offset(level);
 
+    // The nodes are kept, or synthesis flattens the tree into a chain where the cycle has room.
     for (genvar node = 0; node < (WIDTH >> level); node++) begin : g_node
-      logic upper;
+      logic                        upper;
+      (* keep *) logic [level-1:0] node_zeros;
 
       assign upper = present[BELOW + 2 * node + 1];
 
-      // the root's presence is not needed, since the value is never zero
-      if (level < LOG) begin : g_present
-        assign present[HERE + node] = upper | present[BELOW + 2 * node];
+      // Only the upper half's presence chooses, and the lowest node's presence only feeds the root's,
+      // which is not needed, since the value is never zero.
+      if (level < LOG && node != 0) begin : g_present
+        (* keep *) logic node_present;
+
+        assign node_present = upper | present[BELOW + 2 * node];
+        assign present[HERE + node] = node_present;
+      end else if (level < LOG) begin : g_unread
+        assign present[HERE + node] = 1'b0;
       end
 
       if (level == 1) begin : g_pair
-        assign zeros[ZEROS_HERE + node] = ~upper;
+        assign node_zeros = ~upper;
       end else begin : g_merge
-        assign zeros[ZEROS_HERE + node * level +: level] = {~upper, upper ? zeros[ZEROS_BELOW + (2 * node + 1) * (level - 1) +: level - 1] : zeros[ZEROS_BELOW + 2 * node * (level - 1) +: level - 1]};
+        assign node_zeros = {~upper, upper ? zeros[ZEROS_BELOW + (2 * node + 1) * (level - 1) +: level - 1] : zeros[ZEROS_BELOW + 2 * node * (level - 1) +: level - 1]};
       end
+
+      assign zeros[ZEROS_HERE + node * level +: level] = node_zeros;
     end
   end
 

@@ -1,81 +1,154 @@
 module pbd_normalize (
   input  logic        clk,
   input  logic [31:0] value,
+  // a register copy of value[31] that drives only the magnitude select
+  input  logic        negative,
   input  logic [7:0]  exponent,
   output logic [31:0] result
 );
 
-  // magnitude and leading zeros
+  // magnitude, the complement of value - 1 for a negative value, so that the sign only selects
   logic        sign;
-  logic [31:0] ones;
+  logic [31:0] decrement;
   logic [31:0] magnitude;
-  logic [4:0]  zeros;
 
   assign sign = value[31];
-  assign ones = value ^ {32{sign}};
-  assign magnitude = ones + 32'(sign);
 
-  // The count is taken on the ones' complement so that it runs beside the increment. It is one
-  // short when the magnitude is a power of two that the increment carried into; that bit is then
-  // shifted out and detected below. Bit 0 is forced so that -1 and 0 give a count of 31.
+  pbd_prefix_adder #(
+    .WIDTH(32)
+  ) u_decrement (
+    .a(value),
+    .b('1),
+    .carry_in(1'b0),
+    .sum(decrement)
+  );
+
+  assign magnitude = negative ? ~decrement : value;
+
+  // The count is that of the ones' complement, taken from the differences of neighbouring bits so
+  // that it needs neither the magnitude nor the sign. It is one short for a negative value whose
+  // magnitude is a power of two; that bit is then shifted out and detected below. Bit 0 is forced
+  // so that -1 and 0 give a count of 31.
+  logic [31:0] change;
+  logic [4:0]  zeros;
+
+  assign change = {1'b0, value[31:2] ^ value[30:1], 1'b1};
+
   pbd_leading_zeros #(
     .WIDTH(32)
   ) u_leading_zeros (
-    .value({ones[31:1], 1'b1}),
+    .value(change),
     .count(zeros)
   );
 
-  // stage 1 register, coarse shift
-  logic [31:0] coarse;
+  // Stage 1 register. The count is held twice, so that the shifter and the exponent adder each
+  // have their own copy.
+  logic [31:0] magnitude_q;
+  logic [4:0]  shift_q;
   logic [4:0]  zeros_q;
-  logic        sign_q;
-  logic        zero_q;
+  logic [2:1]  sign_q;
+  logic [2:1]  zero_q;
   logic [7:0]  exponent_q;
 
   always_ff @(posedge clk) begin
-    coarse <= magnitude << {zeros[4:2], 2'b00};
+    magnitude_q <= magnitude;
+    shift_q <= zeros;
     zeros_q <= zeros;
-    sign_q <= sign;
-    zero_q <= value == '0;
+    sign_q[1] <= sign;
+    zero_q[1] <= value == '0;
     exponent_q <= exponent;
   end
 
-  // fine shift and rounding
+  // shift
   logic [31:0] normalized;
+
+  assign normalized = magnitude_q << shift_q;
+
+  // biased exponent E + 31 - zeros, and one more for a carry or a wrap
+  logic [8:0] biased;
+  logic [8:0] biased_next;
+
+  pbd_prefix_adder #(
+    .WIDTH(9)
+  ) u_biased (
+    .a({1'b0, exponent_q}),
+    .b({4'b0000, ~zeros_q}),
+    .carry_in(1'b0),
+    .sum(biased)
+  );
+
+  pbd_prefix_adder #(
+    .WIDTH(9)
+  ) u_biased_next (
+    .a({1'b0, exponent_q}),
+    .b({4'b0000, ~zeros_q}),
+    .carry_in(1'b1),
+    .sum(biased_next)
+  );
+
+  // stage 2 register, with the bits below the fraction reduced to guard and sticky
+  logic [23:0] kept_q;
+  logic        guard_q;
+  logic        sticky_q;
+  logic [7:0]  biased_q;
+  logic [7:0]  biased_next_q;
+  logic        infinite_q;
+  logic        infinite_next_q;
+  logic        underflow_q;
+
+  always_ff @(posedge clk) begin
+    kept_q <= normalized[31:8];
+    guard_q <= normalized[7];
+    sticky_q <= |normalized[6:0];
+    biased_q <= biased[7:0];
+    biased_next_q <= biased_next[7:0];
+    infinite_q <= biased >= 9'd255;
+    infinite_next_q <= biased_next >= 9'd255;
+    underflow_q <= biased == '0;
+    sign_q[2] <= sign_q[1];
+    zero_q[2] <= zero_q[1];
+  end
+
+  // rounding, to nearest even
   logic        wrapped;
   logic        round_up;
   logic        round_carry;
   logic [22:0] fraction;
 
-  assign normalized = coarse << zeros_q[1:0];
-  assign wrapped = ~normalized[31];
-  assign round_up = normalized[7] & (normalized[8] | (|normalized[6:0]));
-  assign round_carry = round_up & (&normalized[31:8]);
-  assign fraction = normalized[30:8] + 23'(round_up);
+  assign wrapped = ~kept_q[23];
+  assign round_up = guard_q & (kept_q[0] | sticky_q);
+  assign round_carry = round_up & (&kept_q);
 
-  // biased exponent, E + 31 - zeros, one more after a carry or a wrap
+  pbd_prefix_adder #(
+    .WIDTH(23)
+  ) u_round (
+    .a(kept_q[22:0]),
+    .b('0),
+    .carry_in(round_up),
+    .sum(fraction)
+  );
+
+  // exponent, one more after a carry or a wrap
   logic       step;
-  logic [8:0] biased;
-  logic [8:0] biased_next;
-  logic [8:0] biased_final;
+  logic [7:0] biased_final;
   logic       infinite;
+  logic       underflow;
 
   assign step = wrapped | round_carry;
-  assign biased = {1'b0, exponent_q} + {4'b0000, ~zeros_q};
-  assign biased_next = {1'b0, exponent_q} + {4'b0000, ~zeros_q} + 9'd1;
-  assign biased_final = step ? biased_next : biased;
-  assign infinite = step ? biased_next >= 9'd255 : biased >= 9'd255;
+  assign biased_final = step ? biased_next_q : biased_q;
+  assign infinite = step ? infinite_next_q : infinite_q;
+  assign underflow = underflow_q & ~step;
 
-  // stage 2 register, special values
+  // stage 3 register, special values
   always_ff @(posedge clk) begin
-    if (zero_q) begin
+    if (zero_q[2]) begin
       result <= '0;
     end else if (infinite) begin
-      result <= {sign_q, 8'hff, 23'd0};
-    end else if (biased_final == '0) begin
-      result <= {sign_q, 31'd0};
+      result <= {sign_q[2], 8'hff, 23'd0};
+    end else if (underflow) begin
+      result <= {sign_q[2], 31'd0};
     end else begin
-      result <= {sign_q, biased_final[7:0], fraction};
+      result <= {sign_q[2], biased_final, fraction};
     end
   end
 

@@ -16,7 +16,7 @@ module pbd_predict #(
   input  logic [7:0][7:0]        block_exponent,
   input  logic [4:0]             block_slot,
   input  logic [26:0]            block_addr,
-  // the same beats with values in FP32, five cycles later
+  // the same beats with values in FP32, seven cycles later
   output logic                   float_valid,
   output logic [LANES-1:0]       float_en,
   output logic [LANES-1:0][2:0]  float_plane,
@@ -29,7 +29,7 @@ module pbd_predict #(
   output logic [26:0]            float_addr
 );
 
-  localparam int STAGES = 5;
+  localparam int STAGES = 7;
 
   // plane exponent of each lane
   logic [LANES-1:0][7:0] lane_exponent;
@@ -51,7 +51,7 @@ module pbd_predict #(
   logic [STAGES:1][4:0]             slot_q;
   logic [STAGES:1][26:0]            addr_q;
   logic [2:1]                       start_q;
-  logic [3:1][LANES-1:0][7:0]       exponent_q;
+  logic [4:1][LANES-1:0][7:0]       exponent_q;
   logic [LANES-1:0][2:0]            lane_row;
 
   always_comb begin
@@ -78,10 +78,10 @@ module pbd_predict #(
     slot_q <= {slot_q[STAGES-1:1], block_slot};
     addr_q <= {addr_q[STAGES-1:1], block_addr};
     start_q <= {start_q[1], lane_valid && beat_block_start};
-    exponent_q <= {exponent_q[2:1], lane_exponent};
+    exponent_q <= {exponent_q[3:1], lane_exponent};
   end
 
-  // prefix sums of the beat, stages 1 and 2
+  // prefix sums of the beat, stages 1 to 3
   logic [LANES-1:0][31:0] lane_sum;
   logic [7:0][31:0]       plane_total;
 
@@ -93,42 +93,97 @@ module pbd_predict #(
     .lane_en(lane_en),
     .lane_plane(lane_plane),
     .lane_residual(lane_residual),
-    .registered_plane(plane_q[1]),
+    .registered_plane(plane_q[2]),
     .lane_sum(lane_sum),
     .plane_total(plane_total)
   );
 
-  // running bases, the only one-cycle loop
-  logic [7:0][31:0] base;
-  logic [7:0][31:0] base_start;
-
-  always_comb begin
-    for (int plane = 0; plane < 8; plane++) begin
-      base_start[plane] = start_q[2] ? '0 : base[plane];
-    end
-  end
+  // Every byte of every base has its own copy of the block start, so that no select net in the
+  // loop fans out further than eight bits.
+  logic [7:0][3:0] restart;
 
   always_ff @(posedge clk) begin
-    for (int plane = 0; plane < 8; plane++) begin
-      base[plane] <= base_start[plane] + plane_total[plane];
+    restart <= {32{start_q[2]}};
+  end
+
+  // running bases, the only one-cycle loop, with the block start applied after the add
+  logic [7:0][31:0] base;
+  logic [7:0][31:0] base_sum;
+
+  for (genvar plane = 0; plane < 8; plane++) begin : g_base
+    pbd_prefix_adder #(
+      .WIDTH(32)
+    ) u_add (
+      .a(base[plane]),
+      .b(plane_total[plane]),
+      .carry_in(1'b0),
+      .sum(base_sum[plane])
+    );
+
+    for (genvar part = 0; part < 4; part++) begin : g_byte
+      always_ff @(posedge clk) begin
+        base[plane][8 * part +: 8] <= restart[plane][part] ? plane_total[plane][8 * part +: 8] : base_sum[plane][8 * part +: 8];
+      end
     end
   end
 
-  // lane values, stage 3
-  logic [LANES-1:0][31:0] value_q;
+  // one-hot base select of each lane, empty at a block start, copied per byte like the start
+  logic [LANES-1:0][3:0][7:0] base_select;
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      value_q[lane] <= base_start[plane_q[2][lane]] + lane_sum[lane];
+      for (int part = 0; part < 4; part++) begin
+        for (int plane = 0; plane < 8; plane++) begin
+          base_select[lane][part][plane] <= !start_q[2] && plane_q[2][lane] == 3'(plane);
+        end
+      end
     end
   end
 
-  // FP32, stages 4 and 5
+  // lane values, stage 4
+  logic [LANES-1:0][31:0] lane_base;
+  logic [LANES-1:0][31:0] value;
+  logic [LANES-1:0][31:0] value_q;
+
+  always_comb begin
+    lane_base = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int part = 0; part < 4; part++) begin
+        for (int plane = 0; plane < 8; plane++) begin
+          lane_base[lane][8 * part +: 8] = lane_base[lane][8 * part +: 8] | (base[plane][8 * part +: 8] & {8{base_select[lane][part][plane]}});
+        end
+      end
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_value
+    pbd_prefix_adder #(
+      .WIDTH(32)
+    ) u_add (
+      .a(lane_base[lane]),
+      .b(lane_sum[lane]),
+      .carry_in(1'b0),
+      .sum(value[lane])
+    );
+  end
+
+  // The sign is held twice, so that the 32 magnitude selects of a lane have a register of their own.
+  logic [LANES-1:0] negative_q;
+
+  always_ff @(posedge clk) begin
+    value_q <= value;
+    for (int lane = 0; lane < LANES; lane++) begin
+      negative_q[lane] <= value[lane][31];
+    end
+  end
+
+  // FP32, stages 5 to 7
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     pbd_normalize u_normalize (
       .clk(clk),
       .value(value_q[lane]),
-      .exponent(exponent_q[3][lane]),
+      .negative(negative_q[lane]),
+      .exponent(exponent_q[4][lane]),
       .result(lane_float[lane])
     );
   end

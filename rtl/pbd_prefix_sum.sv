@@ -6,7 +6,7 @@ module pbd_prefix_sum #(
   input  logic [LANES-1:0]       lane_en,
   input  logic [LANES-1:0][2:0]  lane_plane,
   input  logic [LANES-1:0][31:0] lane_residual,
-  // lane planes of the beat one cycle later, from the tag pipeline
+  // lane planes of the beat two cycles later, from the tag pipeline
   input  logic [LANES-1:0][2:0]  registered_plane,
   output logic [LANES-1:0][31:0] lane_sum,
   output logic [7:0][31:0]       plane_total
@@ -34,7 +34,17 @@ module pbd_prefix_sum #(
     end
   end
 
-  // masked operands, compressor trees, stage 1 register and one carry-propagate adder per lane
+  // Stage 1 register. The plane compares get a stage of their own, so that the tree stage starts
+  // with its masks in registers.
+  logic [LANES-1:0][31:0] residual_q;
+  logic [2:1][LANES-1:0]  last_q;
+
+  always_ff @(posedge clk) begin
+    residual_q <= lane_residual;
+    last_q <= {last_q[1], last};
+  end
+
+  // masked operands, compressor trees, stage 2 register and one carry-propagate adder per lane
   logic [LANES-1:0][31:0] prefix;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -42,21 +52,29 @@ module pbd_prefix_sum #(
 
     if (lane == 0) begin : g_first
       always_ff @(posedge clk) begin
-        sum_q <= lane_residual[0];
+        sum_q <= residual_q[0];
       end
 
       assign prefix[0] = sum_q;
     end else begin : g_tree
-      logic [lane:0][31:0] operand;
-      logic [31:0]         tree_sum;
-      logic [31:1]         tree_carry;
-      logic [31:1]         carry_q;
+      logic [3:0][lane-1:0] same_q;
+      logic [lane:0][31:0]  operand;
+      logic [31:0]          tree_sum;
+      logic [31:1]          tree_carry;
+      logic [31:1]          carry_q;
 
-      for (genvar other = 0; other < lane; other++) begin : g_operand
-        assign operand[other] = lane_residual[other] & {32{same[lane][other]}};
+      // a copy of the masks for every byte of the operands
+      always_ff @(posedge clk) begin
+        same_q <= {4{same[lane][lane-1:0]}};
       end
 
-      assign operand[lane] = lane_residual[lane];
+      for (genvar other = 0; other < lane; other++) begin : g_operand
+        for (genvar part = 0; part < 4; part++) begin : g_byte
+          assign operand[other][8 * part +: 8] = residual_q[other][8 * part +: 8] & {8{same_q[part][other]}};
+        end
+      end
+
+      assign operand[lane] = residual_q[lane];
 
       pbd_carry_save_tree #(
         .OPERANDS(lane + 1),
@@ -72,14 +90,15 @@ module pbd_prefix_sum #(
         carry_q <= tree_carry;
       end
 
-      assign prefix[lane] = sum_q + {carry_q, 1'b0};
+      pbd_prefix_adder #(
+        .WIDTH(32)
+      ) u_add (
+        .a(sum_q),
+        .b({carry_q, 1'b0}),
+        .carry_in(1'b0),
+        .sum(prefix[lane])
+      );
     end
-  end
-
-  logic [LANES-1:0] last_q;
-
-  always_ff @(posedge clk) begin
-    last_q <= last;
   end
 
   // plane totals, a one-hot select of the last lanes
@@ -89,12 +108,12 @@ module pbd_prefix_sum #(
     total = '0;
     for (int plane = 0; plane < 8; plane++) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        total[plane] = total[plane] | (prefix[lane] & {32{last_q[lane] && registered_plane[lane] == 3'(plane)}});
+        total[plane] = total[plane] | (prefix[lane] & {32{last_q[2][lane] && registered_plane[lane] == 3'(plane)}});
       end
     end
   end
 
-  // stage 2 register
+  // stage 3 register
   always_ff @(posedge clk) begin
     lane_sum <= prefix;
     plane_total <= total;

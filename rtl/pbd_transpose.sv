@@ -33,7 +33,7 @@ module pbd_transpose #(
   localparam int BANKS = (LANES + 7) / 8;
 
   // Four buffers, one per group of a block, keep decode at a vertex a cycle. A credit returns to the
-  // unpacker about 27 cycles after it was taken, 22 of them from a group's first beat here to its
+  // unpacker about 29 cycles after it was taken, 24 of them from a group's first beat here to its
   // release, and two buffers would cover only 16 of those cycles.
   // A group goes to buffer group % BUFFERS, the low group bits for BUFFERS of 2 or 4. Every block sends
   // its four groups in order, even those without active planes, so the buffers fill and drain in turn
