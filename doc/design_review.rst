@@ -3,15 +3,17 @@ pbd design review
 =================
 
 The plan was reviewed twice before design work, each time from the
-requirements and the plan alone, by working concrete cases through it. Each
-finding below gives the failing case, its severity, the fix or the reason
-for none, and the run or check that covers it. The specification carries
-all fixes. A finding is serious when it returns wrong data, loses a transfer
-or misses a target, and moderate when it gives a wrong figure or leaves a
-rule open.
+requirements and the plan alone, by working concrete cases through it. A
+change of the architecture made during the design is recorded in the same
+form after them. Each finding gives the failing case, its severity, the fix
+or the reason for none, and the run or check that covers it. The
+specification carries all fixes. A finding is serious when it returns wrong
+data, loses a transfer or misses a target, and moderate when it gives a
+wrong figure or leaves a rule open.
 
-Bench runs are named by their plusargs. None of the runs or checks listed
-exists yet, so each is marked planned.
+Bench runs are named by their plusargs. Every run named below exists and
+passes on the RTL of commit 7cb200b. Covers that have not run yet are marked
+planned.
 
 First review
 ============
@@ -35,12 +37,14 @@ First review
        sent on decode-done read the previous block's vertex 31.
      - Serious
      - A block claims its slot at least two edges before its first store
-       write (three with the spare stage E6). Ready and decode-done follow
-       the edge at which the last vertex enters the macros.
-     - ``+test=redecode`` fetches the old block in each cycle around the claim
-       and first write of a re-decode. ``+test=races`` fetches (A, 31) on
-       decode-done while another slot of the bank is fetched in each cycle.
-       Both planned.
+       write (three if the spare address stage were built). Ready and
+       decode-done follow the edge at which the last vertex enters the
+       macros.
+     - ``+test=redecode`` fetches the old block in each cycle around the
+       claim and first write of a re-decode, and fetches (A, 31) on A's
+       decode-done while bursts of fetches on another slot of the bank hold
+       A's writes back. ``+test=slots`` also runs decode writes against
+       fetch reads on one bank.
    * - R2
      - ``hresetn`` is released synchronously, and the AHB master drives its
        first address phase at once. A two-flop synchronizer would hold the
@@ -49,8 +53,8 @@ First review
      - Serious
      - ``hresetn`` is timed as an ``hclk`` input and applied directly.
        ``rst_n`` keeps its synchronizer.
-     - ``+test=fabric_reset``, a write and a read in the first cycle after
-       the release (planned).
+     - ``+test=fabric_reset``, a write and a read of CTRL in the first
+       ``hclk`` cycle after the release.
    * - R3
      - Twelve line reads are outstanding when ``rst_n`` falls, and the reset
        clears the request-tag FIFO. After the release the old block's line 1
@@ -61,9 +65,9 @@ First review
        stops new decode commands, STATUS.L2_IDLE shows that no read is
        outstanding, and ``rst_n`` is asserted only then. A reset with reads
        outstanding is outside the specification.
-     - ``+test=core_reset``, a reset in mid-traffic after the link is drained
-       by STOP, then a decode and a fetch in the first cycle after the
-       release. ``+test=stop_idle``. Both planned.
+     - ``+test=core_reset``, two resets in mid-traffic after STOP has
+       drained the link, with a decode and fetches offered across the
+       release. ``+test=stop`` checks when L2_IDLE may read 1.
    * - R4
      - Software writes STOP = 1 and ``rst_n`` pulses alone. The core's copy
        returns to 0 while CTRL still reads 1, and nothing sends it again.
@@ -72,9 +76,9 @@ First review
      - Serious
      - The fabric side sends all control registers again when the core
        leaves reset, and sends the defaults after a fabric reset.
-     - ``+test=core_reset`` and ``+test=fabric_reset``, each reset alone,
-       then a register read and traffic that shows the core running on the
-       value read (planned).
+     - ``+test=core_reset`` (STOP set before the reset reads back as 1 and
+       holds decodes off after it) and ``+test=fabric_reset`` (STOP set,
+       then a fabric reset, after which decodes run on the default).
    * - R5
      - Eight planes, blocks back to back, L2 latency 60 cycles. A block's
        data lines can be requested only after its header returns, so its
@@ -85,8 +89,8 @@ First review
      - The descriptor queue has 8 entries. Line 0 is requested when the
        command is accepted and read once, with its upper 128 bits kept in
        the entry. This covers an L2 latency of up to about 80 cycles.
-     - ``+test=workload`` with an L2 latency of 80 cycles prints a decode
-       rate of at least 1.0 (planned).
+     - ``+test=workload`` with an L2 latency of 80 cycles prints
+       ``FIGURE decode_vertices_per_cycle 1.000``.
    * - R6
      - With all planes at 32 bits a block is 8,320 bits in 33 lines, so one
        line a cycle gives 0.97 vertices a cycle, and 0.94 if line 0 is read
@@ -98,25 +102,28 @@ First review
        blocks of 32 lines or fewer. Line 0 is read once, and at a block start
        the unpacker loads the entry's line 0 bits together with line 1
        through a one-line read-ahead register.
-     - ``+test=workload`` with 32-line blocks and lengths near 31 bits prints
-       at least 1.0. ``+test=wide`` checks 32/33 on 33-line blocks. Both
-       planned.
+     - ``+test=workload``, on blocks of 244 to 252 bits of lengths in at
+       most 32 lines, prints 1.000. ``+test=wide`` requires 32/33 to 1 on
+       33-line blocks and measures 0.980.
    * - R7
      - ``vx_ready`` drops for two cycles while hits are in flight, and a hit
        accepted at E0 transfers at E7, so the latency figure reads 7.
      - Moderate
      - The limit of 6 applies to hits with ``vx_ready`` high from acceptance
        to transfer. A wait in the output queue is queueing, not latency.
-     - Every run checks each such hit and prints its largest.
-       ``+test=backpressure`` drives ``vx_ready`` at random. Planned.
+     - Every run checks each hit with ``vx_ready`` high from acceptance to
+       transfer and no back-pressured fetch ahead of it, and prints its
+       largest, 5 in every run. ``+test=backpressure`` drops ``vx_ready``
+       while hits are in flight. A hit queued behind a vertex held by
+       earlier back-pressure, which can take 6, is not timed yet.
    * - R8
      - M6 and M8 both run horizontally. Without M7 straps the mesh meets the
        lower grid only where straps cross, with vias on reserved M7 tracks.
      - Moderate
      - M7 straps, only between the reserved bands, join M6 to M8. No supply
        shape or via lies in a band.
-     - The floorplan check finds no block shape in a band, and the sign-off
-       grid check passes (planned).
+     - ``make check-floorplan`` finds no supply shape or via in a band. The
+       grid check of the full sign-off is planned.
    * - R9
      - The specified macro power is added to each macro's Liberty power, so
        the drop analysis sees about 7 mW per 256x128 macro and 8 mW per
@@ -126,7 +133,7 @@ First review
        figures for both shapes, so the specified power is applied in full
        on top of it. The drop is then judged on at least the required power,
        about 30 mW more in all, and the grid is sized for that.
-     - The IR-drop check of each full sign-off run (planned).
+     - The IR-drop check of the full sign-off (planned).
    * - R10
      - The locked cell limit of 100,000 lets synthesis reach about 150,000
        logic cells, three times the estimate, before the size check fails.
@@ -136,7 +143,8 @@ First review
        estimate. The count at the first synthesis is recorded against
        50,000, ``LANES`` is set from it, and utilization is held by the
        fixed outline.
-     - The cell count in the run table at each synthesis (planned).
+     - The run table records 65,006 cells at the first synthesis and 72,625
+       at commit 7cb200b, under the limit of 100,000. ``LANES`` stays 8.
 
 Second review
 =============
@@ -161,8 +169,8 @@ Second review
      - A block's last write sets ready only if no later block has claimed
        the slot, and no flush or claim of the same address has cleared the
        entry, since its claim. B becomes ready at its last write.
-     - ``+test=redecode``, back-to-back decodes into one slot with fetches
-       of both addresses in each cycle (planned).
+     - ``+test=slots``, back-to-back decodes into one slot with fetches of
+       both addresses in each cycle, and ``+test=redecode``.
    * - R12
      - STOP is written while a command waits in the descriptor queue for its
        data-line requests. L2_IDLE can read 1 because no read happens to be
@@ -175,8 +183,11 @@ Second review
        and the outstanding reads are all empty. A CTRL write clears the
        reported status at once, and only a status sent after the core
        applied the write sets it again.
-     - ``+test=stop_idle``, STOP written with commands queued and reads in
-       flight, checking that no request follows L2_IDLE = 1 (planned).
+     - ``+test=stop``, STOP written with more commands than descriptors and
+       the L2 request port held, then reads let out slowly. Every STATUS read
+       fails the run if L2_IDLE is 1 while a read is outstanding or a queued
+       block has lines still to request, and L2_IDLE must read 0 in the
+       transfer right after STOP is written.
    * - R13
      - The plan normalized with the plane exponent without saying whether
        the byte is biased, how values wider than 24 bits round, or what
@@ -186,9 +197,9 @@ Second review
      - The result is V x 2\ :sup:`E-127`, rounded to nearest even at 24
        bits. Overflow gives infinity with the sign, underflow (only V = ±1
        at E = 0) gives zero with the sign, and V = 0 gives +0.0.
-     - ``+test=random`` with exponents over 0 to 255 and values that round,
-       overflow and underflow. ``+test=headers`` with exponents 0 and 255
-       and full-range values. Both planned.
+     - ``+test=random`` (seeds 1 and 2) with exponents over 0 to 255.
+       ``+test=header`` with values that round, overflow and underflow at
+       exponents 0, 1, 127, 254 and 255.
    * - R14
      - ``vx_ready`` is low and the output queue is full, so a hit that has
        been compared waits before its bank read. A re-decode meanwhile
@@ -199,9 +210,10 @@ Second review
        the compare, and ``tl_fet_ready`` is high only while fewer than six
        fetches are outstanding. Nothing stalls between the compare and the
        bank read.
-     - ``+test=backpressure`` with fetches at full rate and ``vx_ready`` at
-       random, and ``+test=redecode`` with ``vx_ready`` held low across a
-       re-decode. Both planned.
+     - ``+test=backpressure``, fetches with ``vx_ready`` dropped at random
+       and held low until the output queue fills, and ``+test=random``,
+       re-decodes under vertex back-pressure. A re-decode with ``vx_ready``
+       held low throughout is still planned.
    * - R15
      - Routing blockages that keep the block's wires out of the reserved M7
        bands are written into the hand-off abstract as obstructions. The chip
@@ -209,8 +221,9 @@ Second review
      - Serious
      - The blockages exist only while the block is routed. The abstract
        obstructs M7 outside the bands and leaves the bands open.
-     - A check of the hand-off LEF that the bands are open, and the
-       floorplan check (planned).
+     - ``make check-abstract`` at hand-off (planned), with
+       ``make check-abstract-bad`` as its bad case. ``make check-floorplan``
+       finds no block shape in a band.
    * - R16
      - Software sets STOP, waits for L2_IDLE and pulses ``rst_n``. The
        core's STOP returns to 0, and the next decode command is accepted
@@ -220,6 +233,31 @@ Second review
      - ``tl_dec_ready``, ``tl_fet_ready`` and ``l2_rsp_ready`` stay low
        after a core reset until the control registers have been received
        again.
-     - ``+test=core_reset``, a decode offered from the first cycle after the
-       release, accepted only after CORE_RESET reads 0 and STOP is cleared
-       (planned).
+     - ``+test=core_reset``, a decode offered across the release and
+       accepted only after CORE_RESET reads 0 and STOP is cleared.
+
+Change during design
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R17
+     - The decode back was built with two transpose buffers, as planned. The
+       unpacker takes a credit at a group's first beat and gets it back when
+       the store has accepted the group's eighth vertex, about 27 cycles
+       later (about 29 since prediction takes 7 cycles). Two buffers cover
+       16 cycles of that loop. At 8 lanes with every plane active, decode
+       measured 0.70 vertex per cycle with the credit counted at once and
+       0.60 with the cycles through the unpacker, against the required 1.0
+       (run record r01, transpose buffers against the credit loop).
+     - Serious
+     - Four buffers, one for each group of a block (8,192 flops), and four
+       credits in the unpacker. They cover 32 cycles of the loop.
+     - ``+test=workload`` prints ``FIGURE decode_vertices_per_cycle 1.000``.

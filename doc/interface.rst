@@ -325,7 +325,7 @@ counts for the figure when ``vx_ready`` is high at every edge after the
 accepting edge up to and including the transfer edge. Misses are not counted.
 
 Each run prints the largest counted latency as
-``FIGURE hit_latency_cycles <n>``, and the limit is 6. The planned pipeline
+``FIGURE hit_latency_cycles <n>``, and the limit is 6. The fetch pipeline
 gives 5, and 6 when a vertex held by earlier back-pressure is still queued
 ahead.
 
@@ -450,13 +450,28 @@ Resets
 Core reset alone
 ----------------
 
-``rst_n`` passes through two ``clk`` flops. The ready and valid outputs of
-the L2, tiler and vertex ports fall at the third or fourth ``clk`` edge after
-``rst_n`` falls, and the logic behind them enters reset one edge later, so no
-transfer is accepted at an edge at which that logic is in reset. A vertex or
-decode-done delivered before the outputs fall is correct. Accepted
-commands without their decode-done and accepted fetches without their
-vertex are then dropped, and no response for them appears later.
+``rst_n`` passes a two-flop synchronizer on ``clk``, then a port stage and
+a core stage. The port stage closes the ready outputs one edge before the
+logic behind them is reset, so no port accepts a transfer on an edge at
+which its logic is reset. Counted as the testbench samples the ports, with
+``rst_n`` first sampled low at edge 1, the outputs are low as follows.
+
+.. list-table:: Outputs in a core reset
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Outputs
+     - Low from edge
+   * - ``tl_dec_ready``, ``tl_fet_ready``, ``l2_rsp_ready``
+     - 5
+   * - ``tl_done_valid``, ``l2_req_valid``, ``vx_valid``
+     - 6
+
+The logic behind the ports is reset from edge 5 on. A transfer at an edge
+before the ready output falls is taken, and a vertex or decode-done
+delivered before the valid output falls is correct. Accepted commands
+without their decode-done and accepted fetches without their vertex are
+then dropped, and no response for them appears later.
 
 Because the L2 is not reset with pbd, ``rst_n`` is asserted only while
 STATUS.L2_IDLE reads 1. A core reset with L2 reads outstanding is outside

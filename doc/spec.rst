@@ -13,9 +13,11 @@ a 256-bit request and return link, and a 32-bit AHB-Lite port on the fabric
 clock holds control, status and counters. The GPU has four copies of the
 block, one per shader cluster.
 
-The block is implemented flat in ASAP7 as one level named ``pbd``, with about
-50,000 standard-cell instances (estimate) and ten SRAM macros. The ports and
-registers are specified in the interface document.
+The block is implemented flat in ASAP7 as one level named ``pbd``, with ten
+SRAM macros. The synthesis of commit 7cb200b has 72,625 standard cells, of
+which 23,582 are registers. The ports and registers are specified in the
+interface document, and the testbench, the checks and their results in the
+verification document.
 
 .. list-table:: Targets
    :header-rows: 1
@@ -142,7 +144,7 @@ Decode rate and LANES
 =====================
 
 The parameter ``LANES`` is the number of residuals decoded per cycle. It is
-legal from 6 to 10 and planned at 8, and it sets the width of the unpacker,
+legal from 6 to 10 and set at 8, and it sets the width of the unpacker,
 the prediction stage and the transpose writes. One cycle of the unpacker
 output (a beat) carries up to ``LANES`` residuals of one group. A beat never
 spans two groups or two blocks. Where ``LANES`` is not 8 a beat can hold the
@@ -159,8 +161,8 @@ rate is
    32 / max(32, 4 beats, *n*), with beats = max(1, ceil(8\ *P* / ``LANES``)).
 
 With all eight planes active and ``LANES`` dividing 64 this is
-min(``LANES``/8, 32/*n*). At the planned 8 lanes the rate is 1.0 for any
-block of 32 lines or fewer and 32/33 (0.970) for the 33-line block. Where
+min(``LANES``/8, 32/*n*). At 8 lanes the rate is 1.0 for any block of 32
+lines or fewer and 32/33 (0.970) for the 33-line block. Where
 ``LANES`` does not divide 64 the last beat of each group is partly empty, and
 the unpacker gives 8 / ceil(64 / ``LANES``) of a vertex per cycle.
 
@@ -243,20 +245,20 @@ stall.
        (word) and fine (bit) shifts are separate stages. At a block start
        the entry's 128 bits of line 0 and line 1 load in one cycle, so the
        jump over the previous block's padding costs no cycle.
-     - Window 512 bits, read-ahead 256 bits. Transpose credits, 2.
+     - Window 512 bits, read-ahead 256 bits. Transpose credits, 4.
    * - Prediction reversal (``u_back/u_predict``)
      - Per-lane prefix sums of the lanes of the same plane (compressor trees
        and one carry-propagate adder a lane), eight per-plane running bases,
-       and FP32 normalization in two stages per lane (``pbd_normalize``).
-       Fixed latency, no stall.
+       and FP32 normalization in three stages per lane (``pbd_normalize``).
+       Fixed latency of 7 cycles, no stall.
      - None.
    * - Transpose (``u_back/u_transpose``)
-     - Two buffers of 8 vertices x 8 planes x 32 bits in flops (4,096
-       flops), buffer = group mod 2, written by the lane tags, rows
-       clock-gated. Reads one 256-bit vertex a cycle in order with inactive
-       planes forced to +0.0, and returns a credit to the unpacker when the
-       store has accepted a buffer's eight vertices.
-     - 2 buffers of 8 vertices.
+     - Four buffers of 8 vertices x 8 planes x 32 bits in flops (8,192
+       flops), one for each group of a block, written by the lane tags, each
+       32-bit word clock-gated. Reads one 256-bit vertex a cycle in order with
+       inactive planes forced to +0.0, and returns a credit to the unpacker
+       when the store has accepted a buffer's eight vertices.
+     - 4 buffers of 8 vertices.
    * - Decoded-block store (``u_store``)
      - 32 slots of 32 vertices in four banks, a fully associative tag array
        of 32 entries (27-bit address, valid, ready), write arbitration and
@@ -265,7 +267,7 @@ stall.
    * - Fetch path (``u_store``)
      - Request register, tag compare, bank read, bank select, vertex output
        queue and the vertex port.
-     - Vertex output queue, 6 entries.
+     - Vertex output register and five queue entries, six in all.
    * - Register block (``u_regs`` on ``hclk``, ``u_ctrl`` on ``clk``)
      - AHB-Lite slave, control, status and counters, and the crossings
        between the clocks.
@@ -275,17 +277,81 @@ Prediction
 ----------
 
 Each plane has a separate 32-bit running base, updated as
-base[*p*] += the total of this beat's lanes of plane *p*. The loop is one
-32-bit add with a clear at the block start, and it has no plane select in it.
-A lane's value is the base of its plane before the beat plus the prefix sum
-of the beat's lanes of the same plane up to and including that lane. The
-lane picks its plane's base in the stage after the loop, so the fan-out to
-the lane adders is outside the loop.
+base[*p*] += the total of this beat's lanes of plane *p*. This is the only
+one-cycle loop in the block, and it has no plane select in it. A lane's
+value is the base of its plane before the beat plus the prefix sum of the
+beat's lanes of the same plane up to and including that lane. The lane
+picks its plane's base through a registered one-hot select in the next
+stage, so the fan-out to the lane adders is outside the loop.
+
+The block-start clear is applied after the add. At the first beat of a
+block the base loads the beat's plane total in place of base plus total,
+and the lane selects are empty, so every lane adds zero. The start is held
+in one register copy per byte of each base (32 copies), so that no select
+net in the loop drives more than eight bits.
+
+.. list-table:: Prediction stages
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Registered at its end
+   * - 1
+     - Residuals, and the plane compares of each lane against the others
+       (the operand masks and the last lane of each plane).
+   * - 2
+     - Sum and carry of each lane's carry-save compressor tree.
+   * - 3
+     - Lane prefix sums, each from one carry-propagate adder, and the eight
+       plane totals.
+   * - 4
+     - Lane values (lane base plus prefix sum). The running bases update at
+       the same edge.
+   * - 5
+     - Magnitude, and beside it the leading-zero count, with the sign and
+       the plane exponent.
+   * - 6
+     - Normalized magnitude shifted left by the count, kept as 24 bits with
+       guard and sticky, and the biased exponent and the exponent one above.
+   * - 7
+     - FP32 result after rounding to nearest even, with infinity, signed
+       zero and +0.0 applied.
+
+The latency from the lane stream to the FP32 lanes is therefore 7 cycles,
+and all tags travel alongside. The leading-zero count of stage 5 does not
+wait for the magnitude. It is taken from the differences of neighbouring
+bits of the value, which gives the count of the ones' complement. For a
+negative value whose magnitude is a power of two that count is one too
+large, so the single set bit is shifted out. Stage 7 detects the empty
+significand and takes the exponent one above.
+
+The base, lane and normalize adders are Sklansky parallel-prefix adders
+whose nodes are kept through synthesis, because synthesis otherwise rebuilds
+a written-out carry network as a ripple chain wherever the cycle seems to
+have room. The leading-zero count is a tree with its nodes kept for the
+same reason.
 
 The lane prefix sums and the header length sum are carry-save compressor
 trees with one carry-propagate adder at the end, the form surveyed in
 *Accelerating Population Count with a Hardware Co-Processor for MicroBlaze*,
 section 3.2 (Hardware Implementations of Population Count).
+
+Transpose buffers
+-----------------
+
+The unpacker takes a credit at the first beat of each group, and the
+transpose returns it when the store has accepted that group's eighth
+vertex. A credit comes back about 29 cycles after it is taken. Of these, 24
+run from the group's first beat to its release, one counts the release, and
+four more pass through the unpacker before the credit can be used. At one
+vertex a cycle a group takes 8 cycles, so *N* buffers keep that rate only
+while 8\ *N* cycles cover the loop. Four buffers cover 32 cycles, 3 more
+than the loop. Two buffers, as first built, cover 16. With them decode
+measured 0.70 vertex per cycle with the credit counted at once, and 0.60
+with the cycles through the unpacker, when the loop was about 27 cycles.
+Group *g* of a block goes to buffer *g*, and every block sends its four
+groups in order, including groups without an active plane, so the buffers
+fill and drain in turn.
 
 Store and fetch rules
 ---------------------
@@ -324,10 +390,11 @@ before the compare, and ``tl_fet_ready`` is high only while fewer than six
 fetches are outstanding. Nothing stalls between the compare and the bank
 read.
 
-Six entries is the smallest queue that sustains one fetch a cycle. A fetch
-holds its entry from E0 to E5, and the admission decision is registered one
-edge ahead. A deeper queue would let a backlog left by back-pressure persist
-at full rate.
+The vertex output queue holds six vertices, the vertex output register and
+five entries behind it. Six places is the least that sustains one fetch a
+cycle, because a fetch holds its place from E0 to E5 and the admission
+decision is registered one edge ahead. A deeper queue would let a backlog
+left by back-pressure persist at full rate.
 
 Hit latency
 -----------
@@ -347,7 +414,7 @@ interface document.
      - Fetch accepted into the request register
      - West edge
    * - E1
-     - 32-bit hit vector from the tag compare
+     - Hit and encoded slot from the tag compare
      - Beside the tag array
    * - E2
      - Bank address and chip enable sampled by the macro pair
@@ -356,22 +423,19 @@ interface document.
      - 256-bit read data in the bank output register
      - Pair channel
    * - E4
-     - Bank select into the vertex output queue (``vx_valid`` high)
+     - Bank select into the vertex output register (``vx_valid`` high)
      - Gap between pairs 1 and 2
    * - E5
      - Transfer on the vertex port when ``vx_ready`` is high
      - South edge
-   * - E6
-     - Spare (an address register beside each pair)
-     - Pair channels
 
-The planned pipeline gives 5 edges, and 6 when a vertex left by earlier
-back-pressure is still in the queue ahead, within the limit of 6. The spare
-stage E6 is for the case where the path from the hit vector to the farthest
-pair does not close. Taking it adds an edge to both figures, which puts the
-case after back-pressure at 7, and moves the claim to three edges before the
-first write. It is therefore an architecture change that needs a new
-review.
+A hit takes five edges, and six when a vertex left by earlier back-pressure
+is still in the queue ahead, within the limit of 6. A spare stage (an
+address register beside each pair) was kept in the plan for the case where
+the path from the tag compare to the farthest pair does not close. It is not
+built. Taking it would add an edge to both figures, which puts the case
+after back-pressure at 7, and would move the claim to three edges before the
+first write, so it is an architecture change that needs a new review.
 
 Memories
 ========
@@ -467,19 +531,19 @@ The modes are ``func``, with ``scan_en`` held at 0 by case analysis, and
 
 The two clocks are asynchronous. Control crosses to the core through a
 request and acknowledge handshake with held data. Status and counters cross
-back the same way, sent continually, and the core reset reaches the fabric
-side through a two-flop synchronizer. Every path between the clocks ends at
-a synchronizer or at held handshake data, and is bounded by a maximum delay
-of one core period (0.943 ns), which also bounds ``rst_n`` to its
-synchronizer. Each handshake recovers from a reset of either side alone. The
+back the same way, sent continually, and the core's ports-open state, shown
+as STATUS.CORE_RESET, reaches the fabric side through a two-flop
+synchronizer. Every path between the clocks ends at a synchronizer or at
+held handshake data, and is bounded by a maximum delay of one core period
+(0.943 ns), which also bounds ``rst_n`` to its synchronizer. Each handshake recovers from a reset of either side alone. The
 sender starts a transfer only while its request and the synchronized
 acknowledge agree, and a receiver leaving reset takes a request that is
 already pending.
 
 Clock gates are ``pbd_clock_gate`` instances (``ICGx1``) with their test
 enable on ``scan_en``. They gate wide registers that load in parts or
-seldom, such as the transpose rows, the descriptor entries and the block
-fields in the unpacker.
+seldom, such as each 32-bit word of the transpose buffers, the descriptor
+entries and the block fields in the unpacker.
 
 Resets
 ======
@@ -488,16 +552,18 @@ Both resets act synchronously, and the two domains can be reset alone or
 together. The port-level behaviour of each reset is specified in the
 interface document.
 
-``rst_n`` is asynchronous to ``clk`` and passes through ``pbd_reset_sync``
-(two flops without a reset) to ``core_reset``, active high. The ready and
-valid outputs of the tiler, L2 and vertex ports are cleared by
-``core_reset`` itself. The rest of the core resets from ``core_reset``
-registered once more, so it enters reset one edge after those outputs have
-fallen. A transfer that completes at the edge where a ready output falls is
-taken by logic still out of reset, and then dropped with the rest of the work
-in flight. No port accepts a transfer at an edge where the logic behind it is
-in reset. ``rst_n`` is held low for at least eight ``clk`` cycles, so that
-the ports have closed and the logic has been reset before the release.
+``rst_n`` is asynchronous to ``clk``. In ``pbd_reset_sync`` it passes a
+two-flop synchronizer and then two more flops, a port stage and a core
+stage, none of them with a reset. The port stage closes the ready outputs
+of the tiler, L2 and vertex ports. The core stage, one edge later, is the
+synchronous reset of all core logic, including the valid outputs. The ready
+outputs are therefore already low at the first edge at which the logic
+behind them is reset, so no port accepts a transfer at an edge at which its
+logic is reset. A transfer taken just before is dropped with the rest of
+the work in flight. The edges at which the outputs fall are given in the
+interface document. ``rst_n`` is held low for at least eight ``clk``
+cycles, so that the ports have closed and the logic has been reset before
+the release.
 
 A core reset clears the tags, all queues and pipelines, the counters and the
 core's copy of the control registers. The L2 serves four blocks and is not
@@ -542,35 +608,39 @@ Size
      - 8 x 16.72 x 84.0 = 11,236 um\ :sup:`2`
    * - Staging macros
      - 2 x 33.25 x 46.8 = 3,112 um\ :sup:`2`
-   * - Standard cells (estimate)
-     - About 50,000 instances at about 0.15 um\ :sup:`2`, so about
-       7,500 um\ :sup:`2`
+   * - Standard cells
+     - 12,261 um\ :sup:`2` (72,625 cells, 23,582 of them registers) at
+       the synthesis of commit 7cb200b
    * - Core area at 46%
-     - (7,500 + 14,348) / 0.46 = 47,496 um\ :sup:`2`, about 267 x 178 um
-       at 3:2
+     - (12,261 + 14,348) / 0.46 = 57,846 um\ :sup:`2`, about
+       294.6 x 196.4 um at 3:2
    * - Core on the grid
      - The height is a whole number of 2.16 um steps (the least common
        multiple of the 0.27 um row and the 0.048 um M4 pitch), so a macro
        flush with the north edge keeps its M4 pins on tracks. The width is
        1.5 times the height, which lands on the 0.054 um site grid. The step
-       count nearest to 46% is 82, giving 265.68 x 177.12 um (46.4%).
+       count nearest to 46% is 91, giving 294.84 x 196.56 um (45.9%).
    * - Die
-     - A margin of 2.16 um on each side for the pins, giving
-       270.00 x 181.44 um.
+     - A margin of 2.16 um at the top and bottom and of 3.24 um at the
+       sides for the pins, so the die is 3:2 as well, giving
+       301.32 x 200.88 um.
 
-The cell area is an estimate. The floorplan takes the cell area of the
-synthesized netlist at each run, so the outline follows the measured figure
-and is fixed at RTL freeze. The flop count estimated for scan (about 16,500
-scan flops of 0.36 um\ :sup:`2`) already takes about 6,000 um\ :sup:`2`, so
-the measured area is more likely to raise the outline than to lower it.
+The floorplan computes the outline from the cell and macro area of the
+synthesized netlist at each run until RTL freeze, when the outline is fixed.
+The figures above are those of the current synthesis. They replace the
+planned estimate of 50,000 cells and 7,500 um\ :sup:`2`, which gave a core
+of about 267 x 178 um. ``LANES`` stays at 8, because 6 or 7 lanes would cut
+the decode rate below the required 1.0 vertex per cycle and save only about
+4,000 cells.
 
 Placement
 ---------
 
 Every macro has a halo of 1.08 um, by which the rows are cut back. The kit
 places taps only in rows of 14 um or more, so a pin channel holds 14.04 um of
-rows between two halos. Positions below are for the estimated core, in um
-from its lower-left corner.
+rows between two halos. Positions below are for the core of
+294.84 x 196.56 um, in um from its lower-left corner. The floorplan derives
+them from the core by the same rules at every size.
 
 .. list-table:: Placement
    :header-rows: 1
@@ -580,26 +650,28 @@ from its lower-left corner.
      - Position
      - Derivation
    * - Store pairs
-     - South edge, y = 0. A pair is 49.64 um wide (low macro, 16.2 um
-       channel, high macro). Pairs 0 and 1 stand from the west edge and
-       pairs 3 and 2 from the east edge, 2.16 um apart.
+     - South edge, y = 0. A pair is about 49.66 um wide (low macro, a
+       16.2 um channel rounded up to the site grid, high macro). Pairs 0
+       and 1 stand from the west corner (x = 0 to 101.50) and pairs 3 and 2
+       from the east corner (x = 193.32 to 294.82), 2.16 um apart.
      - The channel (14.04 um of rows and two halos) holds the bank output
        and write-data registers (about 520 flops, 190 um\ :sup:`2`) with
        room for hold buffers. The 2.16 um between pairs is two halos, kept
        free of logic by a soft blockage.
    * - Middle gap
-     - Between pairs 1 and 2, about 63 um (x = 101 to 164), and at least
-       30 um
+     - Between pairs 1 and 2, 91.82 um (x = 101.50 to 193.32), and at
+       least 30 um
      - Vertex output queue and bank select (about 900 um\ :sup:`2`), with
        the vertex pins below it.
    * - Staging macros
-     - North edge, y = 130.32. 36 um channel centred on the core, even macro
-       to the west (x = 81.5), odd macro to the east (x = 150.9).
+     - North edge, y = 149.76. A 36 um channel centred on the core
+       (x = 147.42), even macro to the west (x = 96.12), odd macro to the
+       east (x = 165.46).
      - The channel holds the return register and the write buffer under the
-       L2 pins. The band between store and staging macros is 46.3 um, and at
-       least 20 um.
+       L2 pins. The band between store and staging macros is 65.76 um, and
+       at least 20 um.
    * - Unpacker, prediction, transpose
-     - Middle band, y = 84 to 130, north to south in that order
+     - Middle band, y = 84 to 150, north to south in that order
      - Follows the data from the staging channel to the pair channels.
    * - Tag array, fetch control
      - Between the west pins and the middle gap
@@ -615,9 +687,9 @@ macro is mirrored in the same way, so both staging pin edges face their
 channel. Macros stand flush with the core edge.
 
 With the tag array beside the west pins, the farthest pair channel (pair 3,
-at about x = 241) lies about 240 um away, which sets the E1 to E2 budget.
-The channel of pair 0 lies about 108 um from the middle of the gap, which
-sets the E3 to E4 path.
+at about x = 270) would lie about 270 um away, which sets the E1 to E2
+budget. The channel of pair 0 lies about 123 um from the middle of the gap,
+which sets the E3 to E4 path.
 
 .. list-table:: Pins
    :header-rows: 1
@@ -652,9 +724,9 @@ about 25 um of the gap.
 Timing budgets
 ==============
 
-The figures below are estimates until the first placed timing run. Those on
-macro paths rest on the typical-only macro Liberty. A repeated wire on M5 and
-M6 is taken at about 2.5 ps per um at SS (estimate).
+The figures below are the budgets of the plan, with estimates of their
+use. Those on macro paths rest on the typical-only macro Liberty. A repeated
+wire on M5 and M6 is taken at about 2.5 ps per um at SS (estimate).
 
 .. list-table:: Budgets
    :header-rows: 1
@@ -679,20 +751,21 @@ M6 is taken at about 2.5 ps per um at SS (estimate).
      - 865 ps (943 ps less 28 ps and the 50 ps macro setup)
      - 50 ps clock-to-output and about 120 ps of select and address logic
        leave about 695 ps, or about 265 um of repeated wire with 5% OCV,
-       against about 240 um to pair 3 from a tag array beside the west pins.
-       That path takes about 0.81 ns before the macro setup. The E0 to E1
-       path has time to spare, so the tag array is better placed toward the
-       middle gap.
+       against about 270 um to pair 3 from a tag array beside the west pins.
+       That path would take about 0.88 ns before the macro setup, which does
+       not fit. The E0 to E1 path has time to spare, so the tag array is
+       placed toward the middle gap.
    * - E2 to E3, macro read
      - 915 ps
      - 218 ps macro clock-to-output and under 20 um across the channel.
    * - E3 to E4, bank select
      - 915 ps
-     - About 108 um of 256-bit bus over the macros on M6, a 4:1 select and
-       the queue write, about 0.5 ns.
+     - About 123 um of 256-bit bus over the macros on M6, a 4:1 select and
+       the output register, about 0.55 ns.
    * - Running-base loop
      - 915 ps
-     - A 32-bit add and the block-start clear, about 0.35 ns.
+     - A 32-bit prefix add and the byte-wise block-start select, about
+       0.35 ns.
    * - Crossings
      - 943 ps maximum delay
      - Flop to synchronizer or to held data.
@@ -736,10 +809,10 @@ A third of the M7 tracks is reserved for the chip's routing over the block,
 in evenly spaced vertical bands across the die. The number of bands is the
 die's M7 track count divided by 192 and rounded, and each band takes a third
 of its period, rounded up to whole tracks, centred in the period. For the
-estimated die (about 4,220 tracks on the 0.064 um pitch) this gives 22 bands
-of 64 tracks (4.096 um), one every 191 tracks, which leaves 1,408 tracks
-(33.4%) open. The bands are
-routing blockages only while the block is routed. The hand-off abstract
+die of 301.32 um (about 4,708 tracks on the 0.064 um pitch) this gives 25
+bands of 63 tracks (4.032 um), one every 188 tracks, which keeps 1,575
+tracks (33.5%) open for the chip. The bands are routing blockages only while
+the block is routed. The hand-off abstract
 (LEF) obstructs M7 outside the bands and leaves the bands open, so the chip
 router can use them. The floorplan check finds no block shape in a band, and
 a check of the hand-off LEF confirms that the bands are open.
@@ -755,9 +828,10 @@ the pins is budgeted by the chip.
 Vt mix
 ======
 
-Synthesis maps to RVT and LVT cells. SLVT cells are used only where timing
-repair needs them, and they are at most 25% of the standard cells, counted
-without tap, fill and end cells. LVT is unrestricted.
+Synthesis and placement map the logic to LVT cells, and the clock gates are
+the RVT ``ICGx1``. SLVT cells are used only by the timing repair after the
+clock tree, and they are at most 25% of the standard cells, counted without
+tap, fill and end cells. LVT is unrestricted.
 
 Scan
 ====
@@ -767,25 +841,31 @@ carry synchronous resets or none. The scan flops are swapped in after the
 floorplan, and the chains are stitched by location after the first global
 placement. ``scan_out`` is tied low in the RTL until then.
 
-.. list-table:: Scan chains
+.. list-table:: Scan chains at the first placement (commit 2fe881d)
    :header-rows: 1
    :widths: 20 15 15 50
 
    * - Chains
      - Clock
      - Pins
-     - Flops (estimate)
+     - Flops
    * - 0 to 30
      - ``clk``
      - West
-     - About 16,500 in all, about 530 a chain
+     - 22,050 in all, 711 to 712 a chain
    * - 31
      - ``hclk``
      - East
-     - About 300
+     - 180
 
-A chain holds at most about 700 flops and stays within one clock domain.
-The core chains are balanced to within one flop. A synchronizer flop sits on
-a chain of the clock that drives it. Clock gates take their test enable from
-``scan_en``, so the gated clocks run during shift. ``scan_en`` is buffered as
-a tree.
+Each chain stays within one clock domain, and the core chains are balanced
+to within one flop. The plan set at most about 700 flops a chain, and the
+core chains exceed it by 12 flops. The synthesis of commit 7cb200b has
+23,582 registers, 1,352 more than the placed netlist, so its core chains
+will hold about 755 flops each (estimate). That is beyond the 5% over 700
+that the floorplan check accepts, so the chain length is to be settled at
+the next placement.
+
+A synchronizer flop sits on a chain of the clock that drives it. Clock gates
+take their test enable from ``scan_en``, so the gated clocks run during
+shift. ``scan_en`` is buffered as a tree.

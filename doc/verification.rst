@@ -1,0 +1,291 @@
+================
+pbd verification
+================
+
+pbd is verified at its ports by one self-checking testbench
+(``tb/pbd_tb.sv``), which drives the tiler, L2, vertex and AHB-Lite ports
+and compares everything the block returns with a reference model. It uses
+no DPI, writes no files and overrides no parameter, so it checks the block
+at ``LANES`` = 8. The project's own checks cover the targets that the
+sign-off command does not measure.
+
+Reference model
+===============
+
+The model (``tb/pbd_model_pkg.sv``) has two halves. The encoder builds a
+block from its header fields and its integer values, packs the residuals
+over random padding, and computes each expected vertex from those integers. The reference decoder reads only the
+lines of a block and follows the specification step by step: header and
+extent, unpacking in group and plane order, prediction with 32-bit
+wrap-around and FP32 normalization. Every block the testbench places in
+memory is decoded by the decoder and compared with the encoder's own values
+before use, so a fault in either half stops the run.
+
+.. list-table:: Block shapes
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Shape
+     - Content
+   * - Random
+     - Random mask, lengths 0 to 32 and exponents, a quarter of the
+       exponents between 100 and 150.
+   * - Workload
+     - Eight planes whose lengths sum to 244 to 252 bits, so at most 32
+       lines.
+   * - Full
+     - Eight planes of 32 bits (33 lines), some with length fields above 32.
+   * - One plane
+     - One enabled plane of 1 to 32 bits, disabled planes with length
+       fields above 32.
+   * - No planes
+     - Empty mask, some length fields above 32.
+   * - Zero lengths
+     - Enabled planes of length 0.
+   * - Error
+     - At least one enabled plane with a length field above 32.
+   * - Corner
+     - Eight planes of 32 bits whose values run through 0, -1,
+       -2\ :sup:`31`, 2\ :sup:`31` - 1, rounding ties and carries, at
+       exponents 0, 1, 127, 254, 255, 220 to 230 and 0 to 3.
+   * - Small
+     - Two adjacent planes of 1 to 8 bits, for blocks that decode quickly.
+
+Residuals are drawn at random, with the extremes of their width, 0 and -1
+drawn often.
+
+The scoreboard (``tb/pbd_scoreboard_pkg.sv``) holds the L2 memory, the
+expected vertices, the accepted commands and fetches, and the flushes. It
+applies the interface's rules for requests that meet. A fetch must hit from
+just after its block's decode-done until a later claim of the slot or the
+address, or a flush, may have removed the block, and it must miss when no
+ready block can hold its address. Where the interface leaves the outcome
+free, either is accepted.
+
+Checks in every run
+===================
+
+* Every vertex is compared with the model in acceptance order. A hit
+  carries the model's vertex and a miss carries zero data.
+* Decode-done pulses come in command order with the command's slot.
+* L2 requests follow the specified order, line 0 of each command and the
+  data lines of each block, and every line is read once. The L2 model
+  returns lines in request order after its latency, at most one a cycle,
+  with random data while ``l2_rsp_valid`` is low.
+* ``vx_valid`` and ``l2_req_valid`` hold their payload until taken.
+* Every timed hit takes at most 6 edges, and the run prints its longest as
+  ``FIGURE hit_latency_cycles <n>``. A hit is timed when ``vx_ready`` has
+  been high from its acceptance to its transfer and no fetch still ahead of
+  it has met ``vx_ready`` low. The interface also counts a hit queued behind
+  a vertex held by earlier back-pressure, which can take six edges. The
+  testbench does not time that case.
+* In a core reset, with ``rst_n`` first sampled low at edge 1, the ready
+  outputs must be low from edge 5 and the valid outputs from edge 6. No ready
+  output may be high in the first three edges after the release, and no L2
+  request may be made during the reset.
+* Register reads must return the last CTRL written, 0 for CMD and unmapped
+  offsets, and 0x00000808 for CONFIG. Every STATUS read with STOP set fails
+  the run if L2_IDLE is 1 while an L2 read is outstanding or a queued block
+  still has lines to request. Every response must be OKAY.
+* Each run ends with isolated and back-to-back hits with ``vx_ready`` high,
+  then compares BLOCKS, HITS, MISSES and HDR_ERRORS with the scoreboard's
+  counts, and checks that no L2 read is left.
+
+The AHB master issues back-to-back transfers, and in some runs places
+transfers to another slave between them, whose data phases can hold
+``ahb_ready`` low. A watchdog fails a run that goes past 80,000 core
+cycles.
+
+Runs
+====
+
+.. list-table:: Bench runs
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Plusargs
+     - Covers
+   * - ``+test=workload``
+     - 64 workload blocks decoded back to back into the slots of bank 0 at an
+       L2 latency of 80 cycles, while hits on banks 1 to 3 are offered every
+       cycle. Decode and fetch rates are measured from the 8th to the last
+       decode-done. The last block of each slot is then read back whole.
+   * - ``+test=random +seed=1``, ``+test=random +seed=2``
+     - Random shapes, slots and re-decodes of recent addresses, random
+       fetches including addresses never decoded, gaps on every link and
+       vertex back-pressure, register reads with other slaves' transfers.
+   * - ``+test=wide``
+     - 33-line blocks back to back, whose decode rate must lie between 32/33
+       and 1, then random shapes read back whole.
+   * - ``+test=header``
+     - Every shape, blocks whose lines wrap past the top of the address
+       space, header errors, and one plane at each length from 1 to 32.
+   * - ``+test=slots``
+     - Two decodes into one slot back to back with fetches of both in every
+       cycle, fetches before and after decode-done, one address decoded into
+       two slots, and decode writes against fetch reads on one bank.
+   * - ``+test=redecode``
+     - A slot re-decoded while its old block is fetched every cycle, in
+       some rounds with the new block and another slot of the bank. The new
+       block's vertex 31 is fetched on its decode-done while bursts on the
+       other slot hold its writes back.
+   * - ``+test=flush``
+     - A flush at rest, a flush that lands between a block's first and last
+       store write, and flushes in traffic with vertex back-pressure.
+   * - ``+test=core_reset``
+     - Two core resets in traffic after STOP and L2_IDLE, with ``rst_n``
+       changing off the clock edge. CORE_RESET is read during the reset,
+       fetches and a decode are offered across the release, and decodes
+       must stay held off while STOP is set.
+   * - ``+test=fabric_reset``
+     - A fabric reset with STOP set, after which the core must run on the
+       default, and a second one with a write and a read of CTRL in the
+       first cycle after the release.
+   * - ``+test=stop``
+     - The register map, byte and halfword writes taken as words, STOP with
+       more commands than descriptors and the L2 request port held, STOP
+       cleared and set back to back, and STOP in traffic at an L2 latency of
+       60 to 90 cycles.
+   * - ``+test=backpressure``
+     - ``vx_ready`` dropped for one to three cycles while hits are in
+       flight, stalls on every link, and long sink stalls that fill the
+       vertex output queue.
+
+Results
+=======
+
+All twelve runs pass on the RTL of commit 7cb200b.
+
+.. list-table:: Bench figures, RTL of commit 7cb200b
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Run
+     - Measured
+     - Target
+   * - ``decode_vertices_per_cycle``
+     - workload
+     - 1.000
+     - At least 1.0
+   * - ``fetch_vertices_per_cycle``
+     - workload
+     - 1.000
+     - At least 1.0
+   * - ``hit_latency_cycles``
+     - every run
+     - 5
+     - At most 6
+   * - Decode rate on 33-line blocks
+     - wide
+     - 0.980
+     - 32/33 to 1
+
+The sign-off mutant check and coverage passed on the RTL of commit d1c4321.
+
+.. list-table:: Mutants and coverage, RTL of commit d1c4321
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Measure
+     - Result
+     - Bar
+   * - Mutants, all
+     - 29 of 30 caught (96.7%), 3 more proved equivalent
+     - 85%
+   * - Mutants, control
+     - 18 of 20 caught (90%), 4 more proved equivalent
+     - 70%
+   * - Line coverage
+     - 761 of 761 (100%)
+     - 90%
+   * - Branch coverage
+     - 244 of 246 (99.2%)
+     - 90%
+
+The two branches not covered are in ``rtl/pbd_beat_planner.sv`` (lines 213
+and 214). They place lanes in a third plane segment of a beat, which occurs
+only when ``LANES`` is not 8.
+
+Three mutants survive, and no legal traffic can show any of them.
+
+.. list-table:: Surviving mutants
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Mutant
+     - Reason
+   * - ``rtl/pbd_staging.sv`` line 55, the term
+       ``incoming_write & ~write_index[0]`` of ``even_we`` stuck at 1
+     - The even macro's chip enable is unchanged, so the mutant only adds a
+       write in cycles in which that macro is enabled for a read. The macro
+       reads before it writes, and the word overwritten holds the line just
+       read, whose staging credit returns in that cycle. The next access to
+       that word is the legal write of the line 128 positions later, so no
+       port can see the difference.
+   * - ``rtl/pbd_fetcher.sv`` line 151, bit 5 of ``data_remaining - 1``
+       stuck at 0
+     - ``data_remaining`` is loaded with at most 32 data lines, since a block
+       has at most 33 lines, and is decremented only from values of 1 to
+       32. Bit 5 of the result is therefore always 0.
+   * - ``rtl/pbd_transpose.sv`` line 68, ``row_hit`` of lane 2 and row 4
+       stuck at 1
+     - At 8 lanes every beat is one plane segment of eight vertices, so lane
+       *i* always writes row *i*. The extra write to row 4 carries the value
+       that lane 4 writes to the same word in the same cycle, or 0 in a
+       block without an active plane, whose planes all read as +0.0.
+
+Project checks
+==============
+
+Each check is a make target, and each has a ``-bad`` target that runs it on
+a bad case kept in ``tests/cases/`` (or generated from one) and passes only
+if the check fails there on every item named.
+
+.. list-table:: Checks
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Target
+     - Holds
+     - Bad case
+   * - ``check-vt``
+     - SLVT at most 25% of the standard cells of the final netlist, or of
+       the placed one until it exists, and every cell of a known Vt flavour.
+     - A netlist with a foreign cell and 37.5% SLVT.
+   * - ``check-macros``
+     - In the synthesized, placed and final netlists, no
+       ``fakeram7_256x256``, the eight ``fakeram_256x128`` and two
+       ``fakeram7_64x256`` under their instance names, and no other macro.
+     - Netlists with the withdrawn macro, with a macro misnamed and one
+       missing, and a truncated final netlist.
+   * - ``check-latency``
+     - The longest hit over all bench runs of the newest sign-off report, or
+       of given logs, at most 6, and every run passing. A missing figure or
+       an unparsed line fails.
+     - Logs with a hit of 7, a garbled figure and no figure, and reports
+       with a hit of 7 and without the figure.
+   * - ``check-scan``
+     - A shift simulation of the placed netlist through every chain, with
+       cell models made from the kit's Liberty. Every chain returns its
+       pattern, every scan flop is on a chain, and the chains match the
+       stitch log.
+     - A generated netlist with broken chains and flops off the chains.
+   * - ``check-xreset``
+     - A four-state simulation of the RTL from unknown state, in which
+       every control output is known at every sample after reset.
+     - A top that leaves ``vx_miss`` and ``ahb_resp`` unknown.
+   * - ``check-floorplan``
+     - The placed design and the flow's settings against the floorplan and
+       scan targets: utilization, 3:2 core and die, macro set, orientation,
+       edges, channels and grid, pin sides, keep-outs, routing layers, the
+       M7 reservation with no block shape in a band, and the scan flops,
+       chains and domains.
+     - A floorplan and placement with the wrong utilization, outline,
+       macro orientations and pin sides, supply shapes in an M7 band, and
+       broken scan flops and chains.
+   * - ``check-abstract``
+     - The hand-off LEF obstructs M7 outside the reserved bands of the final
+       layout and leaves the bands open. Runs at hand-off.
+     - An abstract that closes a band, and one that leaves a strip outside
+       the bands open.
