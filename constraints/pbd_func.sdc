@@ -69,15 +69,15 @@ port_budget $fabric 1000 \
 set_input_delay {*}$fabric -max [expr {0.4 * 2500}] [get_ports hresetn]
 set_input_delay {*}$fabric -min 0 [get_ports hresetn]
 
-# scan: chains 0 to 30 on clk, chain 31 on hclk
+# scan: chains 0 to 34 on clk, chain 35 on hclk
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 31} {incr chain} {
+for {set chain 0} {$chain < 35} {incr chain} {
     lappend core_scan_in {*}[get_ports "scan_in\[$chain\]"]
     lappend core_scan_out {*}[get_ports "scan_out\[$chain\]"]
 }
 port_budget $core [expr {0.4 * 943}] [concat [get_ports scan_en] $core_scan_in] $core_scan_out
-port_budget $fabric [expr {0.4 * 2500}] [get_ports {scan_in[31]}] [get_ports {scan_out[31]}]
+port_budget $fabric [expr {0.4 * 2500}] [get_ports {scan_in[35]}] [get_ports {scan_out[35]}]
 
 # rst_n is asynchronous to clk and only feeds the two-flop reset synchronizer, so its path is
 # bounded to one core period and has no hold check.

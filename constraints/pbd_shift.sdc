@@ -41,15 +41,15 @@ proc port_budget {reference budget inputs outputs} {
     set_output_delay {*}$reference -min 0 $outputs
 }
 
-# scan: chains 0 to 30 on clk, chain 31 on hclk
+# scan: chains 0 to 34 on clk, chain 35 on hclk
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 31} {incr chain} {
+for {set chain 0} {$chain < 35} {incr chain} {
     lappend core_scan_in {*}[get_ports "scan_in\[$chain\]"]
     lappend core_scan_out {*}[get_ports "scan_out\[$chain\]"]
 }
 port_budget $core 4000 [concat [get_ports scan_en] $core_scan_in] $core_scan_out
-port_budget $fabric 4000 [get_ports {scan_in[31]}] [get_ports {scan_out[31]}]
+port_budget $fabric 4000 [get_ports {scan_in[35]}] [get_ports {scan_out[35]}]
 
 # functional ports, at 40% of the shift period
 port_budget $core 4000 \

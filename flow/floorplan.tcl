@@ -44,13 +44,14 @@ foreach count [list [expr {int(floor($steps))}] [expr {int(ceil($steps))}]] {
 set core_height $best_height
 set core_width [expr {$aspect * $core_height}]
 
-# die with a margin for the pins
-set margin 2.16
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+# die with a margin for the pins, wider at the sides so that the die is 3:2 as well
+set margin_y 2.16
+set margin_x [expr {$aspect * $margin_y}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]] \
   -site $::env(SITE)
 source $::env(KIT_DIR)/openRoad/make_tracks.tcl
 

@@ -37,7 +37,7 @@ foreach bterm [$block getBTerms] {
     lappend north $name
   } elseif {[string match vx_* $name]} {
     lappend south $name
-  } elseif {[string match ahb_* $name] || $name in {hclk hresetn scan_in[31] scan_out[31]}} {
+  } elseif {[string match ahb_* $name] || $name in {hclk hresetn scan_in[35] scan_out[35]}} {
     lappend east $name
   } elseif {[string match tl_* $name] || [string match scan_* $name] || $name in {clk rst_n}} {
     lappend west $name
@@ -66,7 +66,7 @@ set_io_pin_constraint -group -order -pin_names [bus ahb_rdata 32]
 # Chain i is stitched through the i-th band of flops from the south, so its two pins stand
 # together and climb the west edge in chain order.
 set core_scan {}
-for {set i 0} {$i < 31} {incr i} {
+for {set i 0} {$i < 35} {incr i} {
   lappend core_scan "scan_in\[$i\]" "scan_out\[$i\]"
 }
 set_io_pin_constraint -group -order -pin_names $core_scan

@@ -1,10 +1,10 @@
 # scan chains by location
-# Chains 0 to 30 take the flops of clk in 31 bands of equal count from south to north. Each
+# Chains 0 to 34 take the flops of clk in 35 bands of equal count from south to north. Each
 # chain runs east through the lower half of its band and back west through the upper half, so
-# that both ends lie near its pins on the west edge. Chain 31 takes the flops of hclk and runs
+# that both ends lie near its pins on the west edge. Chain 35 takes the flops of hclk and runs
 # from the east edge and back in the same way.
 set block [ord::get_db_block]
-set core_chains 31
+set core_chains 35
 set longest_chain 700
 
 proc net_driver {net} {

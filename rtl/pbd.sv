@@ -1,6 +1,6 @@
 module pbd #(
   parameter int LANES = 8,
-  parameter int SCAN_CHAINS = 32
+  parameter int SCAN_CHAINS = 36
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

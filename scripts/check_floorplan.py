@@ -333,6 +333,10 @@ def check(args):
     ratio = core_width / core_height
     report.item("outline", abs(ratio - 1.5) <= 0.005 and flow["aspect"] == 1.5,
                 f"core width to height {ratio:.4f} (target 3:2)")
+    die = floorplan["die"]
+    die_ratio = (die[2] - die[0]) / (die[3] - die[1])
+    report.item("die outline", abs(die_ratio - 1.5) <= 0.005,
+                f"die width to height {die_ratio:.4f} (target 3:2)")
 
     # macros
     macros = {}
@@ -449,7 +453,7 @@ def check(args):
             want = "north"
         elif name.startswith("vx_"):
             want = "south"
-        elif name.startswith("ahb_") or name in ("hclk", "hresetn") or (name.startswith("scan_") and bit and int(bit.group(1)) == 31):
+        elif name.startswith("ahb_") or name in ("hclk", "hresetn") or (name.startswith("scan_") and bit and int(bit.group(1)) == 35):
             want = "east"
         elif name.startswith("tl_") or name.startswith("scan_") or name in ("clk", "rst_n"):
             want = "west"

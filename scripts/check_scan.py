@@ -271,7 +271,7 @@ def main():
     parser.add_argument("--testbench", default="tests/scan/pbd_scan_tb.sv")
     parser.add_argument("--macro-models", nargs="*", default=["models/fakeram_256x128.sv", "models/fakeram7_64x256.sv"])
     parser.add_argument("--stitch-log", help="the placement log with the stitch step's summary")
-    parser.add_argument("--chains", type=int, default=32)
+    parser.add_argument("--chains", type=int, default=36)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=900, help="seconds for the build and for the run")
     parser.add_argument("--seed", type=int, default=5)

@@ -67,8 +67,8 @@ module pbd_tb;
   logic ahb_resp;
 
   logic scan_en = 0;
-  logic [31:0] scan_in = '0;
-  logic [31:0] scan_out;
+  logic [35:0] scan_in = '0;
+  logic [35:0] scan_out;
 
   // another slave's data phase drives HREADY while it lasts
   logic foreign_phase = 0;

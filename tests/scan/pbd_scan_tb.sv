@@ -1,8 +1,8 @@
 `timescale 1ns/1ps
 
 module pbd_scan_tb;
-  localparam int CHAINS = 32;
-  localparam int CORE_CHAINS = 31;
+  localparam int CHAINS = 36;
+  localparam int CORE_CHAINS = 35;
   localparam int MOST_CYCLES = 4096;
 
   // both clocks shift at 100 MHz, hclk 3 ns behind clk

@@ -49,8 +49,8 @@ module pbd_xreset_tb;
   logic [31:0] ahb_rdata;
   logic ahb_resp;
   logic scan_en = 0;
-  logic [31:0] scan_in = '0;
-  logic [31:0] scan_out;
+  logic [35:0] scan_in = '0;
+  logic [35:0] scan_out;
 
   always #(CLK_PERIOD / 2) clk = ~clk;
   always #(HCLK_PERIOD / 2) hclk = ~hclk;

@@ -13,9 +13,9 @@ PORTS = [
     ("input", 1, "ahb_sel"), ("input", 12, "ahb_addr"), ("input", 2, "ahb_trans"), ("input", 1, "ahb_write"),
     ("input", 3, "ahb_size"), ("input", 32, "ahb_wdata"), ("input", 1, "ahb_ready"),
     ("output", 1, "ahb_readyout"), ("output", 32, "ahb_rdata"), ("output", 1, "ahb_resp"),
-    ("input", 1, "scan_en"), ("input", 32, "scan_in"), ("output", 32, "scan_out"),
+    ("input", 1, "scan_en"), ("input", 36, "scan_in"), ("output", 36, "scan_out"),
 ]
-CHAINS = 32
+CHAINS = 36
 LENGTH = 4
 
 
