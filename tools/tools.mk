@@ -16,12 +16,21 @@ $(SYNTH) --run-record $(@D)/run.json $(SYNTH_SCRIPT) > $(@D)/synth.log 2>&1 \
   || { tail -n 40 $(@D)/synth.log; exit 1; }
 endef
 
-# equivalence: $(1) names the check, $(2) is the netlist, $(3) the stages that guide the proof
+# equivalence: $(1) names the check, $(2) is the netlist, $(3) the stages that guide the proof, $(4) the
+# outputs that both sides leave out
+# EQUIV_RTL_REVISION names a commit whose RTL is the reference, for a netlist built before the working
+# tree changed.
+EQUIV_RTL_REVISION ?=
+
 define run_equivalence
 DESIGN=$(DESIGN) THREADS=$(THREADS) SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) EQCHECK_LIBS="$(LIBS_SS)" \
-RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" \
-tools/eqcheck.sh $(BUILD)/eqcheck-$(1) $(2) $(3)
+SYNTH_RECORD=$(BUILD)/synth/run.json RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" \
+tools/eqcheck.sh $(5) $(addprefix --remove-port ,$(4)) $(if $(EQUIV_RTL_REVISION),--rtl-revision $(EQUIV_RTL_REVISION)) \
+  $(BUILD)/eqcheck-$(1) $(2) $(3)
 endef
+
+# the same on a broken netlist, passing only where the checker shows a difference
+expect_difference = $(call run_equivalence,$(1),$(2),$(3),$(4),--expect-difference)
 
 # layout: $(1) names the stage, whose script flow/$(1).tcl reads $< and writes into $(BUILD)/$(1)
 define run_layout
