@@ -71,7 +71,7 @@ clean:
 # clock tree, routing, ECO round and hand-off views
 include tools/views.mk
 PYTHON_EXE ?= python3
-LAYOUT_SETTINGS := flow/corners.tcl flow/routing.tcl
+LAYOUT_SETTINGS := flow/timing.tcl flow/routing.tcl
 FINAL := $(BUILD)/final/$(DESIGN)
 
 .PHONY: eco handoff check-abstract check-abstract-bad
@@ -93,7 +93,7 @@ $(FINAL).gds: $(FINAL).odb flow/gds.py
 	  || { tail -n 20 $(BUILD)/final/gds.log; exit 1; }
 
 # timing views, one session a corner
-$(FINAL)_%.lib: $(FINAL).odb flow/view.tcl flow/corners.tcl
+$(FINAL)_%.lib: $(FINAL).odb flow/view.tcl flow/timing.tcl
 	$(call run_view,$*)
 
 # the abstract keeps the reserved M7 bands open, held against the final layout and against bad cases
@@ -107,3 +107,141 @@ check-abstract-bad:
 	  status=$$?; echo "$$out"; test $$status -eq 1 && echo "$$out" | grep -q "closes the reserved band"
 	out=$$(tclsh scripts/check_abstract.tcl $(ABSTRACT_BAD)/block.def $(ABSTRACT_BAD)/strip_open.lef); \
 	  status=$$?; echo "$$out"; test $$status -eq 1 && echo "$$out" | grep -q "outside the reserved bands"
+
+# layout scripts sourced by the floorplan and placement stages
+$(BUILD)/floorplan/$(DESIGN).odb: flow/macros.tcl flow/taps.tcl flow/pins.tcl flow/m7_reserve.tcl flow/pdn.tcl
+$(BUILD)/place/$(DESIGN).odb: flow/scan_swap.tcl flow/scan_stitch.tcl $(FUNC_SDC)
+
+.PHONY: picture check-floorplan check-floorplan-bad
+
+# layout picture of the placed design
+picture: $(BUILD)/picture/$(DESIGN).png
+
+$(BUILD)/picture/$(DESIGN).png: $(BUILD)/place/$(DESIGN).odb flow/picture.tcl
+	mkdir -p $(@D)
+	PICTURE_DEF=$(BUILD)/place/$(DESIGN).def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	openroad -exit -no_init -no_splash flow/picture.tcl > $(@D)/picture.log 2>&1 \
+	  || { tail -n 20 $(@D)/picture.log; exit 1; }
+
+# floorplan and scan targets, held against the placed design and against a bad case that must fail
+check_floorplan = python3 scripts/check_floorplan.py --lef $(CELL_LEFS) $(MACRO_LEFS) --flow flow
+FLOORPLAN_BAD := tests/cases/floorplan_bad
+
+check-floorplan: $(BUILD)/place/$(DESIGN).odb
+	$(check_floorplan) --floorplan-def $(BUILD)/floorplan/$(DESIGN).def --def $(BUILD)/place/$(DESIGN).def
+
+check-floorplan-bad: $(KIT_STAMP)
+	mkdir -p $(BUILD)
+	! $(check_floorplan) --floorplan-def $(FLOORPLAN_BAD)/floorplan.def --def $(FLOORPLAN_BAD)/place.def \
+	  > $(BUILD)/check_floorplan_bad.txt
+	cat $(BUILD)/check_floorplan_bad.txt
+	for item in utilization outline "macro orientation" "pin sides" "m7 bands clear" "scan flops" "scan chains"; do \
+	  grep -q "^FAIL $$item:" $(BUILD)/check_floorplan_bad.txt \
+	    || { echo "check-floorplan-bad: no failure of $$item"; exit 1; }; \
+	done
+
+.PHONY: checks check-vt check-vt-bad check-macros check-macros-bad check-latency check-latency-bad \
+  check-scan check-scan-bad check-xreset check-xreset-bad
+
+# project checks: Vt mix, macro set, hit latency, scan shift and control outputs after reset
+CHECKS_DIR := $(BUILD)/checks
+CHECKS := check-vt check-macros check-latency check-scan check-xreset
+
+checks:
+	status=0; for check in $(CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+
+# expect_failures: $(1) is the output of a check on a bad case, $(2) the items that must fail
+define expect_failures
+cat $(1)
+for item in $(2); do \
+  grep -q "^FAIL $$item:" $(1) || { echo "$@: no failure of $$item"; exit 1; }; \
+done
+endef
+
+# Vt mix of the final netlist once it exists, else of the placed one
+VT_NETLIST ?= $(firstword $(wildcard $(FINAL).v) $(BUILD)/place/$(DESIGN).v)
+
+check-vt:
+	python3 scripts/check_vt_mix.py $(VT_NETLIST)
+
+check-vt-bad:
+	mkdir -p $(CHECKS_DIR)
+	! python3 scripts/check_vt_mix.py tests/cases/vt_mix_bad/pbd.v > $(CHECKS_DIR)/vt_mix_bad.txt
+	$(call expect_failures,$(CHECKS_DIR)/vt_mix_bad.txt,"cell flavours" "slvt share")
+
+check-macros:
+	python3 scripts/check_macros.py --synth $(BUILD)/synth/$(DESIGN).v --place $(BUILD)/place/$(DESIGN).v --final $(FINAL).v
+
+MACROS_BAD := tests/cases/macros_bad
+
+check-macros-bad:
+	mkdir -p $(CHECKS_DIR)
+	! python3 scripts/check_macros.py --synth $(MACROS_BAD)/synth.v --place $(MACROS_BAD)/place.v \
+	  --final $(MACROS_BAD)/final.v > $(CHECKS_DIR)/macros_bad.txt
+	$(call expect_failures,$(CHECKS_DIR)/macros_bad.txt,"synth withdrawn macro" "place fakeram_256x128" \
+	  "place fakeram7_64x256" "final netlist")
+
+# hit latency from the newest sign-off report with a bench run, or from LATENCY_REPORT or LATENCY_LOGS
+LATENCY_REPORT ?=
+LATENCY_LOGS ?=
+
+check-latency:
+	python3 scripts/check_latency.py $(addprefix --report ,$(LATENCY_REPORT)) $(addprefix --log ,$(LATENCY_LOGS))
+
+LATENCY_BAD := tests/cases/latency_bad
+
+check-latency-bad:
+	mkdir -p $(CHECKS_DIR)
+	! python3 scripts/check_latency.py --log $(LATENCY_BAD)/slow.txt --log $(LATENCY_BAD)/garbled.txt \
+	  --log $(LATENCY_BAD)/silent.txt > $(CHECKS_DIR)/latency_bad.txt
+	! python3 scripts/check_latency.py --report $(LATENCY_BAD)/slow_report.json >> $(CHECKS_DIR)/latency_bad.txt
+	! python3 scripts/check_latency.py --report $(LATENCY_BAD)/no_figure_report.json >> $(CHECKS_DIR)/latency_bad.txt
+	$(call expect_failures,$(CHECKS_DIR)/latency_bad.txt,"log $(LATENCY_BAD)/slow.txt" \
+	  "log $(LATENCY_BAD)/garbled.txt" "log $(LATENCY_BAD)/silent.txt" "hit latency" "bench runs")
+	test $$(grep -c "^FAIL hit latency:" $(CHECKS_DIR)/latency_bad.txt) -eq 2
+
+# scan shift through every chain of the placed netlist, with cell models made from the kit's Liberty
+SCAN_NETLIST ?= $(BUILD)/place/$(DESIGN).v
+SRAM_MODELS := models/fakeram_256x128.sv models/fakeram7_64x256.sv
+check_scan = python3 scripts/check_scan.py --kit $(KIT_DIR) --macro-models $(SRAM_MODELS) --threads $(THREADS)
+
+check-scan: $(KIT_STAMP)
+	$(check_scan) --netlist $(SCAN_NETLIST) --work $(BUILD)/scan --stitch-log $(BUILD)/place/place.log
+
+check-scan-bad: $(KIT_STAMP)
+	mkdir -p $(CHECKS_DIR)/scan_bad
+	python3 tests/cases/scan_bad/make_netlist.py $(CHECKS_DIR)/scan_bad/pbd.v
+	! $(check_scan) --netlist $(CHECKS_DIR)/scan_bad/pbd.v --work $(CHECKS_DIR)/scan_bad > $(CHECKS_DIR)/scan_bad.txt
+	$(call expect_failures,$(CHECKS_DIR)/scan_bad.txt,"chains cover the scan flops" "chain 2" "chain 9" \
+	  "chain 17" "chain 28" "chain 29")
+	grep -q "^PASS chain 1:" $(CHECKS_DIR)/scan_bad.txt && grep -q "^PASS chain 35:" $(CHECKS_DIR)/scan_bad.txt
+
+# control outputs after reset, in a four-state simulation of the RTL from X
+XRESET_BENCH := tests/xreset/pbd_xreset_tb.sv
+XRESET_FILES := $(RTL_FILES) $(SRAM_MODELS) tests/xreset/ICGx1_ASAP7_75t_R.sv $(XRESET_BENCH)
+
+check-xreset:
+	python3 scripts/check_xreset.py --log $(CHECKS_DIR)/xreset.log -- \
+	  $(call four_state_simulation,pbd_xreset_tb,$(XRESET_FILES))
+
+check-xreset-bad:
+	mkdir -p $(CHECKS_DIR)
+	! python3 scripts/check_xreset.py --log $(CHECKS_DIR)/xreset_bad.log -- \
+	  $(call four_state_simulation,pbd_xreset_tb,tests/cases/xreset_bad/pbd.sv $(XRESET_BENCH)) \
+	  > $(CHECKS_DIR)/xreset_bad.txt
+	$(call expect_failures,$(CHECKS_DIR)/xreset_bad.txt,vx_miss ahb_resp)
+	grep -q "^PASS vx_valid:" $(CHECKS_DIR)/xreset_bad.txt
+
+.PHONY: equiv-place equiv-place-bad
+
+# equivalence of the placed netlist, with scan_en held low and the scan outputs left out on both sides
+equiv-place: $(BUILD)/place/$(DESIGN).odb
+	$(call run_equivalence,place,$(BUILD)/place/$(DESIGN).v,$(BUILD)/synth/stages,scan_out)
+
+# the same proof on a copy with one AND cell turned into an OR has to show the difference
+EQUIV_BAD := $(BUILD)/equiv_bad
+
+equiv-place-bad: $(BUILD)/place/$(DESIGN).odb
+	mkdir -p $(EQUIV_BAD)
+	python3 tests/cases/equiv_bad/break_netlist.py $(BUILD)/place/$(DESIGN).v $(EQUIV_BAD)/$(DESIGN).v
+	$(call expect_difference,place-bad,$(EQUIV_BAD)/$(DESIGN).v,$(BUILD)/synth/stages,scan_out)

@@ -77,7 +77,11 @@ set_io_pin_constraint -group -order -pin_names $core_scan
 # and M4 blockages fill those edges.
 set side_bottom [expr {$store_top + $halo}]
 set_io_pin_constraint -pin_names $north -region top:$stage_channel_left-$stage_channel_right
-set_io_pin_constraint -pin_names $south -region bottom:$vertex_gap_left-$vertex_gap_right
+# The vertex pins keep 10 um from the store macros, whose corners already carry the bank 0 and
+# bank 1 read data east along the south edge.
+set vertex_pin_inset 10.0
+set_io_pin_constraint -pin_names $south \
+  -region bottom:[expr {$vertex_gap_left + $vertex_pin_inset}]-[expr {$vertex_gap_right - $vertex_pin_inset}]
 set_io_pin_constraint -pin_names $west -region left:$side_bottom-$core_top
 set_io_pin_constraint -pin_names $east -region right:$side_bottom-$core_top
 

@@ -33,6 +33,9 @@ global_placement -timing_driven -routability_driven -density 0.6
 
 source $flow_dir/scan_stitch.tcl
 
+# A buffer at every signal port keeps the outside load and drive off the logic behind it.
+buffer_ports -inputs -outputs
+
 # electrical repair and legal placement
 estimate_parasitics -placement
 repair_design

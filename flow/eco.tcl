@@ -1,0 +1,101 @@
+set design $::env(DESIGN)
+set flow_dir [file dirname [info script]]
+set stage_dir $::env(STAGE_DIR)
+set_thread_count 4
+source $flow_dir/timing.tcl
+read_db $::env(STAGE_INPUT)
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+source $::env(RC_SETTINGS)
+set_wire_rc -clock -layer M5
+source $flow_dir/routing.tcl
+set routed_parasitics [file rootname $::env(STAGE_INPUT)].spef
+read_spef -corner ss $routed_parasitics
+read_spef -corner ff $routed_parasitics
+report_corners routed
+
+# The round keeps 5 ps of hold in hand, and 15 ps on paths from the input ports.
+set block [ord::get_db_block]
+set setup_margin 0
+set hold_margin 5
+set input_hold_margin 15
+if {[worst_slack -max] >= $setup_margin && [worst_hold] >= $hold_margin
+    && [worst_hold -from [all_inputs]] >= $input_hold_margin} {
+  puts "routed database meets timing: no change"
+  write_db $stage_dir/$design.odb
+  write_def $stage_dir/$design.def
+  exit
+}
+
+# what stands before the change
+remove_fillers
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [llength [$net getITerms]]
+}
+
+# repair with routes kept
+global_route -start_incremental
+repair_setup $setup_margin
+repair_hold $hold_margin
+pad_input_holds $input_hold_margin
+
+# Only new and resized cells move: every other cell is locked while the rows are legalized.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# The wires of every net whose pins changed or moved are taken out, and the router draws them again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]} {
+    if {[$net getSigType] ni {POWER GROUND}} { dict set touched $name $net }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "nets routed again: [dict size $touched]"
+file delete -force $stage_dir/congestion.rpt
+global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
+set overflow [count_markers $stage_dir/congestion.rpt]
+if {$overflow > 0} { error "global route leaves $overflow gcell edges over capacity, so detailed routing does not start" }
+
+file delete -force $stage_dir/drc.rpt
+detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+if {![file exists $stage_dir/drc.rpt]} { error "detailed routing wrote no violation report" }
+set violations [count_markers $stage_dir/drc.rpt]
+puts "detailed route violations: $violations"
+filler_placement {FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*}
+global_connect
+check_placement -verbose
+
+extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
+write_spef $stage_dir/$design.spef
+read_spef -corner ss $stage_dir/$design.spef
+read_spef -corner ff $stage_dir/$design.spef
+report_corners eco
+write_db $stage_dir/$design.odb
+write_def $stage_dir/$design.def
+if {$violations > 0} { error "$violations violations are left after detailed routing" }
