@@ -62,8 +62,15 @@ $(BUILD)/final/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb flow/final.tcl
 early: $(BUILD)/place/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def --out build/signoff/$(DESIGN).early
 
+# The whole sign-off, then the project's own checks. Each part runs even when an earlier one
+# fails, and the target fails if any did.
 signoff: $(BUILD)/final/$(DESIGN).odb
-	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j 4 --out build/signoff/$(DESIGN) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-abstract || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)
@@ -201,7 +208,7 @@ check-latency-bad:
 	test $$(grep -c "^FAIL hit latency:" $(CHECKS_DIR)/latency_bad.txt) -eq 2
 
 # scan shift through every chain of the placed netlist, with cell models made from the kit's Liberty
-SCAN_NETLIST ?= $(BUILD)/place/$(DESIGN).v
+SCAN_NETLIST ?= $(firstword $(wildcard $(FINAL).v) $(BUILD)/place/$(DESIGN).v)
 SRAM_MODELS := models/fakeram_256x128.sv models/fakeram7_64x256.sv
 check_scan = python3 scripts/check_scan.py --kit $(KIT_DIR) --macro-models $(SRAM_MODELS) --threads $(THREADS)
 

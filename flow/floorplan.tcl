@@ -26,22 +26,13 @@ foreach inst [$block getInsts] {
 # core outline
 # The height is a whole number of 2.16 um steps, the least common multiple of the 0.27 um row and
 # the 0.048 um M4 pitch, so that a macro flush with the top edge keeps its M4 pins on tracks.
-# The width is 1.5 times the height, which lands on the 0.054 um site grid.
+# The width is 1.5 times the height, which lands on the 0.054 um site grid. The outline is fixed
+# at RTL freeze: 91 steps gave 45.9% utilization with the frozen netlist, against the 46% aimed at.
 set utilization 0.46
 set aspect 1.5
 set step 2.16
-set area_needed [expr {($cell_area + $macro_area) / $utilization}]
-set steps [expr {sqrt($area_needed / $aspect) / $step}]
-set best_height 0
-foreach count [list [expr {int(floor($steps))}] [expr {int(ceil($steps))}]] {
-  set height [expr {$count * $step}]
-  set fit [expr {abs(($cell_area + $macro_area) / ($aspect * $height * $height) - $utilization)}]
-  if {$best_height == 0 || $fit < $best_fit} {
-    set best_height $height
-    set best_fit $fit
-  }
-}
-set core_height $best_height
+set core_steps 91
+set core_height [expr {$core_steps * $step}]
 set core_width [expr {$aspect * $core_height}]
 
 # die with a margin for the pins, wider at the sides so that the die is 3:2 as well

@@ -8,6 +8,18 @@ set_global_routing_layer_adjustment M4-M7 0.15
 
 # Entries of a congestion or DRC report, which both start each with its type. The global router writes
 # its report only when some gcell edge is over capacity, so the stages delete it before each route.
+# largest overflow of one gcell edge, in tracks, in a congestion report
+proc worst_overflow {file} {
+  if {![file exists $file]} { return 0 }
+  set worst 0
+  set stream [open $file]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {congestion:(\d+)} $line -> tracks] && $tracks > $worst} { set worst $tracks }
+  }
+  close $stream
+  return $worst
+}
+
 proc count_markers {file} {
   if {![file exists $file]} { return 0 }
   set count 0
