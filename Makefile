@@ -62,11 +62,12 @@ $(BUILD)/final/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb flow/final.tcl
 early: $(BUILD)/place/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def --out build/signoff/$(DESIGN).early
 
-# The whole sign-off, then the project's own checks. Each part runs even when an earlier one
+# The whole sign-off, then the project's own checks. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv. Each part runs even when an earlier one
 # fails, and the target fails if any did.
 signoff: $(BUILD)/final/$(DESIGN).odb
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j 4 --out build/signoff/$(DESIGN) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory check-abstract || status=1; \
