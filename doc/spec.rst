@@ -420,10 +420,11 @@ interface document.
      - Bank address and chip enable sampled by the macro pair
      - Pair pins
    * - E3
-     - 256-bit read data in the bank output register
-     - Pair channel
+     - 256-bit read data in the bank output register of its side: west for
+       banks 0 and 1, east for banks 2 and 3
+     - Channel of the inner pair
    * - E4
-     - Bank select into the vertex output register (``vx_valid`` high)
+     - Side select into the vertex output register (``vx_valid`` high)
      - Gap between pairs 1 and 2
    * - E5
      - Transfer on the vertex port when ``vx_ready`` is high
@@ -654,14 +655,17 @@ them from the core by the same rules at every size.
        16.2 um channel rounded up to the site grid, high macro). Pairs 0
        and 1 stand from the west corner (x = 0 to 101.50) and pairs 3 and 2
        from the east corner (x = 193.32 to 294.82), 2.16 um apart.
-     - The channel (14.04 um of rows and two halos) holds the bank output
-       and write-data registers (about 520 flops, 190 um\ :sup:`2`) with
-       room for hold buffers. The 2.16 um between pairs is two halos, kept
+     - The channel (14.04 um of rows and two halos) holds the write-data
+       registers, and in the inner pairs the side's bank output register
+       and its two-bank select, with room for hold buffers. One 256-bit bus
+       crosses each inner pair to the middle gap: with a register for each
+       bank, two crossed the inner pair on the west side and overflowed the
+       global routing capacity above macro b1_hi (run r06). The 2.16 um between pairs is two halos, kept
        free of logic by a soft blockage.
    * - Middle gap
      - Between pairs 1 and 2, 91.82 um (x = 101.50 to 193.32), and at
        least 30 um
-     - Vertex output queue and bank select (about 900 um\ :sup:`2`), with
+     - Vertex output queue and side select (about 900 um\ :sup:`2`), with
        the vertex pins below it.
    * - Staging macros
      - North edge, y = 149.76. A 36 um channel centred on the core

@@ -14,6 +14,7 @@ module pbd_fetch #(
   output logic        read_valid,
   output logic [1:0]  read_bank,
   output logic [7:0]  read_word,
+  output logic [1:0]  macro_bank,
   output logic        select_valid,
   output logic        select_miss,
   output logic [1:0]  select_bank,
@@ -29,7 +30,6 @@ module pbd_fetch #(
   logic [4:0]            lookup_vertex;
   logic                  macro_valid;
   logic                  macro_miss;
-  logic [1:0]            macro_bank;
   logic [COUNT_BITS-1:0] in_flight;
   logic [COUNT_BITS-1:0] in_flight_kept;
   logic [COUNT_BITS-1:0] in_flight_freed;

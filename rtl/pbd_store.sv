@@ -47,6 +47,7 @@ module pbd_store (
   logic                 read_valid;
   logic [1:0]           read_bank;
   logic [7:0]           read_word;
+  logic [1:0]           macro_bank;
   logic                 select_valid;
   logic                 select_miss;
   logic [1:0]           select_bank;
@@ -57,7 +58,7 @@ module pbd_store (
   logic [3:0]           bank_enable;
   logic [3:0][7:0]      bank_address;
   logic [3:0][255:0]    bank_read_data;
-  logic [3:0][255:0]    bank_data;
+  logic [1:0][255:0]    pair_data;
 
   // fetch request, compare and pipeline control
   pbd_fetch #(
@@ -76,6 +77,7 @@ module pbd_store (
     .read_valid    (read_valid),
     .read_bank     (read_bank),
     .read_word     (read_word),
+    .macro_bank    (macro_bank),
     .select_valid  (select_valid),
     .select_miss   (select_miss),
     .select_bank   (select_bank),
@@ -235,18 +237,18 @@ module pbd_store (
     .rd_out  (bank_read_data[3][255:128])
   );
 
-  // bank output registers, beside each pair
+  // bank output registers
+  // Each register takes one of two banks that stand on one side of the vertex queue: the west
+  // register banks 0 and 1, the east register banks 2 and 3, so that one 256-bit bus, not two,
+  // has to cross each inner pair's macros on its way to the queue.
+  // macro_bank is the bank read in this cycle.
   always_ff @(posedge clk) begin
-    bank_data <= bank_read_data;
+    pair_data[0] <= macro_bank[0] ? bank_read_data[1] : bank_read_data[0];
+    pair_data[1] <= macro_bank[0] ? bank_read_data[3] : bank_read_data[2];
   end
 
-  // bank select; a miss selects no bank and so returns zero data
-  always_comb begin
-    select_data = '0;
-    for (int b = 0; b < 4; b++) begin
-      select_data = select_data | ({256{~select_miss & (select_bank == 2'(b))}} & bank_data[b]);
-    end
-  end
+  // side select; a miss selects no bank and so returns zero data
+  assign select_data = select_miss ? '0 : pair_data[select_bank[1]];
 
   pbd_vertex_queue #(
     .DEPTH (DEPTH)
