@@ -467,6 +467,11 @@ which its logic is reset. Counted as the testbench samples the ports, with
    * - ``tl_done_valid``, ``l2_req_valid``, ``vx_valid``
      - 6
 
+At power-up the flops start in any state, so the outputs mean nothing
+until they are low as the table gives: a valid output seen before its edge
+of the first reset is no transfer. The first reset is held as long as any
+other (step 3 below).
+
 The logic behind the ports is reset from edge 5 on. A transfer at an edge
 before the ready output falls is taken, and a vertex or decode-done
 delivered before the valid output falls is correct. Accepted commands

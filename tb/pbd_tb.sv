@@ -199,6 +199,9 @@ module pbd_tb;
   // port history
   int low_edges = 0;
   int high_edges = 0;
+  // Until rst_n first rises the flops hold their power-up values, so the outputs mean nothing
+  // until the reset has reached them (the edges of the table in the interface document).
+  bit powered_up = 0;
   int last_busy_edge = -1;
   bit previous_vx_valid = 0;
   bit previous_vx_ready = 0;
@@ -236,6 +239,7 @@ module pbd_tb;
     end else begin
       high_edges = high_edges + 1;
       low_edges = 0;
+      powered_up = 1;
     end
 
     // ports idle while the core is in reset
@@ -273,7 +277,7 @@ module pbd_tb;
     end
 
     // vertex out, in request order
-    if (vx_valid && vx_ready) begin
+    if (vx_valid && vx_ready && powered_up) begin
       latency = board.transferred(vx_miss, vx_data, now);
       if (latency > HIT_LATENCY_LIMIT) begin
         $display("[%0.3f ns] ERROR hit latency of %0d edges with vx_ready high", $realtime, latency);
@@ -286,7 +290,7 @@ module pbd_tb;
       board.ready_low_count++;
 
     // a valid vertex holds while it waits
-    if (low_edges == 0 && high_edges > 1 && previous_vx_valid && !previous_vx_ready)
+    if (powered_up && low_edges == 0 && high_edges > 1 && previous_vx_valid && !previous_vx_ready)
       if (!vx_valid || vx_data !== previous_vx_data || vx_miss !== previous_vx_miss)
         fail("vx port dropped or changed a vertex under back-pressure");
     previous_vx_valid = vx_valid;
@@ -295,7 +299,7 @@ module pbd_tb;
     previous_vx_miss = vx_miss;
 
     // decode done, in command order
-    if (tl_done_valid && low_edges < VALID_SETTLE) begin
+    if (tl_done_valid && powered_up && low_edges < VALID_SETTLE) begin
       finished = board.decode_done(int'(tl_done_slot), now);
       if (board.total_done == window_first) begin
         window_first_time = now;
@@ -315,7 +319,7 @@ module pbd_tb;
     end
 
     // L2 request and return
-    if (l2_req_valid && l2_req_ready) begin
+    if (l2_req_valid && l2_req_ready && powered_up) begin
       if (low_edges > 0)
         fail("L2 request during core reset");
       board.l2_request(l2_req_addr);
