@@ -120,16 +120,23 @@ check-abstract-bad:
 $(BUILD)/floorplan/$(DESIGN).odb: flow/macros.tcl flow/taps.tcl flow/pins.tcl flow/m7_reserve.tcl flow/pdn.tcl
 $(BUILD)/place/$(DESIGN).odb: flow/scan_swap.tcl flow/scan_stitch.tcl $(FUNC_SDC)
 
-.PHONY: picture check-floorplan check-floorplan-bad
+.PHONY: picture picture-final check-floorplan check-floorplan-bad
 
-# layout picture of the placed design
+# layout pictures: the placed design, and the final routed one at the README's size
 picture: $(BUILD)/picture/$(DESIGN).png
+picture-final: $(BUILD)/picture/$(DESIGN)_final.png
 
 $(BUILD)/picture/$(DESIGN).png: $(BUILD)/place/$(DESIGN).odb flow/picture.tcl
 	mkdir -p $(@D)
 	PICTURE_DEF=$(BUILD)/place/$(DESIGN).def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	openroad -exit -no_init -no_splash flow/picture.tcl > $(@D)/picture.log 2>&1 \
 	  || { tail -n 20 $(@D)/picture.log; exit 1; }
+
+$(BUILD)/picture/$(DESIGN)_final.png: $(BUILD)/final/$(DESIGN).odb flow/picture.tcl
+	mkdir -p $(@D)
+	PICTURE_DEF=$(BUILD)/final/$(DESIGN).def PICTURE=$@ PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
+	openroad -exit -no_init -no_splash flow/picture.tcl > $(@D)/picture_final.log 2>&1 \
+	  || { tail -n 20 $(@D)/picture_final.log; exit 1; }
 
 # floorplan and scan targets, held against the placed design and against a bad case that must fail
 check_floorplan = python3 scripts/check_floorplan.py --lef $(CELL_LEFS) $(MACRO_LEFS) --flow flow
