@@ -265,7 +265,7 @@ stall.
        the claim and ready rules below.
      - Write-data register per bank pair.
    * - Fetch path (``u_store``)
-     - Request register, tag compare, bank read, bank select, vertex output
+     - Request register, tag compare, bank read, bank and side select, vertex output
        queue and the vertex port.
      - Vertex output register and five queue entries, six in all.
    * - Register block (``u_regs`` on ``hclk``, ``u_ctrl`` on ``clk``)
@@ -761,11 +761,13 @@ wire on M5 and M6 is taken at about 2.5 ps per um at SS (estimate).
        placed toward the middle gap.
    * - E2 to E3, macro read
      - 915 ps
-     - 218 ps macro clock-to-output and under 20 um across the channel.
-   * - E3 to E4, bank select
+     - 218 ps macro clock-to-output, 36 to 52 um from the outer pair over
+       the inner pair's low macro into its channel, and the two-bank select.
+   * - E3 to E4, side select
      - 915 ps
-     - About 123 um of 256-bit bus over the macros on M6, a 4:1 select and
-       the output register, about 0.55 ns.
+     - Up to about 100 um of 256-bit bus, one a side, over the inner pair's high
+       macro on M6, a 2:1 side select with the miss forcing zero, and the
+       output register, about 0.5 ns.
    * - Running-base loop
      - 915 ps
      - A 32-bit prefix add and the byte-wise block-start select, about
