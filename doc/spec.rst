@@ -628,6 +628,9 @@ Size
 
 The floorplan computes the outline from the cell and macro area of the
 synthesized netlist at each run until RTL freeze, when the outline is fixed.
+It was fixed at commit adeb861 with 46.24% utilization at the floorplan. The
+frozen RTL (run r07) synthesizes to 73,709 cells, 23,069 of them registers,
+and fills the same core to 45.72%.
 The figures above are those of the current synthesis. They replace the
 planned estimate of 50,000 cells and 7,500 um\ :sup:`2`, which gave a core
 of about 267 x 178 um. ``LANES`` stays at 8, because 6 or 7 lanes would cut
