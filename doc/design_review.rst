@@ -12,8 +12,8 @@ data, loses a transfer or misses a target, and moderate when it gives a
 wrong figure or leaves a rule open.
 
 Bench runs are named by their plusargs. Every run named below exists and
-passes on the RTL of commit 7cb200b. Covers that have not run yet are marked
-planned.
+passes on the frozen RTL of commit 609040e, in sign-off run s02. Covers that
+have not run yet are marked planned.
 
 First review
 ============
@@ -221,8 +221,9 @@ Second review
      - Serious
      - The blockages exist only while the block is routed. The abstract
        obstructs M7 outside the bands and leaves the bands open.
-     - ``make check-abstract`` at hand-off (planned), with
-       ``make check-abstract-bad`` as its bad case. ``make check-floorplan``
+     - ``make check-abstract`` on the hand-off LEF, run by ``make signoff``
+       after sign-off runs s01 and s02, with ``make check-abstract-bad`` as
+       its bad case. ``make check-floorplan``
        finds no block shape in a band.
    * - R16
      - Software sets STOP, waits for L2_IDLE and pulses ``rst_n``. The
@@ -261,3 +262,16 @@ Change during design
      - Four buffers, one for each group of a block (8,192 flops), and four
        credits in the unpacker. They cover 32 cycles of the loop.
      - ``+test=workload`` prints ``FIGURE decode_vertices_per_cycle 1.000``.
+   * - R18
+     - Each bank had its own 256-bit output register in its pair channel,
+       and the bank select stood in the middle gap. The read data of banks
+       0 and 1 then crossed macro b1_hi as two buses on M6, the one
+       horizontal layer over the macro, and global routing ended 40 gcell
+       edges over capacity there (run r06).
+     - Moderate
+     - One register a side behind a two-bank select, in the inner pair's
+       channel, and a side select in front of the vertex queue. One bus a
+       side crosses the inner pair, the bank registers fall from 1,024 to
+       512 flops, and the hit latency stays at five edges.
+     - Run r07: 4 gcell edges one track over, in the halo at the pin edge of
+       b1_hi. Every bench run, and sign-off run s02.

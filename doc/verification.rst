@@ -154,9 +154,9 @@ Runs
 Results
 =======
 
-All twelve runs pass on the RTL of commit 7cb200b.
+All twelve runs pass on the frozen RTL of commit 609040e (sign-off run s02).
 
-.. list-table:: Bench figures, RTL of commit 7cb200b
+.. list-table:: Bench figures, RTL of commit 609040e
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -181,9 +181,9 @@ All twelve runs pass on the RTL of commit 7cb200b.
      - 0.980
      - 32/33 to 1
 
-The sign-off mutant check and coverage passed on the RTL of commit d1c4321.
+The sign-off mutant check and coverage passed on the RTL of commit 609040e (s02).
 
-.. list-table:: Mutants and coverage, RTL of commit d1c4321
+.. list-table:: Mutants and coverage, RTL of commit 609040e
    :header-rows: 1
    :widths: 40 35 25
 
@@ -191,16 +191,16 @@ The sign-off mutant check and coverage passed on the RTL of commit d1c4321.
      - Result
      - Bar
    * - Mutants, all
-     - 29 of 30 caught (96.7%), 3 more proved equivalent
+     - 29 of 30 caught (96.7%), 2 more proved equivalent
      - 85%
    * - Mutants, control
      - 18 of 20 caught (90%), 4 more proved equivalent
      - 70%
    * - Line coverage
-     - 761 of 761 (100%)
+     - 787 of 787 (100%)
      - 90%
    * - Branch coverage
-     - 244 of 246 (99.2%)
+     - 252 of 254 (99.2%)
      - 90%
 
 The two branches not covered are in ``rtl/pbd_beat_planner.sv`` (lines 213

@@ -49,3 +49,56 @@ first column.
      - not run
      - 13,009
      - 65,006 before repair
+   * - :doc:`r04_prediction_retimed`
+     - 7cb200b
+     - global and detailed placement
+     - +63.9
+     - 0
+     - not run
+     - not recorded
+     - not run
+     - not recorded
+     - 72,625 before repair
+   * - r05 (in :doc:`r04_prediction_retimed`)
+     - 1541800
+     - global and detailed placement
+     - +65.2
+     - 0
+     - not run
+     - not recorded
+     - not run
+     - not recorded
+     - 72,144 before repair
+   * - :doc:`r06_first_routed`
+     - 8df8769
+     - final database, sign-off s01
+     - +97.6 (s01: +93.6)
+     - 0
+     - +27.6 SS, +10.4 FF (s01: +10.0)
+     - 40 gcell edges, at most 2 tracks
+     - 0
+     - 16,017 (s01)
+     - 97,208 placed
+   * - :doc:`r07_side_select`
+     - 609040e
+     - final database, sign-off s02
+     - +53.4 (s02: +49.8)
+     - 0
+     - +23.9 SS, +10.6 FF (s02: +10.2)
+     - 4 gcell edges, 1 track each
+     - 0
+     - 15,981 (s02)
+     - 100,059 placed
+
+Sign-off runs have records of their own: :doc:`signoff_s01` and :doc:`signoff_s02`.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 609040e, the RTL of run r07. The outline that 46%
+utilization at the floorplan gave, frozen since commit adeb861, is a core of 294.84 x 196.56 um
+inside a die of 301.32 x 200.88 um, 60,529 um2, both 3:2. A later RTL change needs a reason
+from a report, a review or a failing test.
+
+``runs/signoff.csv`` holds the figures that sign-off run s02 recorded; ``make signoff
+SIGNOFF_FLAGS=--record`` writes it.
