@@ -1278,6 +1278,7 @@ module pbd_tb;
   task automatic run_stop();
     address_t queued[$];
     address_t address;
+    address_t hog;
     logic [31:0] data;
     logic [31:0] values[$];
     longint times[$];
@@ -1378,6 +1379,46 @@ module pbd_tb;
       reg_write(REG_CTRL, 32'h0);
       wait_cycles(50);
     end
+    quiesce();
+
+    // STOP while the staging buffer is full. Hits on bank 3 in every cycle keep the decode from
+    // writing, so the data line requests stop and no read is outstanding while queued blocks
+    // still have lines to request.
+    l2_latency_min = 10;
+    l2_latency_max = 20;
+    hog = board.place(SHAPE_SMALL);
+    board.decode(hog, 3);
+    wait_decodes(4000);
+    board.fetch_pool.delete();
+    board.fetch_pool.push_back(hog);
+    board.fetch_mode = AUTO_RANDOM;
+    queued.delete();
+    for (int i = 0; i < 10; i++) begin
+      address = board.place(SHAPE_WORKLOAD);
+      queued.push_back(address);
+      board.decode(address, 7 + 4 * (i % 7));
+    end
+    wait_cycles(400);
+    if (board.l2_work_left() == 0 || l2_pending.size() != 0)
+      fail($sformatf("full staging case not reached: %0d lines to request, %0d reads outstanding", board.l2_work_left(), l2_pending.size()));
+    reg_write(REG_CTRL, 32'h1);
+    for (int i = 0; i < count_of(4); i++)
+      reg_read(REG_STATUS, data);
+    wait_cycles(STOP_SETTLE);
+    stop_enforced = board.decode_queue.size() > 0 || decode_offer_valid;
+    for (int i = 0; i < count_of(4); i++)
+      reg_read(REG_STATUS, data);
+    if (board.l2_work_left() == 0)
+      fail("full staging case not reached: every line was requested while STATUS was read");
+
+    board.fetch_mode = AUTO_OFF;
+    wait_status(STATUS_L2_IDLE, 1, 8000);
+    stop_enforced = 0;
+    reg_write(REG_CTRL, 32'h0);
+    wait_decodes(8000);
+    for (int i = queued.size() - 7; i < queued.size(); i++)
+      board.fetch_block(queued[i], EXPECT_HIT);
+    board.fetch_block(hog, EXPECT_HIT);
     quiesce();
   endtask
 
