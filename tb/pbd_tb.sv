@@ -19,6 +19,7 @@ module pbd_tb;
   localparam int STATUS_FLUSH_BUSY = 2;
 
   localparam int HIT_LATENCY_LIMIT = 6;
+  localparam int FETCH_LIMIT = 6;
   // rst_n first sampled low at edge 1: the ready outputs are low from edge 5 and the valid
   // outputs from edge 6, counted as this bench samples them
   localparam int READY_SETTLE = 5;
@@ -288,6 +289,8 @@ module pbd_tb;
     end
     if (!vx_ready)
       board.ready_low_count++;
+    if (board.in_flight.size() > FETCH_LIMIT)
+      fail($sformatf("%0d fetches outstanding, at most %0d allowed", board.in_flight.size(), FETCH_LIMIT));
 
     // a valid vertex holds while it waits
     if (powered_up && low_edges == 0 && high_edges > 1 && previous_vx_valid && !previous_vx_ready)
