@@ -73,7 +73,7 @@
    "+test=wide",
    "+test=header",
    "+test=slots",
-   "+test=redecode",
+   "+test=redecode,redecode_stalled",
    "+test=flush",
    "+test=core_reset",
    "+test=fabric_reset",

@@ -20,6 +20,9 @@ module pbd_tb;
 
   localparam int HIT_LATENCY_LIMIT = 6;
   localparam int FETCH_LIMIT = 6;
+  // A claim is at least two edges before the first of 32 store writes, and decode-done follows
+  // the last write by one edge, so the claim lies at least 34 edges before decode-done.
+  localparam int CLAIM_TO_DONE = 34;
   // rst_n first sampled low at edge 1: the ready outputs are low from edge 5 and the valid
   // outputs from edge 6, counted as this bench samples them
   localparam int READY_SETTLE = 5;
@@ -212,6 +215,17 @@ module pbd_tb;
   bit previous_l2_ready = 0;
   address_t previous_l2_address = '0;
 
+  // vertex port history for the stalled re-decode
+  typedef struct {
+    address_t address;
+    longint accepted;
+    bit miss;
+  } delivery_t;
+
+  longint vx_high_last = -1;
+  bit record_deliveries = 0;
+  delivery_t deliveries[$];
+
   // register side
   bit ctrl_stop = 0;
   longint ctrl_time = 0;
@@ -224,6 +238,7 @@ module pbd_tb;
     address_t finished;
     fetch_request_t request;
     l2_pending_t entry;
+    delivery_t delivery;
     now = cycle + 1;
     cycle <= now;
 
@@ -279,6 +294,12 @@ module pbd_tb;
 
     // vertex out, in request order
     if (vx_valid && vx_ready && powered_up) begin
+      if (record_deliveries && board.in_flight.size() > 0) begin
+        delivery.address = board.in_flight[0].address;
+        delivery.accepted = board.in_flight[0].accepted;
+        delivery.miss = vx_miss;
+        deliveries.push_back(delivery);
+      end
       latency = board.transferred(vx_miss, vx_data, now);
       if (latency > HIT_LATENCY_LIMIT) begin
         $display("[%0.3f ns] ERROR hit latency of %0d edges with vx_ready high", $realtime, latency);
@@ -289,6 +310,8 @@ module pbd_tb;
     end
     if (!vx_ready)
       board.ready_low_count++;
+    if (vx_ready)
+      vx_high_last = now;
     if (board.in_flight.size() > FETCH_LIMIT)
       fail($sformatf("%0d fetches outstanding, at most %0d allowed", board.in_flight.size(), FETCH_LIMIT));
 
@@ -576,6 +599,11 @@ module pbd_tb;
   // waits
   task automatic wait_cycles(int count);
     repeat (count)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_until(longint target);
+    while (cycle < target)
       @(posedge clk);
   endtask
 
@@ -1062,6 +1090,125 @@ module pbd_tb;
     end
   endtask
 
+  // Re-decode of a slot with vx_ready held low from before the first fetch of the old block until
+  // after the new block's decode-done. The output queue fills up to about the new block's claim.
+  task automatic run_redecode_stalled();
+    address_t warm;
+    address_t old_block;
+    address_t new_block;
+    longint span;
+    longint accepted;
+    longint done;
+    longint start;
+    longint transfers_before;
+    int offsets[$];
+    int index;
+    int slot;
+    int early;
+    int hits_before_claim;
+    int misses_after_claim;
+    calm();
+    l2_latency_min = 12;
+    l2_latency_max = 12;
+    hits_before_claim = 0;
+    misses_after_claim = 0;
+
+    // decode time of a workload block with the store idle
+    warm = board.place(SHAPE_WORKLOAD);
+    board.decode(warm, 0);
+    wait_decodes(4000);
+    span = board.blocks[board.blocks.size() - 1].done - board.blocks[board.blocks.size() - 1].accepted;
+
+    record_deliveries = 1;
+    for (int round = 0; round < count_of(12); round++) begin
+      slot = rng.range(1, 31);
+      old_block = board.place(round % 2 == 0 ? SHAPE_WORKLOAD : board.random_shape());
+      new_block = board.place(SHAPE_WORKLOAD);
+      board.decode(old_block, slot);
+      wait_decodes(4000);
+      wait_fetches(500);
+      deliveries.delete();
+      transfers_before = board.transfers;
+
+      // the sink stops, then the first fetches of the old block
+      vx_hold_low = 1;
+      wait_cycles(2);
+      early = rng.range(1, 2);
+      for (int i = 0; i < early; i++)
+        board.fetch(old_block, rng.range(0, 31), EXPECT_HIT);
+      start = cycle;
+      while (board.in_flight.size() < early && cycle < start + 20)
+        @(posedge clk);
+
+      // the re-decode, with the rest of the queue filled up to about its claim
+      index = board.blocks.size();
+      board.decode(new_block, slot);
+      while (board.blocks.size() == index && cycle < start + 40)
+        @(posedge clk);
+      if (board.blocks.size() == index) begin
+        fail("stalled re-decode: the decode command was not accepted");
+        break;
+      end
+      accepted = board.blocks[index].accepted;
+      offsets.delete();
+      offsets.push_back(int'(span) - CLAIM_TO_DONE + rng.range(-3, 1));
+      for (int i = 1; i < FETCH_LIMIT - early; i++)
+        offsets.push_back(rng.range(0, offsets[0]));
+      offsets.sort();
+      foreach (offsets[i]) begin
+        wait_until(accepted + offsets[i] - 2);
+        if (round % 2 == 1 && i == 0)
+          board.fetch(new_block, rng.range(0, 31), EXPECT_MISS);
+        else
+          board.fetch(old_block, rng.range(0, 31), EXPECT_ANY);
+      end
+
+      // these find the queue full and wait for the sink
+      board.fetch(new_block, rng.range(0, 31), EXPECT_HIT);
+      board.fetch(old_block, rng.range(0, 31), EXPECT_MISS);
+      start = cycle;
+      while (board.waiting_done.size() > 0 && cycle < start + 4000)
+        @(posedge clk);
+      if (board.waiting_done.size() > 0) begin
+        fail("stalled re-decode: no decode-done for the new block");
+        break;
+      end
+      done = board.blocks[index].done;
+      wait_cycles(rng.range(1, 6));
+
+      // the stall has to cover the first fetch and the new block's last store write
+      if (board.in_flight.size() != FETCH_LIMIT)
+        fail($sformatf("stalled re-decode case not reached: %0d fetches outstanding after decode-done, expected %0d", board.in_flight.size(), FETCH_LIMIT));
+      else if (vx_high_last >= board.in_flight[0].accepted)
+        fail($sformatf("stalled re-decode: vx_ready high at edge %0d, after the first fetch at edge %0d and before decode-done at edge %0d", vx_high_last, board.in_flight[0].accepted, done));
+      else if (board.in_flight[FETCH_LIMIT - 1].accepted >= done - CLAIM_TO_DONE + 2)
+        fail($sformatf("stalled re-decode case not reached: output queue full only at edge %0d, decode-done at edge %0d", board.in_flight[FETCH_LIMIT - 1].accepted, done));
+      vx_hold_low = 0;
+      wait_fetches(500);
+      wait_cycles(10);
+
+      // one vertex for each fetch, and the old block's fetches on both sides of the claim
+      if (board.transfers - transfers_before != FETCH_LIMIT + 2 || deliveries.size() != FETCH_LIMIT + 2)
+        fail($sformatf("stalled re-decode: %0d vertices for %0d fetches", board.transfers - transfers_before, FETCH_LIMIT + 2));
+      foreach (deliveries[i])
+        if (deliveries[i].address == old_block && deliveries[i].accepted > accepted && deliveries[i].accepted < done) begin
+          if (deliveries[i].miss)
+            misses_after_claim++;
+          else
+            hits_before_claim++;
+        end
+
+      board.fetch_block(new_block, EXPECT_HIT);
+      board.fetch_block(old_block, EXPECT_MISS);
+      wait_fetches(1000);
+    end
+    record_deliveries = 0;
+    $display("stalled re-decode: decode took %0d edges, fetches of the old block during the re-decode: %0d hits, %0d misses",
+             span, hits_before_claim, misses_after_claim);
+    if (hits_before_claim == 0 || misses_after_claim == 0)
+      fail("stalled re-decode: the fetches of the old block did not fall on both sides of the claim");
+  endtask
+
   // flush at rest, flush while a block is being written, flushes in traffic
   task automatic run_flush();
     address_t earlier;
@@ -1472,32 +1619,49 @@ module pbd_tb;
     calm();
   endtask
 
+  // +test takes one test or several separated by commas, run one after another after a single
+  // start-up, because the sign-off bench takes at most twelve runs
+  function automatic void split_tests(string names, ref string parts[$]);
+    int first;
+    parts.delete();
+    first = 0;
+    for (int i = 0; i <= names.len(); i++)
+      if (i == names.len() || names.getc(i) == ",") begin
+        parts.push_back(names.substr(first, i - 1));
+        first = i + 1;
+      end
+  endfunction
+
   initial begin
+    string tests[$];
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("scale=%d", scale));
+    split_tests(test_name, tests);
     watchdog_cycles = watchdog_cycles * scale;
-    rng = new(longint'(seed) * 1000 + longint'(test_name.len()) * 17 + longint'(test_name.getc(0)));
+    rng = new(longint'(seed) * 1000 + longint'(tests[0].len()) * 17 + longint'(tests[0].getc(0)));
     noise = new(longint'(seed) + 77);
     board = new(rng);
     board.next_address = 27'(rng.next32()) & 27'h3FF_FF00;
     $display("run %s, seed %0d", test_name, seed);
     start_up();
-    case (test_name)
-      "workload": run_workload();
-      "wide": run_wide();
-      "header": run_header();
-      "random": run_random();
-      "slots": run_slots();
-      "redecode": run_redecode();
-      "flush": run_flush();
-      "core_reset": run_core_reset();
-      "fabric_reset": run_fabric_reset();
-      "stop": run_stop();
-      "backpressure": run_backpressure();
-      default:
-        fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (tests[i])
+      case (tests[i])
+        "workload": run_workload();
+        "wide": run_wide();
+        "header": run_header();
+        "random": run_random();
+        "slots": run_slots();
+        "redecode": run_redecode();
+        "redecode_stalled": run_redecode_stalled();
+        "flush": run_flush();
+        "core_reset": run_core_reset();
+        "fabric_reset": run_fabric_reset();
+        "stop": run_stop();
+        "backpressure": run_backpressure();
+        default:
+          fail($sformatf("unknown test %s", tests[i]));
+      endcase
     finish_run();
   end
 
