@@ -61,3 +61,19 @@ scheme = "qualified"
 from = ["u_regs.u_control_send.held"]
 to = ["u_ctrl.u_control_receive.value"]
 reason = "control bits are held on the fabric side while the request toggle crosses, and the core captures them under an enable from the synchronized request"
+
+[[fault]]
+patch = "tests/faults/stale_claim.patch"
+fails = "bench:run/test=slots"
+
+[[fault]]
+patch = "tests/faults/queue_reserve.patch"
+fails = "bench:run/test=backpressure"
+
+[[fault]]
+patch = "tests/faults/l2_idle.patch"
+fails = "bench:run/test=stop"
+
+[[fault]]
+patch = "tests/faults/ports_open.patch"
+fails = "bench:run/test=core_reset"
