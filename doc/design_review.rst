@@ -13,7 +13,8 @@ wrong figure or leaves a rule open.
 
 Bench runs are named by their plusargs. Every run named below exists and
 passes on the frozen RTL of commit 609040e, in sign-off run s02. Covers that
-have not run yet are marked planned.
+have not run yet are marked planned, and a cover added after s02 says where
+it ran.
 
 First review
 ============
@@ -212,8 +213,14 @@ Second review
        bank read.
      - ``+test=backpressure``, fetches with ``vx_ready`` dropped at random
        and held low until the output queue fills, and ``+test=random``,
-       re-decodes under vertex back-pressure. A re-decode with ``vx_ready``
-       held low throughout is still planned.
+       re-decodes under vertex back-pressure. ``redecode_stalled`` (run as
+       ``+test=redecode,redecode_stalled``) holds ``vx_ready`` low from
+       before the first fetch of the old block until after the new block's
+       decode-done, with the output queue full from at most one edge after
+       the claim. It passed on the frozen RTL in sign-off's bench check at
+       commit 0cda883, not yet in a recorded sign-off run, and its netlist
+       runs are still to be made. The planted fault ``queue_reserve`` fails
+       it.
    * - R15
      - Routing blockages that keep the block's wires out of the reserved M7
        bands are written into the hand-off abstract as obstructions. The chip

@@ -73,6 +73,7 @@ Checks in every run
   returns lines in request order after its latency, at most one a cycle,
   with random data while ``l2_rsp_valid`` is low.
 * ``vx_valid`` and ``l2_req_valid`` hold their payload until taken.
+* No more than six fetches are outstanding after any edge.
 * Every timed hit takes at most 6 edges, and the run prints its longest as
   ``FIGURE hit_latency_cycles <n>``. A hit is timed when ``vx_ready`` has
   been high from its acceptance to its transfer and no fetch still ahead of
@@ -124,11 +125,12 @@ Runs
      - Two decodes into one slot back to back with fetches of both in every
        cycle, fetches before and after decode-done, one address decoded into
        two slots, and decode writes against fetch reads on one bank.
-   * - ``+test=redecode``
-     - A slot re-decoded while its old block is fetched every cycle, in
-       some rounds with the new block and another slot of the bank. The new
-       block's vertex 31 is fetched on its decode-done while bursts on the
-       other slot hold its writes back.
+   * - ``+test=redecode,redecode_stalled``
+     - ``redecode``: a slot re-decoded while its old block is fetched every
+       cycle, in some rounds with the new block and another slot of the
+       bank. The new block's vertex 31 is fetched on its decode-done while
+       bursts on the other slot hold its writes back.
+       ``redecode_stalled``: see below.
    * - ``+test=flush``
      - A flush at rest, a flush that lands between a block's first and last
        store write, and flushes in traffic with vertex back-pressure.
@@ -145,16 +147,110 @@ Runs
      - The register map, byte and halfword writes taken as words, STOP with
        more commands than descriptors and the L2 request port held, STOP
        cleared and set back to back, and STOP in traffic at an L2 latency of
-       60 to 90 cycles.
+       60 to 90 cycles. Last, STOP while fetch hits on bank 3 in every cycle
+       hold the decode back, so that staging is full and queued blocks have
+       lines left to request with no read outstanding.
    * - ``+test=backpressure``
      - ``vx_ready`` dropped for one to three cycles while hits are in
        flight, stalls on every link, and long sink stalls that fill the
        vertex output queue.
 
+``+test`` takes one test or several separated by commas, which then run
+one after another after a single start-up, with the random traffic of the
+first. The sign-off bench takes at most twelve runs, so ``redecode_stalled``
+runs after ``redecode`` in one simulation. It can also be run alone.
+
+Stalled re-decode
+-----------------
+
+``redecode_stalled`` covers review case R14, a re-decode of a slot while
+fetches of its old block wait at the vertex port. It first decodes a workload
+block alone at a fixed L2 latency of 12 cycles and takes its decode time
+(90 edges from command to decode-done). Each of its twelve rounds then runs
+as follows.
+
+1. The old block is decoded into a random slot, and ``vx_ready`` is held
+   low.
+2. One or two fetches of the old block are accepted. They must hit with the
+   old block's data.
+3. The new block's decode command for the same slot is accepted. The other
+   fetches, six in all, are accepted at random edges, the last of them
+   between three edges before and one edge after the new block's claim,
+   which lies exactly 34 edges before its decode-done here. In odd rounds
+   one of them is for the new block and must miss. Two more fetches, of the
+   new and the old block, then wait at a closed ``tl_fet_ready``.
+4. One to six edges after the new block's decode-done, ``vx_ready`` rises.
+5. A fetch of the old block accepted after the new command may hit with the
+   old data or miss, as the interface allows. A hit with any other data
+   fails the run. The waiting fetch of the new block must hit and that of
+   the old block must miss.
+6. The new block is read back whole as hits and the old block as misses.
+
+The run fails a round in which ``vx_ready`` was high at any edge from the
+first fetch's acceptance to the check after decode-done, fewer than six
+fetches were outstanding at decode-done, the sixth fetch was accepted later
+than one edge after the latest possible claim (34 edges before
+decode-done), or the vertices transferred do not number exactly the eight
+fetches accepted. A fetch of the old block hits only if its compare came
+before the claim, so the run also fails unless, over all rounds, at least
+one fetch of the old block accepted during the re-decode hit and one
+missed. In the bench check given under Results, 41 of them hit and 6
+missed.
+
+Planted faults
+--------------
+
+Sign-off's fault check plants each patch of ``tests/faults/`` in a copy of
+the project and expects the bench run named in ``signoff/pbd.toml`` to fail.
+Each fault undoes a fix of the design review.
+
+.. list-table:: Planted faults
+   :header-rows: 1
+   :widths: 16 36 18 30
+
+   * - Fault
+     - Change
+     - Caught by
+     - First error
+   * - ``stale_claim``
+     - A block's last write sets ready even after a later block has claimed
+       the slot (R11).
+     - ``slots``, also ``flush`` and ``core_reset``
+     - A fetch of the new block hits before its decode-done.
+   * - ``queue_reserve``
+     - The fetch admission leaves out the fetch ahead of the tag compare, so
+       no output queue place is reserved for it (R14).
+     - ``backpressure``, and six more runs including ``redecode_stalled``
+     - Seven fetches outstanding. Without that check the stalled re-decode
+       fails on vertices that no longer match their fetches.
+   * - ``l2_idle``
+     - L2_IDLE no longer waits for an empty descriptor queue (R12).
+     - ``stop``, and only its full staging case
+     - L2_IDLE reads 1 with 118 line reads still to issue.
+   * - ``ports_open``
+     - The tiler ports open as the core leaves reset, before the control
+       registers arrive (R16).
+     - ``core_reset``
+     - A decode command is accepted while STOP is set.
+
+``l2_idle`` passed every run until the full staging case was added to
+``stop``. In the other runs a queued block with lines still to request has
+reads outstanding whenever STATUS is read. ``ports_open`` is caught only
+through STOP. With STOP at 0 its only effect is that the ports open a few
+edges early after a core reset, which the testbench cannot tell from a fast
+control transfer.
+
 Results
 =======
 
 All twelve runs pass on the frozen RTL of commit 609040e (sign-off run s02).
+The testbench with the stalled re-decode, the outstanding-fetch check and
+the full staging case of ``stop`` passes on the same RTL in sign-off's bench
+check at commit 0cda883 (29 s for the build and all twelve runs, 0.26 s of
+it for ``redecode,redecode_stalled``). The four planted faults are caught
+in sign-off's fault check at commit 85b9dfe (114 s with four jobs). These
+were runs of those checks alone, not a recorded sign-off run, and the
+netlist runs of this testbench have not been made.
 
 .. list-table:: Bench figures, RTL of commit 609040e
    :header-rows: 1
