@@ -250,7 +250,9 @@ check at commit 0cda883 (29 s for the build and all twelve runs, 0.26 s of
 it for ``redecode,redecode_stalled``). The four planted faults are caught
 in sign-off's fault check at commit 85b9dfe (114 s with four jobs). These
 were runs of those checks alone, not a recorded sign-off run, and the
-netlist runs of this testbench have not been made.
+netlist runs of this testbench have not been made. Sign-off's coverage and
+mutant checks at commit 08ebcb5 give the same results as in s02, shown
+below.
 
 .. list-table:: Bench figures, RTL of commit 609040e
    :header-rows: 1
