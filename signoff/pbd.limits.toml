@@ -92,3 +92,9 @@ min = 1.0
 [[goal]]
 figure = "bench_max_hit_latency_cycles"
 max = 6
+
+# outline fixed at RTL freeze: the 3:2 die that 46% starting utilization gave, 301.32 x 200.88 um
+[[goal]]
+figure = "die_area_um2"
+min = 60525.0
+max = 60535.0
