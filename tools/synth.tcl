@@ -29,6 +29,11 @@ set rtl_options {}
 foreach folder $::env(RTL_INCLUDES) {
     lappend rtl_options -include $folder
 }
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+    foreach parameter $::env(SYNTH_PARAMETERS) {
+        lappend rtl_options -parameter $parameter
+    }
+}
 read_rtl -top $design {*}$rtl_options {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 

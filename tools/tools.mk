@@ -3,13 +3,13 @@ PNR := laypnr
 SIM := poppy
 EQCHECK := eqcheck
 
-# synthesis
+# synthesis; $(1) may give top-level parameters as NAME=VALUE
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_DONT_USE := DFFHQx4_* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R *_ASAP7_75t_SL
 
 define run_synthesis
 mkdir -p $(@D)
-DESIGN=$(DESIGN) SYNTH_DIR=$(@D) THREADS=$(THREADS) SYNTH_SDC=$(FUNC_SDC) \
+DESIGN=$(DESIGN) SYNTH_DIR=$(@D) THREADS=$(THREADS) SYNTH_SDC=$(FUNC_SDC) $(if $(1),SYNTH_PARAMETERS="$(1)") \
 SYNTH_LIBS="$(LIBS_SS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" \
 $(SYNTH) --run-record $(@D)/run.json $(SYNTH_SCRIPT) > $(@D)/synth.log 2>&1 \
