@@ -260,3 +260,13 @@ equiv-place-bad: $(BUILD)/place/$(DESIGN).odb
 	mkdir -p $(EQUIV_BAD)
 	python3 tests/cases/equiv_bad/break_netlist.py $(BUILD)/place/$(DESIGN).v $(EQUIV_BAD)/$(DESIGN).v
 	$(call expect_difference,place-bad,$(EQUIV_BAD)/$(DESIGN).v,$(BUILD)/synth/stages,scan_out)
+
+.PHONY: synth-lanes
+
+# synthesis alone at other legal LANES values, for the size record; the design stays at 8
+LANES_VARIANTS := 6 10
+
+synth-lanes: $(foreach lanes,$(LANES_VARIANTS),$(BUILD)/lanes_$(lanes)/$(DESIGN).v)
+
+$(BUILD)/lanes_%/$(DESIGN).v: design.json $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(KIT_STAMP)
+	$(call run_synthesis,LANES=$*)
