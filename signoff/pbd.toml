@@ -61,3 +61,11 @@ scheme = "qualified"
 from = ["u_regs.u_control_send.held"]
 to = ["u_ctrl.u_control_receive.value"]
 reason = "control bits are held on the fabric side while the request toggle crosses, and the core captures them under an enable from the synchronized request"
+
+[[fault]]
+name = "withdrawn_macro"
+patch = "tests/faults/withdrawn_macro.patch"
+build = "rm -f build/kit/asap7.stamp && make synth"
+command = "make check-macros"
+says = "FAIL synth withdrawn macro"
+needs = ["build/pbd/place/pbd.v", "build/pbd/final/pbd.v"]
