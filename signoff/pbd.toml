@@ -63,6 +63,14 @@ to = ["u_ctrl.u_control_receive.value"]
 reason = "control bits are held on the fabric side while the request toggle crosses, and the core captures them under an enable from the synchronized request"
 
 [[fault]]
+name = "withdrawn_macro"
+patch = "tests/faults/withdrawn_macro.patch"
+build = "rm -f build/kit/asap7.stamp && make synth"
+command = "make check-macros"
+says = "FAIL synth withdrawn macro"
+needs = ["build/pbd/place/pbd.v", "build/pbd/final/pbd.v"]
+
+[[fault]]
 patch = "tests/faults/stale_claim.patch"
 fails = "bench:run/test=slots"
 
