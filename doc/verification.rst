@@ -201,8 +201,11 @@ Planted faults
 --------------
 
 Sign-off's fault check plants each patch of ``tests/faults/`` in a copy of
-the project and expects the bench run named in ``signoff/pbd.toml`` to fail.
-Each fault undoes a fix of the design review.
+the project and expects the check or test named in ``signoff/pbd.toml`` to
+fail. The four faults below are caught by the testbench, and each undoes a
+fix of the design review. A fifth, ``withdrawn_macro``, plants the withdrawn
+store macro for ``make check-macros`` and needs the synthesized and placed
+netlists.
 
 .. list-table:: Planted faults
    :header-rows: 1
@@ -247,9 +250,11 @@ All twelve runs pass on the frozen RTL of commit 609040e (sign-off run s02).
 The testbench with the stalled re-decode, the outstanding-fetch check and
 the full staging case of ``stop`` passes on the same RTL in sign-off's bench
 check at commit 0cda883 (29 s for the build and all twelve runs, 0.26 s of
-it for ``redecode,redecode_stalled``). The four planted faults are caught
-in sign-off's fault check at commit 85b9dfe (114 s with four jobs). These
-were runs of those checks alone, not a recorded sign-off run, and the
+it for ``redecode,redecode_stalled``). The four testbench faults are caught
+in sign-off's fault check at commit 85b9dfe (114 s with four jobs), and
+again at commit 0a1c9c2, where ``withdrawn_macro`` could not run because the
+build folder held no synthesized or placed netlist. These were runs of
+those checks alone, not a recorded sign-off run, and the
 netlist runs of this testbench have not been made. Sign-off's coverage and
 mutant checks at commit 08ebcb5 give the same results as in s02, shown
 below.
