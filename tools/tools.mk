@@ -42,3 +42,6 @@ endef
 
 # four-state simulation of a testbench from X: $(1) is the top, $(2) the sources
 four_state_simulation = $(SIM) sim --threads $(THREADS) --build-threads $(THREADS) --seed 1 --top $(1) $(2)
+
+# the same with several tops, as where a second top holds defparams
+simulation_with_tops = $(SIM) sim --threads $(THREADS) --build-threads $(THREADS) --seed 1 $(addprefix --top ,$(1)) $(2)
