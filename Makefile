@@ -276,7 +276,7 @@ equiv-place-bad: $(BUILD)/place/$(DESIGN).odb
 	python3 tests/cases/equiv_bad/break_netlist.py $(BUILD)/place/$(DESIGN).v $(EQUIV_BAD)/$(DESIGN).v
 	$(call expect_difference,place-bad,$(EQUIV_BAD)/$(DESIGN).v,$(BUILD)/synth/stages,scan_out)
 
-.PHONY: synth-lanes
+.PHONY: synth-lanes bench-lanes
 
 # synthesis alone at other legal LANES values, for the size record; the design stays at 8
 LANES_VARIANTS := 6 10
@@ -285,3 +285,19 @@ synth-lanes: $(foreach lanes,$(LANES_VARIANTS),$(BUILD)/lanes_$(lanes)/$(DESIGN)
 
 $(BUILD)/lanes_%/$(DESIGN).v: design.json $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(KIT_STAMP)
 	$(call run_synthesis,LANES=$*)
+
+# The workload run at the same values measures their decode rate. The bench's CONFIG check expects
+# 8 lanes, so that error is the one allowed there.
+BENCH_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
+
+bench-lanes: $(foreach lanes,$(LANES_VARIANTS),$(BUILD)/lanes_$(lanes)/workload.log)
+	grep -H "^FIGURE decode_vertices_per_cycle" $^
+
+$(BUILD)/lanes_%/workload.log: design.json $(RTL_FILES) $(SRAM_MODELS) $(BENCH_FILES)
+	mkdir -p $(@D)
+	printf 'module lanes_override;\n  defparam pbd_tb.dut.LANES = %s;\nendmodule\n' $* > $(@D)/lanes_override.sv
+	$(call simulation_with_tops,pbd_tb lanes_override,$(RTL_FILES) $(SRAM_MODELS) \
+	  tests/xreset/ICGx1_ASAP7_75t_R.sv $(BENCH_FILES) $(@D)/lanes_override.sv) +test=workload > $@.run 2>&1; \
+	  test $$(grep -c "ERROR" $@.run) -eq 1 && grep -q "ERROR CONFIG read" $@.run \
+	  && grep -q "^FIGURE decode_vertices_per_cycle" $@.run || { tail -n 20 $@.run; exit 1; }
+	mv $@.run $@
