@@ -14,8 +14,8 @@ clock holds control, status and counters. The GPU has four copies of the
 block, one per shader cluster.
 
 The block is implemented flat in ASAP7 as one level named ``pbd``, with ten
-SRAM macros. The synthesis of commit 7cb200b has 72,625 standard cells, of
-which 23,582 are registers. The ports and registers are specified in the
+SRAM macros. The frozen RTL (commit 609040e) synthesizes to 73,699 standard
+cells, of which 23,069 are registers. The ports and registers are specified in the
 interface document, and the testbench, the checks and their results in the
 verification document.
 
@@ -631,11 +631,34 @@ synthesized netlist at each run until RTL freeze, when the outline is fixed.
 It was fixed at commit adeb861 with 46.24% utilization at the floorplan. The
 frozen RTL (run r07) synthesizes to 73,709 cells, 23,069 of them registers,
 and fills the same core to 45.72%.
-The figures above are those of the current synthesis. They replace the
-planned estimate of 50,000 cells and 7,500 um\ :sup:`2`, which gave a core
-of about 267 x 178 um. ``LANES`` stays at 8, because 6 or 7 lanes would cut
-the decode rate below the required 1.0 vertex per cycle and save only about
-4,000 cells.
+The figures above are those of the synthesis that sized the outline. They
+replace the planned estimate of 50,000 cells and 7,500 um\ :sup:`2`, which
+gave a core of about 267 x 178 um.
+
+.. list-table:: Size against LANES (run r08, synthesis of the frozen RTL)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - LANES
+     - Standard cells
+     - Cell area (um\ :sup:`2`)
+     - Decode rate (vertex per cycle)
+   * - 6
+     - 66,005
+     - 11,077
+     - 0.727
+   * - 8
+     - 73,699
+     - 12,148
+     - 1.000
+   * - 10
+     - 85,496
+     - 13,721
+     - 1.000
+
+``LANES`` stays at 8. No legal value comes within 10% of the estimate of
+50,000 cells, 6 lanes cuts the decode rate below the required 1.0 vertex
+per cycle, and 10 lanes adds cells for no rate.
 
 Placement
 ---------
