@@ -270,3 +270,27 @@ synth-lanes: $(foreach lanes,$(LANES_VARIANTS),$(BUILD)/lanes_$(lanes)/$(DESIGN)
 
 $(BUILD)/lanes_%/$(DESIGN).v: design.json $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(KIT_STAMP)
 	$(call run_synthesis,LANES=$*)
+
+.PHONY: timing-excerpt
+
+# Worst paths of a sign-off run and its store read paths, each split into cell and wire delay. Each mode
+# and corner is timed in a session of its own, as sign-off times them, three sessions of one thread side by side.
+SIGNOFF_DIR ?= build/signoff/$(DESIGN)
+EXCERPT_DIR := $(BUILD)/timing_excerpt
+EXCERPT_SESSIONS := func:SS func:FF shift:SS
+
+timing-excerpt: $(KIT_STAMP)
+	rm -rf $(EXCERPT_DIR)
+	mkdir -p $(EXCERPT_DIR)
+	test -f $(SIGNOFF_DIR)/layout/final.odb || { echo "timing-excerpt: no final layout in $(SIGNOFF_DIR)"; exit 1; }
+	pids=""; for session in $(EXCERPT_SESSIONS); do \
+	  mode=$${session%:*}; corner=$${session#*:}; \
+	  SIGNOFF_DIR=$(SIGNOFF_DIR) EXCERPT_DIR=$(EXCERPT_DIR) EXCERPT_MODE=$$mode EXCERPT_CORNER=$$corner \
+	  EXCERPT_SDC=constraints/$(DESIGN)_$$mode.sdc \
+	  openroad -exit -no_init -no_splash -threads 1 scripts/timing_excerpt.tcl \
+	    > $(EXCERPT_DIR)/$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	test $$status -eq 0 || { tail -n 5 $(EXCERPT_DIR)/*.log; exit 1; }
+	cat $(EXCERPT_DIR)/section_*.rst > $(EXCERPT_DIR)/timing_excerpt.rst
+	cat $(EXCERPT_DIR)/timing_excerpt.rst
