@@ -94,15 +94,27 @@ eco: $(BUILD)/eco/$(DESIGN).odb
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb flow/eco.tcl $(LAYOUT_SETTINGS) $(FUNC_SDC)
 	$(call run_layout,eco)
 
-handoff: $(FINAL).gds $(FINAL)_ss.lib $(FINAL)_ff.lib check-abstract
+# hand-off parasitics, by corner
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(FINAL)_$(corner).spef)
+
+handoff: $(FINAL).gds $(FINAL)_ss.lib $(FINAL)_ff.lib $(HANDOFF_SPEF) check-abstract
 
 $(FINAL).gds: $(FINAL).odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $(FINAL).def $@ > $(BUILD)/final/gds.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/final/gds.log; exit 1; }
 
 # timing views, one session a corner
-$(FINAL)_%.lib: $(FINAL).odb flow/view.tcl flow/timing.tcl
+$(FINAL)_%.lib: $(FINAL).odb $(FINAL)_%.spef flow/view.tcl flow/timing.tcl
 	$(call run_view,$*)
+
+# Parasitics are extracted from the DEF by the open timer with the cut resistances that sign-off sets.
+# The router's own extraction of this layout put the fabric clock's worst setup slack at SS 7.1 ps
+# below sign-off's (831.5 against 838.6 ps), beyond the 2 ps that the hand-off check allows.
+$(HANDOFF_SPEF) &: $(FINAL).odb flow/spef.tcl
+	DESIGN=$(DESIGN) STAGE_DIR=$(BUILD)/final CORNERS="$(HANDOFF_CORNERS)" \
+	openroad -exit -no_init -no_splash -threads $(THREADS) flow/spef.tcl > $(BUILD)/final/spef.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/final/spef.log; exit 1; }
 
 # the abstract keeps the reserved M7 bands open, held against the final layout and against bad cases
 check-abstract: $(FINAL).odb

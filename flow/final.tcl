@@ -11,11 +11,6 @@ write_def $stage_dir/$design.def
 write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $stage_dir/$design.v
 file copy -force $::env(FUNC_SDC) $stage_dir/$design.sdc
 
-# The kit has one set of extraction rules, so both corners get the same parasitics.
-extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
-write_spef $stage_dir/${design}_ss.spef
-write_spef $stage_dir/${design}_ff.spef
-
 # reserved M7 bands, from the routing blockages
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
