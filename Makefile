@@ -94,11 +94,13 @@ eco: $(BUILD)/eco/$(DESIGN).odb
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb flow/eco.tcl $(LAYOUT_SETTINGS) $(FUNC_SDC)
 	$(call run_layout,eco)
 
-# hand-off parasitics, by corner
+# hand-off constraints and parasitics, by mode and corner
+HANDOFF_MODES := func shift
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(FINAL)_$(corner).spef)
+HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(FINAL)_$(mode)_$(corner).sdc))
 
-handoff: $(FINAL).gds $(FINAL)_ss.lib $(FINAL)_ff.lib $(HANDOFF_SPEF) check-abstract
+handoff: $(FINAL).gds $(FINAL)_ss.lib $(FINAL)_ff.lib $(HANDOFF_SPEF) $(HANDOFF_SDC) check-abstract
 
 $(FINAL).gds: $(FINAL).odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $(FINAL).def $@ > $(BUILD)/final/gds.log 2>&1 \
@@ -115,6 +117,24 @@ $(HANDOFF_SPEF) &: $(FINAL).odb flow/spef.tcl
 	DESIGN=$(DESIGN) STAGE_DIR=$(BUILD)/final CORNERS="$(HANDOFF_CORNERS)" \
 	openroad -exit -no_init -no_splash -threads $(THREADS) flow/spef.tcl > $(BUILD)/final/spef.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/final/spef.log; exit 1; }
+
+# Liberty for the open timer: the kit's, with the sequential libraries as flow/timer_liberty.sh
+# leaves them
+TIMER_LIB_DIR := $(BUILD)/timer_lib
+timer_libs = $(foreach lib,$(LIBS_$(1)),$(if $(findstring _SEQ_,$(notdir $(lib))),$(TIMER_LIB_DIR)/$(notdir $(lib)),$(lib)))
+TIMER_LIBS := $(filter $(TIMER_LIB_DIR)/%,$(foreach corner,SS TT FF,$(call timer_libs,$(corner))))
+timer_env = $(foreach corner,SS TT FF,LIBS_$(corner)="$(call timer_libs,$(corner))")
+
+$(TIMER_LIB_DIR)/%.lib: $(KIT_STAMP) flow/timer_liberty.sh
+	mkdir -p $(@D)
+	flow/timer_liberty.sh $(KIT_DIR)/lib/NLDM/$*.lib $@
+
+# each mode's constraints at each corner, with the port budgets resolved to numbers ($* is MODE_CORNER)
+$(FINAL)_%.sdc: $(FINAL).odb $(HANDOFF_SPEF) $(TIMER_LIBS) flow/handoff_sdc.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	DESIGN=$(DESIGN) STAGE_DIR=$(@D) MODE_SDC=constraints/$(DESIGN)_$(firstword $(subst _, ,$*)).sdc \
+	CORNER=$(lastword $(subst _, ,$*)) HANDOFF_SDC=$@ $(timer_env) \
+	openroad -exit -no_init -no_splash flow/handoff_sdc.tcl > $(@D)/handoff_$*.log 2>&1 \
+	  || { tail -n 20 $(@D)/handoff_$*.log; exit 1; }
 
 # the abstract keeps the reserved M7 bands open, held against the final layout and against bad cases
 check-abstract: $(FINAL).odb

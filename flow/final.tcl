@@ -9,7 +9,6 @@ read_db [file dirname $stage_dir]/eco/$design.odb
 write_db $stage_dir/$design.odb
 write_def $stage_dir/$design.def
 write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $stage_dir/$design.v
-file copy -force $::env(FUNC_SDC) $stage_dir/$design.sdc
 
 # reserved M7 bands, from the routing blockages
 set block [ord::get_db_block]
