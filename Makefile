@@ -71,6 +71,7 @@ signoff: $(BUILD)/final/$(DESIGN).odb
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory check-abstract || status=1; \
+	$(MAKE) --no-print-directory check-handoff-sdc || status=1; \
 	exit $$status
 
 clean:
@@ -82,7 +83,7 @@ PYTHON_EXE ?= python3
 LAYOUT_SETTINGS := flow/timing.tcl flow/routing.tcl
 FINAL := $(BUILD)/final/$(DESIGN)
 
-.PHONY: eco handoff check-abstract check-abstract-bad
+.PHONY: eco handoff check-abstract check-abstract-bad check-handoff-sdc check-handoff-sdc-bad
 
 $(BUILD)/cts/$(DESIGN).odb: $(LAYOUT_SETTINGS) tools/clock_tree.tcl $(FUNC_SDC)
 $(BUILD)/route/$(DESIGN).odb: $(LAYOUT_SETTINGS) $(FUNC_SDC)
@@ -135,6 +136,29 @@ $(FINAL)_%.sdc: $(FINAL).odb $(HANDOFF_SPEF) $(TIMER_LIBS) flow/handoff_sdc.tcl 
 	CORNER=$(lastword $(subst _, ,$*)) HANDOFF_SDC=$@ $(timer_env) \
 	openroad -exit -no_init -no_splash flow/handoff_sdc.tcl > $(@D)/handoff_$*.log 2>&1 \
 	  || { tail -n 20 $(@D)/handoff_$*.log; exit 1; }
+
+# The hand-off netlist, parasitics and constraints, read alone in a fresh timer one mode and corner at
+# a time, give sign-off's worst slacks within 2 ps. SIGNOFF_RUN names the sign-off run to compare with.
+SIGNOFF_RUN ?= build/signoff/$(DESIGN)
+check_handoff_sdc = $(timer_env) python3 scripts/check_handoff_sdc.py --design $(DESIGN) --final $(BUILD)/final \
+  --signoff $(SIGNOFF_RUN) --jobs 3
+
+check-handoff-sdc: $(HANDOFF_SDC) $(HANDOFF_SPEF) $(TIMER_LIBS)
+	$(check_handoff_sdc) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --work $(BUILD)/handoff_check
+
+# the functional SDC at SS with the core clock's period cut by 10 ps has to fail the setup items alone
+HANDOFF_BAD := $(BUILD)/handoff_bad
+
+check-handoff-sdc-bad: $(FINAL)_func_ss.sdc $(FINAL)_ss.spef $(TIMER_LIBS)
+	mkdir -p $(HANDOFF_BAD)
+	sed 's/^create_clock -name clk -period 943 /create_clock -name clk -period 933 /' $(FINAL)_func_ss.sdc \
+	  > $(HANDOFF_BAD)/$(DESIGN)_func_ss.sdc
+	grep -q '^create_clock -name clk -period 933 ' $(HANDOFF_BAD)/$(DESIGN)_func_ss.sdc
+	! $(check_handoff_sdc) --sdc-dir $(HANDOFF_BAD) --modes func --corners ss --work $(HANDOFF_BAD)/work \
+	  > $(HANDOFF_BAD)/check.txt
+	$(call expect_failures,$(HANDOFF_BAD)/check.txt,"func SS setup" "func SS setup clk" "func SS output setup")
+	test $$(grep -c '^FAIL' $(HANDOFF_BAD)/check.txt) -eq 4
+	grep -q '^PASS func SS hold:' $(HANDOFF_BAD)/check.txt
 
 # the abstract keeps the reserved M7 bands open, held against the final layout and against bad cases
 check-abstract: $(FINAL).odb
