@@ -29,9 +29,14 @@ Views
    * - ``pbd_ss.lib``, ``pbd_ff.lib``
      - Timing views at SS 0.63 V 100 C and FF 0.77 V 0 C, each written in a
        session of its own and from the SDC without its driving cells.
-   * - ``pbd.v``, ``pbd.sdc``, ``pbd_ss.spef``, ``pbd_ff.spef``
-     - Netlist, functional constraints and parasitics. The kit has one set of
-       extraction rules, so both SPEF files hold the same values.
+   * - ``pbd.v``
+     - Netlist, without fill, decap and tap cells.
+   * - ``pbd_ss.spef``, ``pbd_tt.spef``, ``pbd_ff.spef``
+     - Parasitics, extracted as sign-off extracts them. The kit has one set
+       of extraction rules, so the three files hold the same values.
+   * - ``pbd_func_ss.sdc`` to ``pbd_shift_ff.sdc``
+     - Constraints of each mode (``func``, ``shift``) at each corner (``ss``,
+       ``tt``, ``ff``), described below.
 
 Pins, supplies and layers
 =========================
@@ -53,6 +58,40 @@ block's clock insertion delay, about 0.28 ns on ``clk`` and 0.07 ns on
 ``hclk`` at SS in sign-off run s01, so the chip balances its own registers at
 the ports against them. ``rst_n`` is asynchronous and enters a two-flop
 synchronizer, and ``hresetn`` resets the register block on ``hclk``.
+
+Hand-off constraints
+====================
+
+The project's constraints in ``constraints/`` count the port budgets from
+the clock's mean arrival at the block's registers, and find that arrival
+with a helper of the sign-off tool, which a chip team does not have. The
+hand-off files hold the same constraints in standard SDC commands alone:
+clocks, uncertainty, propagated clocks, case analysis, drivers, loads,
+derates, port delays and exceptions, each exception under the comment that
+gives its reason. ``flow/handoff_sdc.tcl`` writes them in a timing session
+on the final layout with the hand-off parasitics and one corner's Liberty.
+It reads the mode's constraints, takes the register nearest each clock's
+mean arrival, and writes each port delay as a number in ps: the budget plus
+that register's late arrival for ``-max`` and its early arrival for
+``-min`` on inputs, and the budget less the same on outputs. The arrival
+follows the corner (about 0.31 ns on ``clk`` at SS and 0.19 ns at FF), so
+a file is true at its own corner only and there is one file for each mode
+and corner.
+
+``make check-handoff-sdc`` reads ``pbd.v``, the SPEF and each hand-off SDC
+with the kit's Liberty in a fresh OpenSTA session, one mode and corner at a
+time. It compares the worst setup and hold slack, the worst slack to output
+ports and the worst slack of each path group with the sign-off run named by
+``SIGNOFF_RUN`` (by default ``build/signoff/pbd``), within 2 ps, and fails
+when the run timed another DEF or other constraints. Its sessions, and the
+writer's, read the sequential libraries as sign-off reads them, with the
+enabling condition taken off the clock arc of the clock gates
+(``flow/timer_liberty.sh``): with the kit's own libraries OpenSTA passes no
+clock through a gate held open by ``scan_en``, and shift mode loses the
+registers behind every gate. Other timers read the kit's libraries as they
+are. ``make check-handoff-sdc-bad`` shortens the core clock in a copy of
+the functional SS file by 10 ps and passes only when exactly its three
+setup items fail.
 
 Scan
 ====

@@ -88,7 +88,8 @@ result from committed files into `build/` (best made a link to a folder under `/
 | `make floorplan place` | floorplan, power grid, M7 reservation, scan swap and stitching, placement |
 | `make cts route eco finish` | clock trees, routing, the ECO stage and the final database |
 | `make picture picture-final` | the placed and the final layout pictures under `build/pbd/picture` |
-| `make handoff` | GDS, LEF abstract, Liberty by corner, netlist, SPEF and SDC under `build/pbd/final` |
+| `make handoff` | GDS, LEF abstract, Liberty by corner, netlist, SPEF, and SDC by mode and corner under `build/pbd/final` |
+| `make check-handoff-sdc` | the hand-off netlist, SPEF and SDC in a fresh timing session against the sign-off slacks |
 | `make equiv-synth equiv-place` | equivalence of the synthesized and placed netlists with the RTL |
 | `make checks` | the project's own checks: Vt mix, macro shapes, hit latency, scan shift, four-state reset |
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
