@@ -244,7 +244,11 @@ dict for {clock reference} $references {
 append explanation " Input delays add the late arrival to -max and the early one to -min, and output delays\
   take them off."
 
-set lines [list "# $::env(MODE_SDC) at $corner_name on the final layout, resolved by [info script]"]
+set lines [list "# $::env(MODE_SDC) at $corner_name on the final layout, resolved by [info script]" ""]
+lappend lines "# units of the libraries that the numbers were read in"
+lappend lines [format "set_units -time %s%s -capacitance %s%s" \
+  [sta::unit_scale_abbreviation time] [sta::unit_suffix time] \
+  [sta::unit_scale_abbreviation capacitance] [sta::unit_suffix capacitance]]
 set paragraph -1
 set explained 0
 foreach call $handoff::calls {
