@@ -381,3 +381,13 @@ timing-excerpt: $(KIT_STAMP)
 	test $$status -eq 0 || { tail -n 5 $(EXCERPT_DIR)/*.log; exit 1; }
 	cat $(EXCERPT_DIR)/section_*.rst > $(EXCERPT_DIR)/timing_excerpt.rst
 	cat $(EXCERPT_DIR)/timing_excerpt.rst
+
+.PHONY: cell-breakdown store-read-wires
+
+# placed cells of the final layout against the synthesized ones, by the step that added them
+cell-breakdown: $(FINAL).odb
+	python3 scripts/cell_breakdown.py $(BUILD)/synth/$(DESIGN).v $(FINAL).def
+
+# distance and routed wire from each store macro's read pins to its bank register
+store-read-wires: $(FINAL).odb
+	python3 scripts/store_read_wires.py $(FINAL).def
