@@ -89,8 +89,33 @@ first column.
      - 0
      - 15,981 (s02)
      - 100,059 placed
+   * - :doc:`r08_lanes_sizing`
+     - 609040e
+     - synthesis at LANES 6 and 10
+     - +48.2 and -11.7 (estimate)
+     - .
+     - not run
+     - .
+     - .
+     - 11,077 and 13,721
+     - 66,005 and 85,496
+   * - :doc:`r09_overflow_b1_hi`
+     - 792fa17
+     - global route of r07; one full flow with the bank registers held in
+       their channels
+     - +66.2 (region run, flow's figure)
+     - 0
+     - +9.3 FF (region run)
+     - 5, 1 and 1 edges at global route; 15 edges, at most 2 tracks (region
+       run)
+     - 0
+     - not recorded
+     - not taken
 
-Sign-off runs have records of their own: :doc:`signoff_s01` and :doc:`signoff_s02`.
+Sign-off runs have records of their own: :doc:`signoff_s01`, :doc:`signoff_s02`
+and :doc:`signoff_s03`. s03 is the release sign-off of the layout of r07
+(commit 0fab597): ``SIGNOFF PASS pbd: 30 passed`` with the locked limits,
+the goals, the faults and the record compared.
 
 RTL freeze
 ----------
@@ -101,4 +126,5 @@ inside a die of 301.32 x 200.88 um, 60,529 um2, both 3:2. A later RTL change nee
 from a report, a review or a failing test.
 
 ``runs/signoff.csv`` holds the figures that sign-off run s02 recorded; ``make signoff
-SIGNOFF_FLAGS=--record`` writes it.
+SIGNOFF_FLAGS=--record`` writes it. s03 compared its figures with them and found
+every one equal, since its layout is that of r07.
