@@ -11,10 +11,13 @@ specification carries all fixes. A finding is serious when it returns wrong
 data, loses a transfer or misses a target, and moderate when it gives a
 wrong figure or leaves a rule open.
 
-Bench runs are named by their plusargs. Every run named below exists and
-passes on the frozen RTL of commit 609040e, in sign-off run s02. Covers that
-have not run yet are marked planned, and a cover added after s02 says where
-it ran.
+Bench runs are named by their plusargs. Every run and check named below
+exists, and each row says where it last passed. Unless a row says otherwise,
+that is release sign-off run s03 (commit 0fab597, the frozen RTL of commit
+609040e with the bench of commit 0cda883 and later), in which every bench
+run passed on the RTL and, in gatesim, on the synthesized and the final
+netlist, and ``make signoff`` ran the floorplan and abstract checks after
+it.
 
 First review
 ============
@@ -123,8 +126,9 @@ First review
      - Moderate
      - M7 straps, only between the reserved bands, join M6 to M8. No supply
        shape or via lies in a band.
-     - ``make check-floorplan`` finds no supply shape or via in a band. The
-       grid check of the full sign-off is planned.
+     - ``make check-floorplan`` finds no supply shape or via in a band
+       (2,256 supply shapes on M7, none in a band). The grid check of
+       sign-off passed, 7 of 7 items. Both last passed in s03.
    * - R9
      - The specified macro power is added to each macro's Liberty power, so
        the drop analysis sees about 7 mW per 256x128 macro and 8 mW per
@@ -134,7 +138,8 @@ First review
        figures for both shapes, so the specified power is applied in full
        on top of it. The drop is then judged on at least the required power,
        about 30 mW more in all, and the grid is sized for that.
-     - The IR-drop check of the full sign-off (planned).
+     - The IR-drop check of sign-off: 1.92% on VSS and 1.76% on VDD against
+       3%, with the specified macro power added. Last passed in s03.
    * - R10
      - The locked cell limit of 100,000 lets synthesis reach about 150,000
        logic cells, three times the estimate, before the size check fails.
@@ -145,7 +150,9 @@ First review
        50,000, ``LANES`` is set from it, and utilization is held by the
        fixed outline.
      - The run table records 65,006 cells at the first synthesis and 72,625
-       at commit 7cb200b, under the limit of 100,000. ``LANES`` stays 8.
+       at commit 7cb200b, and run r08 the frozen RTL at 6, 8 and 10 lanes
+       (66,005, 73,699 and 85,496). ``LANES`` stays 8. The size check of
+       sign-off passed at 73,699 synthesized cells in s03.
 
 Second review
 =============
@@ -217,10 +224,9 @@ Second review
        ``+test=redecode,redecode_stalled``) holds ``vx_ready`` low from
        before the first fetch of the old block until after the new block's
        decode-done, with the output queue full from at most one edge after
-       the claim. It passed on the frozen RTL in sign-off's bench check at
-       commit 0cda883, not yet in a recorded sign-off run, and its netlist
-       runs are still to be made. The planted fault ``queue_reserve`` fails
-       it.
+       the claim. It passed on the RTL and, in gatesim, on the synthesized
+       and the final netlist in s03. The planted fault ``queue_reserve``
+       fails it.
    * - R15
      - Routing blockages that keep the block's wires out of the reserved M7
        bands are written into the hand-off abstract as obstructions. The chip
@@ -229,8 +235,8 @@ Second review
      - The blockages exist only while the block is routed. The abstract
        obstructs M7 outside the bands and leaves the bands open.
      - ``make check-abstract`` on the hand-off LEF, run by ``make signoff``
-       after sign-off runs s01 and s02, with ``make check-abstract-bad`` as
-       its bad case. ``make check-floorplan``
+       after sign-off runs s01, s02 and s03, with ``make check-abstract-bad``
+       as its bad case. ``make check-floorplan``
        finds no block shape in a band.
    * - R16
      - Software sets STOP, waits for L2_IDLE and pulses ``rst_n``. The
@@ -281,4 +287,6 @@ Change during design
        side crosses the inner pair, the bank registers fall from 1,024 to
        512 flops, and the hit latency stays at five edges.
      - Run r07: 4 gcell edges one track over, in the halo at the pin edge of
-       b1_hi. Every bench run, and sign-off run s02.
+       b1_hi, with detailed routing clean (the cause and the changes tried
+       are in run r09). Every bench run passed in s03, and the routing
+       check passed there.

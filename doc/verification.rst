@@ -60,7 +60,13 @@ applies the interface's rules for requests that meet. A fetch must hit from
 just after its block's decode-done until a later claim of the slot or the
 address, or a flush, may have removed the block, and it must miss when no
 ready block can hold its address. Where the interface leaves the outcome
-free, either is accepted.
+free, either is accepted. The bench sees the claim only through
+decode-done, so it takes the claim to be at most 32 edges before it. In the
+RTL the claim comes 34 edges before decode-done, so a fetch of the old block
+accepted 34 or 33 edges before the new block's decode-done is allowed to hit,
+where the specification makes it a miss. A hit there must still carry the
+old block's vertex, but the hit or miss outcome itself is not checked at
+those two edges. This is a known weakness of the bench.
 
 Checks in every run
 ===================
@@ -246,18 +252,14 @@ control transfer.
 Results
 =======
 
-All twelve runs pass on the frozen RTL of commit 609040e (sign-off run s02).
-The testbench with the stalled re-decode, the outstanding-fetch check and
-the full staging case of ``stop`` passes on the same RTL in sign-off's bench
-check at commit 0cda883 (29 s for the build and all twelve runs, 0.26 s of
-it for ``redecode,redecode_stalled``). The four testbench faults are caught
-in sign-off's fault check at commit 85b9dfe (114 s with four jobs), and
-again at commit 0a1c9c2, where ``withdrawn_macro`` could not run because the
-build folder held no synthesized or placed netlist. These were runs of
-those checks alone, not a recorded sign-off run, and the
-netlist runs of this testbench have not been made. Sign-off's coverage and
-mutant checks at commit 08ebcb5 give the same results as in s02, shown
-below.
+All twelve runs pass on the frozen RTL of commit 609040e in release
+sign-off run s03 (commit 0fab597), on the RTL and, in gatesim, on the
+synthesized and the final netlist from four start states each. That includes
+the stalled re-decode, the outstanding-fetch check and the full staging case
+of ``stop`` (``redecode,redecode_stalled`` takes 0.26 s of simulation). The
+fault check of s03 caught all five planted faults, the four above in the
+bench and ``withdrawn_macro`` in the macro-set check. Coverage and mutants
+in s03 give the results below, the same as in s02.
 
 .. list-table:: Bench figures, RTL of commit 609040e
    :header-rows: 1
@@ -284,7 +286,7 @@ below.
      - 0.980
      - 32/33 to 1
 
-The sign-off mutant check and coverage passed on the RTL of commit 609040e (s02).
+The sign-off mutant check and coverage passed on the RTL of commit 609040e (s03).
 
 .. list-table:: Mutants and coverage, RTL of commit 609040e
    :header-rows: 1
