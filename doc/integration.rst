@@ -9,55 +9,128 @@ reset sequences are specified in ``doc/interface.rst``.
 Views
 =====
 
-``make handoff`` rebuilds the views from the repository into
-``build/pbd/final``.
+``make handoff`` rebuilds the hand-off set from the repository into
+``build/pbd/final``, after ``make`` has built the final layout. The set of
+release 1.0 was built from a fresh clone in the release run
+(``runs/release_1.0.rst``), which also signed it off.
 
-.. list-table::
+.. list-table:: Hand-off manifest
    :header-rows: 1
-   :widths: 28 72
+   :widths: 26 44 30
 
    * - File
      - Contents
+     - Made by
    * - ``pbd.gds``
      - Layout with the kit's cells merged. The SRAM macros are placed as
        their LEF abstracts and are merged by the chip.
+     - ``make handoff`` (``flow/gds.py``)
    * - ``pbd.lef``
-     - Abstract: pins, and obstructions over the block on every layer but
-       M7, where only the space outside the 25 reserved bands is obstructed,
-       so the bands stay open for the chip's router. ``make check-abstract``
-       holds the LEF to this.
+     - Abstract: pins on their edges, ``VDD`` and ``VSS`` on M8 and M9, and
+       obstructions over the block on every layer but M7, where only the
+       space outside the 25 reserved bands is obstructed, so the bands stay
+       open for the chip's router. ``make check-abstract`` holds the LEF to
+       this.
+     - ``make finish`` (``flow/final.tcl``)
    * - ``pbd_ss.lib``, ``pbd_ff.lib``
-     - Timing views at SS 0.63 V 100 C and FF 0.77 V 0 C, each written in a
-       session of its own and from the SDC without its driving cells.
+     - Timing views with the block's arcs at SS 0.63 V 100 C and FF 0.77 V
+       0 C, each written in a session of its own and from the SDC without
+       its driving cells.
+     - ``make handoff`` (``flow/view.tcl``)
    * - ``pbd.v``
      - Netlist, without fill, decap and tap cells.
+     - ``make finish``
    * - ``pbd_ss.spef``, ``pbd_tt.spef``, ``pbd_ff.spef``
      - Parasitics, extracted as sign-off extracts them. The kit has one set
        of extraction rules, so the three files hold the same values.
+     - ``make handoff`` (``flow/spef.tcl``)
    * - ``pbd_func_ss.sdc`` to ``pbd_shift_ff.sdc``
      - Constraints of each mode (``func``, ``shift``) at each corner (``ss``,
        ``tt``, ``ff``), described below.
+     - ``make handoff`` (``flow/handoff_sdc.tcl``), checked by
+       ``make check-handoff-sdc``
 
 Pins, supplies and layers
 =========================
 
-The L2 pins are on the north edge over the staging channel, the tiler and
-core scan pins on the west edge, the vertex pins on the south edge between
-store pairs 1 and 2, and the AHB-Lite and fabric scan pins on the east edge.
-``VDD`` and ``VSS`` are the M8 and M9 mesh of 1.6 um straps on a 21.6 um
-pitch, which the chip's grid joins from above. The block's signals use M2 to
-M7, and it draws nothing in the reserved M7 bands (a third of the tracks, one
-band of 4.032 um every 12.03 um).
+The die is 301.32 x 200.88 um. The 287 L2 pins are on the north edge over
+the staging channel (M5), the 74 tiler pins, 71 core scan pins
+(``scan_en`` among them), ``clk`` and ``rst_n`` on the west edge (M4), the 259
+vertex pins on the south edge between store pairs 1 and 2 (M5), and the 86
+AHB-Lite pins, the two fabric scan pins, ``hclk`` and ``hresetn`` on the
+east edge (M4).
+``VDD`` and ``VSS`` are the block's M8 and M9 straps, 1.6 um wide on a
+21.6 um pitch: on M8, 9 horizontal straps each, ``VSS`` at y = 5.36 um and
+``VDD`` at y = 8.96 um plus multiples of 21.6 um; on M9, 14 vertical straps
+each, ``VSS`` at x = 6.44 um and ``VDD`` at x = 10.04 um plus multiples of
+21.6 um (lower edges, from the die's lower-left corner). The block's signals
+use M2 to M7, and it draws nothing in the reserved M7 bands: 25 bands of
+4.032 um every 12.032 um, the first from x = 4.208 um, 1,575 of the 4,708
+M7 tracks (33.5%).
+
+Four copies on the chip
+=======================
+
+The GPU places four copies, one for each shader cluster. Every copy is the
+same block with the same views.
+
+The M7 bands must stay vertical, on the vertical M7 tracks, and the supply
+straps on their layers' directions, so a copy may be placed R0, MX, MY or
+R180, never rotated by 90 degrees. MX and R180 put the L2 pins on the south
+edge and the vertex pins on the north edge, and MY and R180 swap the tiler
+and AHB edges. The timing views hold for every allowed orientation. The
+block's M7 tracks start 0.016 um from its west edge on a 0.064 um pitch, as
+the kit's tracks do from the chip's origin, so an R0 or MX copy must stand
+at an x that is a multiple of 0.064 um. The die width is not one, so an MY
+or R180 copy must stand at x = 0.024 um plus a multiple of 0.064 um. The
+bands are not symmetric about the die's centre: in a mirrored copy they lie
+0.104 um east of where an unmirrored copy above or below has them, so a
+route that crosses both keeps 3.928 um of common band.
+
+No cell, wire or supply shape of the block lies outside its die, and its
+outer 2.16 um (north and south) and 3.24 um (east and west) hold pins and
+straps but no cells. Every edge carries pins, so copies must not abut. The
+space between two copies is the chip's routing channel for those pins, and
+its width follows from the chip's routing, not from a rule of the block.
+
+The chip's grid joins the block's M9 straps, at their pitch and positions
+above, or its M8 straps. The block's own static drop is 1.92% on ``VSS`` and
+1.76% on ``VDD`` (sign-off run s03, with the supply held ideal at all 14 M9
+straps of each net and the specified macro power), against the
+specification's 3% for each rail. The chip's grid down to the block's M9
+straps may therefore drop at most 1.08% of the supply at each copy, since
+the two drops add.
 
 Clocks and timing
 =================
 
 ``clk`` (1.06 GHz) and ``hclk`` (400 MHz) are asynchronous. The port budgets
 of the SDC are the chip's side of each interface. The timing views carry the
-block's clock insertion delay, about 0.28 ns on ``clk`` and 0.07 ns on
-``hclk`` at SS in sign-off run s01, so the chip balances its own registers at
-the ports against them. ``rst_n`` is asynchronous and enters a two-flop
-synchronizer, and ``hresetn`` resets the register block on ``hclk``.
+block's clock insertion delay, measured in sign-off run s03 as the mean
+arrival at the registers:
+
+.. list-table:: Clock insertion delay, sign-off run s03
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 311 ps
+     - 235 ps
+     - 192 ps
+   * - ``hclk``
+     - 74 ps
+     - 55 ps
+     - 45 ps
+
+The skew at the ``clk`` registers is 29.1 ps at SS, and at the port
+registers 12.9 ps, so the chip balances its own registers at the ports
+against the mean. Inside the block setup is met with 49.8 ps to spare at SS
+and hold with 10.2 ps at FF (s03). Flat timing of the four copies with the
+chip has not been run here, and the block keeps no hold margin beyond that
+figure.
 
 Hand-off constraints
 ====================
@@ -93,11 +166,32 @@ are. ``make check-handoff-sdc-bad`` shortens the core clock in a copy of
 the functional SS file by 10 ps and passes only when exactly its three
 setup items fail.
 
+Resets
+======
+
+Each clock domain has its own reset, specified in ``doc/interface.rst``
+(section Resets). ``rst_n`` is asynchronous and enters a two-flop
+synchronizer on ``clk``. The L2 is shared and is not reset with the block,
+so a core reset follows this sequence: write CTRL.STOP = 1, read STATUS
+until L2_IDLE is 1, hold ``rst_n`` low for at least eight ``clk`` cycles,
+read STATUS until CORE_RESET is 0, then write CTRL.STOP = 0. ``hresetn`` is
+released synchronously to ``hclk``, is timed as an ``hclk`` input, and
+returns the registers to their defaults, which are then sent to the core. At
+power-up the first ``rst_n`` is held as long as any later one.
+
+Registers
+=========
+
+The AHB-Lite register map (CTRL, CMD, STATUS, CONFIG and the counters) is
+specified in ``doc/interface.rst``, section Registers.
+
 Scan
 ====
 
-36 chains: 35 on ``clk`` (``scan_in[34:0]`` to ``scan_out[34:0]``) and one
-on ``hclk`` (``scan_in[35]`` to ``scan_out[35]``). ``scan_en`` high selects
-shift, at 100 MHz on both clocks, and opens every clock gate. Chains of
-the kit's scan flop invert at each stage that uses its inverted output, so
-some chains return their pattern inverted.
+36 chains: 35 on ``clk`` (``scan_in[34:0]`` to ``scan_out[34:0]``), of 653
+or 654 flops each (chain 0 has 653), and one on ``hclk`` (``scan_in[35]`` to
+``scan_out[35]``) of 180 flops, 23,069 scan flops in all. ``scan_en`` high
+selects shift, at 100 MHz on both clocks, and opens every clock gate. Chains
+of the kit's scan flop invert at each stage that uses its inverted output, so
+some chains return their pattern inverted (chain 0 does, chain 1 does not).
+The lengths are those that the scan check of s03 shifted through.

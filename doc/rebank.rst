@@ -43,15 +43,104 @@ holds the write-data register and the hold buffers of the macro inputs. Pairs
 0 and 1 stand from the west corner and pairs 3 and 2 from the east corner,
 leaving a 91.8 um gap between pairs 1 and 2 for the vertex output queue, with
 the vertex pins below it. The read data of the two banks on each side meet in
-the channel of the inner pair, in one 256-bit register behind a two-bank
-select, so one bus a side crosses to the queue (run r07).
+one 256-bit register behind a two-bank select, so one bus a side crosses to
+the queue (run r07). The placer puts that register low, in the inner pair's
+channel and partly in the gap beside the queue: of the west register's 256
+bits, 159 stand in the pair 1 channel and 97 in the gap, all below 16.2 um
+(run r09).
+
+Split read
+==========
+
+The risk of the split is that a vertex now comes from two macros, and that
+the outer pair's data has to cross the inner pair to reach its register. The
+figures below are of the final layout of run r07, signed off in s03.
+
+.. list-table:: Read pins to bank register, final layout (``make store-read-wires``)
+   :header-rows: 1
+
+   * - Macro
+     - Distance, mean and most (um)
+     - Routed wire, mean and most (um)
+   * - b0 lo, b0 hi
+     - 74.1 and 121.1, 81.9 and 152.7
+     - 77.3 and 122.7, 88.5 and 158.3
+   * - b1 lo, b1 hi
+     - 22.3 and 69.3, 32.1 and 100.9
+     - 24.6 and 70.9, 40.5 and 113.1
+   * - b2 lo, b2 hi
+     - 37.6 and 70.5, 27.2 and 96.5
+     - 48.3 and 109.5, 28.9 and 101.6
+   * - b3 lo, b3 hi
+     - 88.9 and 122.3, 79.0 and 148.3
+     - 96.4 and 155.6, 81.6 and 154.5
+
+The distance is Manhattan, from each ``rd_out`` pin to the register bit that
+takes it, and the wire is the routed length of the nets between them,
+through the two-bank select.
+
+.. list-table:: Read path slack at SS, func (``make timing-excerpt`` on s03)
+   :header-rows: 1
+
+   * - Bank
+     - Worst path
+     - Slack (ps)
+     - Cell and wire delay (ps)
+   * - 0
+     - ``u_store_b0_hi`` to ``pair_data[241]``
+     - 481.7
+     - 341.6 and 17.6
+   * - 1
+     - ``u_store_b1_hi`` to ``pair_data[241]``
+     - 492.1
+     - 341.7 and 10.0
+   * - 2
+     - ``u_store_b2_hi`` to ``pair_data[460]``
+     - 503.5
+     - 344.2 and 10.6
+   * - 3
+     - ``u_store_b3_hi`` to ``pair_data[460]``
+     - 476.8
+     - 345.2 and 18.6
+
+The macro's clock-to-output is 239.8 ps of each path. The worst pair, bank
+3, keeps 477 ps, so the crossing of the inner pair costs no margin that
+matters. The macros have a typical view only, so these slacks are
+estimates.
+
+In the workload run of s03 (power at TT), the eight store macros draw
+24.0 mW by their Liberty views (3.0 mW each), and sign-off adds the
+specified 4 mW each, 56.0 mW in all of the 72.1 mW of the ten macros. Both
+figures are estimates, for the same reason.
 
 Hit latency
 ===========
 
 A fetch hit takes five core edges from the request to the vertex with
 ``vx_ready`` high, and six when a vertex left by earlier back-pressure is
-still queued ahead of it, against the limit of six. The testbench measured a
-longest hit of 5 cycles over all twelve runs on the
-frozen RTL (sign-off run s02), and the project's hit-latency check read the
-same figure from that run.
+still queued ahead of it, against the limit of six.
+
+.. list-table:: Hit, stage by stage
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - E0
+     - fetch accepted into the request register
+   * - E1
+     - hit and slot from the tag compare
+   * - E2
+     - bank address and chip enable sampled by the macro pair
+   * - E3
+     - read data in the bank register of its side
+   * - E4
+     - side select into the vertex output register, ``vx_valid`` high
+   * - E5
+     - transfer on the vertex port
+
+The testbench times every hit with ``vx_ready`` high from acceptance to
+transfer and prints the longest. It was 5 cycles in every run of s03, the
+workload run included, on the RTL, and the project's
+hit-latency check read the same figure from that run. The bench measures
+the whole latency at the ports, not each stage; the stages are those of the
+RTL.
