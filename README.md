@@ -8,73 +8,86 @@ block runs at 1.06 GHz in ASAP7, flat, with ten SRAM macros: eight `fakeram_256x
 bank pairs of the decoded-block store (in place of the withdrawn 256x256 shape) and two
 `fakeram7_64x256` for the staging buffer. The GPU has four copies.
 
-![pbd layout](doc/images/pbd_layout.png)
+![pbd floorplan](doc/images/pbd_floorplan.png)
 
-The picture is the final routed layout of run r07 (commit 609040e), drawn by
-`make picture-final`: the staging macros on the north edge, the four store pairs on the south
-edge, the vertex pins between pairs 1 and 2, and the 25 reserved M7 bands, which no wire of
-the block enters, as the dark vertical stripes.
+The floorplan of the final layout of run r07, drawn from its DEF by `make picture-floorplan`
+(a larger copy, `doc/images/pbd_floorplan_large.png`, by `make picture-floorplan-large`): the
+staging macros on the north edge, the four store pairs b0 to b3 on the south edge with the vertex
+pins between pairs 1 and 2, the pin edges by port group, and the 25 reserved M7 bands as blue
+stripes. Routing is left out.
 
 ## Targets and results
 
-Measured on the final layout of run r07 at commit 609040e, by sign-off run s02
-(`make signoff`) and the project's own checks that the same target runs after it. Slack is
-the worst over both modes; setup is judged at SS 0.63 V 100 C and hold at SS, TT and FF, with
-extracted parasitics, 5% OCV and the specification's uncertainties. Paths into the SRAM
-macros, and the macros' share of power and IR drop, rest on typical-only views and are
+Measured on the final layout of run r07 by the release sign-off run s03 (`make signoff` with
+`--release`, commit 0fab597) and the project's own checks that the same target runs after it.
+The release run of 1.0 (below) rebuilt everything from a fresh clone and measured the same
+figures. Slack is the worst over both modes; setup is judged at SS 0.63 V 100 C and hold at SS,
+TT and FF, with extracted parasitics, 5% OCV and the specification's uncertainties. Paths into
+the SRAM macros, and the macros' share of power and IR drop, rest on typical-only views and are
 estimates.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Core clock `clk` | 1.06 GHz (0.943 ns) at SS | setup slack +49.8 ps |
-| Hold, every corner | slack at least 0 | +10.2 ps (worst, FF; +23.3 at SS) |
-| Fabric clock `hclk` | 400 MHz, asynchronous | met (slack check, 36 of 36 items) |
-| Scan shift | 100 MHz on both clocks | setup slack +0.72 ns |
+| Core clock `clk` | 1.06 GHz (0.943 ns) at SS | setup slack +49.8 ps (5.3% of the period) |
+| Hold, every corner | slack at least 0 | +10.2 ps (worst, FF; +17.0 at TT, +23.3 at SS) |
+| Fabric clock `hclk` | 400 MHz, asynchronous | setup slack +838.6 ps at SS |
+| Scan shift | 100 MHz on both clocks | setup slack +721.8 ps |
 | Port budgets | L2 425 ps, tiler 375 ps, vertex 470 ps, AHB 1.0 ns | met (constrained, sdc and slack checks) |
 | Pin edges | L2 north, tiler west, vertex south, AHB east | as specified (floorplan check) |
-| Outline | 3:2 at 46% starting utilization | die 301.32 x 200.88 um (60,529 um2), 45.72% at the floorplan (46.24% when the outline was frozen) |
+| Outline | fixed at RTL freeze: die 60,525 to 60,535 um2 | die 301.32 x 200.88 um (60,529 um2, 3:2), 45.72% at the floorplan |
 | Signal layers | M1 to M7, M8 and M9 power only | M2 to M7 (routing check) |
 | M7 reservation | a third of the tracks | 25 bands, 1,575 of 4,708 tracks (33.5%), open in the abstract |
-| Static IR drop | 3% each rail | 1.92% |
+| Static IR drop | 3% each rail | 1.92% (VSS), 1.76% (VDD) |
 | Vt mix | SLVT at most 25% of cells | 0.0% |
 | Fetch hit latency | at most 6 cycles | 5 cycles (bench, every run) |
 | Decode rate | 1.0 vertex per cycle | 1.000 (bench workload) |
 | Fetch rate | 1.0 vertex per cycle | 1.000 (bench workload) |
-| Withdrawn macro | none in any netlist | none (own check) |
+| Withdrawn macro | none in any netlist | none (own check, and a planted fault that it catches) |
 | Size | about 50,000 cells (estimate), 100,000 ceiling | 73,699 after synthesis, 100,059 placed |
 | DRC, LVS | no class of error beyond a stock block's | 0 judged violations, LVS passed |
 | Coverage | 90% line and branch | 100% line, 99.2% branch |
+| Hand-off constraints | equal to sign-off | 57 of 57 slacks within 2 ps (largest 0.044 ps) |
 
-Other figures of s02: power 111.7 mW in the bench's workload at TT (macros
-72.1 mW), clk insertion delay 311 ps at SS with 29.1 ps of
-skew, 15,981 um2 of standard cells and 14,348 um2 of macros.
+Other figures of s03: power 111.7 mW in the bench's workload at TT (macros 72.1 mW), clk
+insertion delay 311 ps at SS with 29.1 ps of skew, 15,981 um2 of standard cells and 14,348 um2
+of macros, mutants 96.7% (control 90%).
 
 ## What is closed and what is open
 
-Signed off: sign-off run s02 (`make signoff` on the content of commit 7992365, layout of
-run r07) ended `SIGNOFF PASS pbd: 27 passed; not applicable: lock, frozen, antenna, rebuilt,
-levels, faults, record`, and every own check that the target runs after it passed. The run
-stood in a second work tree outside the project's usual place, so its lock check found no
-locked limits to compare and was not applicable; the continuous-integration run of the same
-content compared them and passed (`lock 2 of 2`). See `runs/signoff_s02.rst`.
+Signed off: release sign-off run s03 ended `SIGNOFF PASS pbd: 30 passed; not applicable:
+frozen, antenna, rebuilt, levels`, with the locked limits (lock), the goals, the five planted
+faults and the record compared and passed, and every own check that `make signoff` runs after
+it passed. See `runs/signoff_s03.rst`, which also holds the timing excerpt of the final layout
+and the breakdown of its cells.
 
 Closed:
 - The whole block at full size: every unit, `LANES` = 8, the ten macros, 36 scan chains.
 - The flow from synthesis through scan, clock trees, routing, an ECO stage and GDS, rebuilt
-  by `make` in about 10 minutes with 8 threads, and the hand-off views (`make handoff`).
+  by `make` in a few minutes with 8 threads, and the hand-off set (`make handoff`), with one
+  self-contained SDC for each mode and corner and a check of it against sign-off.
 - RTL freeze at commit 609040e, with the outline frozen since commit adeb861
   (core 294.84 x 196.56 um, die 301.32 x 200.88 um, 60,529 um2). See `runs/runs.rst`.
-- The cases of the plan's two reviews, R1 to R17 in `doc/design_review.rst`.
+- The cases of the plan's two reviews, R1 to R18 in `doc/design_review.rst`, each with the run
+  in which it last passed; R14 (re-decode with `vx_ready` held low throughout) is the bench run
+  `redecode_stalled`, passed on the RTL and both netlists.
+- The size against `LANES` (run r08): 66,005, 73,699 and 85,496 cells at 6, 8 and 10 lanes, with
+  decode rates 0.727, 1.000 and 1.000. No legal value comes within 10% of the estimate.
 
 Open:
 - Global routing ends 4 gcell edges one track over the derated capacity, in the halo at the
-  pin edge of macro b1_hi (run r07). The route stage allows at most two tracks over, and
-  detailed routing closes them with no violation.
-- The cell count is about 1.5 times the plan's estimate of 50,000 (recorded in run r02); the
+  pin edge of macro b1_hi (run r07); detailed routing closes them with no violation. The cause
+  is the west bank register's bus, which the queue and vertex pins at the bottom of the gap
+  draw into the lowest rows over b1_hi. Changes of the reserve, the congestion rounds and a
+  placement region for the register did not remove it (run r09), and a floorplan change that
+  would moves what the floorplan targets fix.
+- The cell count is about 1.5 times the plan's estimate of 50,000 (runs r02 and r08); the
   specification carries the measured figure, and nothing was padded or cut.
 - The SRAM macros have typical views only, so the slack on their paths, their power and their
   share of the IR drop are estimates.
-- The DRC deck judges windows drawn at random (131 of 651 in s01), not the whole die.
+- The DRC deck judges windows drawn at random (131 of 651 in s03), not the whole die.
+- The bench sees a slot's claim only through decode-done, so at the two edges before its
+  window it accepts either a hit or a miss (`doc/verification.rst`).
+- Flat timing of four copies with a chip has not been run.
 
 ## Building
 
@@ -87,7 +100,10 @@ result from committed files into `build/` (best made a link to a folder under `/
 | `make synth` | synthesized netlist, `build/pbd/synth/pbd.v` |
 | `make floorplan place` | floorplan, power grid, M7 reservation, scan swap and stitching, placement |
 | `make cts route eco finish` | clock trees, routing, the ECO stage and the final database |
-| `make picture picture-final` | the placed and the final layout pictures under `build/pbd/picture` |
+| `make picture picture-final` | the placed and the final routed layout pictures under `build/pbd/picture` |
+| `make picture-floorplan picture-floorplan-large` | the README's floorplan pictures under `doc/images` |
+| `make timing-excerpt cell-breakdown store-read-wires` | the worst paths of a sign-off run split into cell and wire, the placed cells by origin, the store read wires |
+| `make synth-lanes bench-lanes` | synthesis and the workload run at `LANES` 6 and 10 (run r08) |
 | `make handoff` | GDS, LEF abstract, Liberty by corner, netlist, SPEF, and SDC by mode and corner under `build/pbd/final` |
 | `make check-handoff-sdc` | the hand-off netlist, SPEF and SDC in a fresh timing session against the sign-off slacks |
 | `make equiv-synth equiv-place` | equivalence of the synthesized and placed netlists with the RTL |
@@ -105,7 +121,7 @@ ends with a line `N passed, N failed`.
 The project needs the machine's `signoff` command, which is its sign-off: only `SIGNOFF PASS`
 is signed off. Synthesis, place and route, simulation and equivalence run on the tools named in
 `tools/README.rst`, which also holds every command line that names them. Verilator builds the
-bench for sign-off, and OpenROAD draws the layout picture.
+bench for sign-off, OpenROAD draws the routed layout picture, and the klayout Python module draws the floorplan pictures.
 
 ## Documents
 
@@ -117,4 +133,4 @@ bench for sign-off, and OpenROAD draws the layout picture.
 | `doc/verification.rst` | the reference model, the bench runs, the own checks and the mutant results |
 | `runs/runs.rst` | the table of runs and a record of each run that decided something |
 | `doc/rebank.rst`, `doc/integration.rst` | the rebank note and the integration notes |
-| `runs/signoff.csv` | the figures of the last recorded sign-off run (s02), written by `make signoff SIGNOFF_FLAGS=--record` |
+| `runs/signoff.csv` | the figures of the last recorded sign-off run (s02, equal in s03), written by `make signoff SIGNOFF_FLAGS=--record` |
