@@ -115,7 +115,9 @@ first column.
 Sign-off runs have records of their own: :doc:`signoff_s01`, :doc:`signoff_s02`
 and :doc:`signoff_s03`. s03 is the release sign-off of the layout of r07
 (commit 0fab597): ``SIGNOFF PASS pbd: 30 passed`` with the locked limits,
-the goals, the faults and the record compared.
+the goals, the faults and the record compared. The release run of 1.0
+(commit 1c1f0c1, :doc:`release_1.0`) rebuilt everything from a fresh clone
+and gave the same verdict and figures.
 
 RTL freeze
 ----------

@@ -89,6 +89,18 @@ Open:
   window it accepts either a hit or a miss (`doc/verification.rst`).
 - Flat timing of four copies with a chip has not been run.
 
+## Release 1.0
+
+Release 1.0 is commit 1c1f0c1. From a fresh clone of it with an empty build folder, `make`,
+`make handoff` and `make signoff SIGNOFF_FLAGS=--release` ran in 73 minutes with 8 threads and
+ended `SIGNOFF PASS pbd: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, with the
+locked limits, `runs/signoff.csv`, the goals and the five planted faults compared and passed.
+Every own check passed, the hand-off constraint check matched all 57 sign-off slacks within
+2 ps, and its bad input failed as it must. All figures of that run equal those of s03 above.
+The commands, times and every check line are in `runs/release_1.0.rst`, and the hand-off set
+and where each file comes from in `doc/integration.rst`. Commits after 1c1f0c1 change only
+the records and documents that name it.
+
 ## Building
 
 The repository builds from its own checkout and the installed tools. `make` rebuilds every
