@@ -49,7 +49,7 @@ $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/synth/$(DESIGN).v flow/floorplan.tcl 
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/floorplan/$(DESIGN).odb flow/place.tcl
 	$(call run_layout,place)
 
-$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/place/$(DESIGN).odb flow/cts.tcl
+$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/place/$(DESIGN).odb flow/cts.tcl flow/scan_restitch.tcl
 	$(call run_layout,cts)
 
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/cts/$(DESIGN).odb flow/route.tcl
@@ -209,12 +209,14 @@ $(FLOORPLAN_PICTURE).png: $(BUILD)/final/$(DESIGN).odb flow/floorplan_picture.py
 $(FLOORPLAN_PICTURE)_large.png: $(BUILD)/final/$(DESIGN).odb flow/floorplan_picture.py
 	$(PYTHON_EXE) flow/floorplan_picture.py $(BUILD)/final/$(DESIGN).def 1600 $@
 
-# floorplan and scan targets, held against the placed design and against a bad case that must fail
+# floorplan targets held against the placed design, scan targets against the final one, and both against
+# a bad case that must fail
 check_floorplan = python3 scripts/check_floorplan.py --lef $(CELL_LEFS) $(MACRO_LEFS) --flow flow
 FLOORPLAN_BAD := tests/cases/floorplan_bad
 
-check-floorplan: $(BUILD)/place/$(DESIGN).odb
-	$(check_floorplan) --floorplan-def $(BUILD)/floorplan/$(DESIGN).def --def $(BUILD)/place/$(DESIGN).def
+check-floorplan: $(BUILD)/place/$(DESIGN).odb $(BUILD)/final/$(DESIGN).odb
+	$(check_floorplan) --floorplan-def $(BUILD)/floorplan/$(DESIGN).def --def $(BUILD)/place/$(DESIGN).def \
+	  --scan-def $(BUILD)/final/$(DESIGN).def
 
 check-floorplan-bad: $(KIT_STAMP)
 	mkdir -p $(BUILD)
@@ -292,7 +294,7 @@ SRAM_MODELS := models/fakeram_256x128.sv models/fakeram7_64x256.sv
 check_scan = python3 scripts/check_scan.py --kit $(KIT_DIR) --macro-models $(SRAM_MODELS) --threads $(THREADS)
 
 check-scan: $(KIT_STAMP)
-	$(check_scan) --netlist $(SCAN_NETLIST) --work $(BUILD)/scan --stitch-log $(BUILD)/place/place.log
+	$(check_scan) --netlist $(SCAN_NETLIST) --work $(BUILD)/scan --stitch-log $(BUILD)/cts/cts.log
 
 check-scan-bad: $(KIT_STAMP)
 	mkdir -p $(CHECKS_DIR)/scan_bad
@@ -391,3 +393,18 @@ cell-breakdown: $(FINAL).odb
 # distance and routed wire from each store macro's read pins to its bank register
 store-read-wires: $(FINAL).odb
 	python3 scripts/store_read_wires.py $(FINAL).def
+
+.PHONY: scan-figures scan-figures-bad
+
+# hold buffers by what they feed, and the scan chains' lengths, read from the final DEF
+scan-figures: $(FINAL).odb
+	python3 scripts/scan_figures.py $(FINAL).def
+
+# a chain that stops short of its scan output has to fail
+SCAN_FIGURES_BAD := $(CHECKS_DIR)/scan_figures_bad
+
+scan-figures-bad:
+	mkdir -p $(SCAN_FIGURES_BAD)
+	python3 tests/cases/scan_figures_bad/make_def.py $(SCAN_FIGURES_BAD)
+	python3 scripts/scan_figures.py $(SCAN_FIGURES_BAD)/good.def
+	! python3 scripts/scan_figures.py $(SCAN_FIGURES_BAD)/short_chain.def

@@ -96,6 +96,12 @@ foreach pair $macro_clocks {
 set ::clock_tree_built 1
 source $::env(FUNC_SDC)
 estimate_parasitics -placement
+
+# scan chains along the tree, and drive for their new wires
+source $flow_dir/scan_restitch.tcl
+repair_design
+detailed_placement
+estimate_parasitics -placement
 report_corners cts
 foreach corner $corners {
   report_clock_latency -scenes $corner -digits 1

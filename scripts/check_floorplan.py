@@ -291,8 +291,8 @@ def settings(flow_dir):
         "aspect": ("floorplan.tcl", r"^set aspect\s+(\S+)"),
         "halo": ("macros.tcl", r"^set halo\s+(\S+)"),
         "signal_layers": ("place.tcl", r"^set_routing_layers\s+-signal\s+(M\d)-(M\d)"),
-        "longest_chain": ("scan_stitch.tcl", r"^set longest_chain\s+(\S+)"),
-        "core_chains": ("scan_stitch.tcl", r"^set core_chains\s+(\S+)"),
+        "longest_chain": ("scan_restitch.tcl", r"^set longest_chain\s+(\S+)"),
+        "core_chains": ("scan_restitch.tcl", r"^set core_chains\s+(\S+)"),
     }
     for key, (file_name, pattern) in patterns.items():
         match = re.search(pattern, read_text(os.path.join(flow_dir, file_name)), re.M)
@@ -522,7 +522,7 @@ def check(args):
                     f"{m7_supply} supply shapes on M7, none in a reserved band" if not in_band else
                     f"{len(in_band)} supply shapes or vias in reserved bands, such as {in_band[0][0]} at {in_band[0][1]}")
 
-    check_scan(report, placed, cells, flow)
+    check_scan(report, parse_def(args.scan_def) if args.scan_def else placed, cells, flow)
     return report
 
 
@@ -665,6 +665,7 @@ def main():
     parser.add_argument("--flow", required=True, help="folder of the flow scripts")
     parser.add_argument("--floorplan-def", required=True, help="DEF written by the floorplan stage")
     parser.add_argument("--def", dest="def_file", required=True, help="DEF written by the placement stage")
+    parser.add_argument("--scan-def", help="DEF whose scan chains are checked, if not the placement stage's")
     args = parser.parse_args()
     try:
         report = check(args)
