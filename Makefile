@@ -408,3 +408,22 @@ scan-figures-bad:
 	python3 tests/cases/scan_figures_bad/make_def.py $(SCAN_FIGURES_BAD)
 	python3 scripts/scan_figures.py $(SCAN_FIGURES_BAD)/good.def
 	! python3 scripts/scan_figures.py $(SCAN_FIGURES_BAD)/short_chain.def
+
+.PHONY: hold-cause
+
+# every hold path of a sign-off run at FF, one session a mode, and the hold buffers by what they feed
+HOLD_CAUSE_DIR := $(BUILD)/hold_cause
+
+hold-cause: $(KIT_STAMP)
+	rm -rf $(HOLD_CAUSE_DIR)
+	mkdir -p $(HOLD_CAUSE_DIR)
+	test -f $(SIGNOFF_DIR)/layout/final.odb || { echo "hold-cause: no final layout in $(SIGNOFF_DIR)"; exit 1; }
+	pids=""; for mode in shift func; do \
+	  SIGNOFF_DIR=$(SIGNOFF_DIR) CAUSE_DIR=$(HOLD_CAUSE_DIR) CAUSE_MODE=$$mode CAUSE_CORNER=FF \
+	  CAUSE_SDC=constraints/$(DESIGN)_$$mode.sdc \
+	  openroad -exit -no_init -no_splash -threads 4 scripts/hold_cause.tcl > $(HOLD_CAUSE_DIR)/$${mode}_FF.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	test $$status -eq 0 || { tail -n 20 $(HOLD_CAUSE_DIR)/*_FF.log; exit 1; }
+	python3 scripts/hold_cause.py $(HOLD_CAUSE_DIR)
