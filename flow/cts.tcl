@@ -31,9 +31,11 @@ set_cts_config -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_7
   -root_buf BUFx24_ASAP7_75t_L
 source [file dirname $flow_dir]/tools/clock_tree.tcl
 
-# Each macro gets a buffer of its own beside the nearest leaf buffer of its tree, driven from the same
-# net, so that it is clocked with the registers around it. Hung on a leaf net directly, a pair of macros
-# slowed that leaf's registers by about 50 ps.
+# Each macro gets a buffer of its own, driven from the net that feeds the parent of the nearest leaf
+# buffer, so that it is clocked one buffer ahead of the registers around it. That takes about 25 ps at
+# FF off the macros' 50 ps hold time on their write paths, which have over 400 ps of setup to spare,
+# and gives it to their read paths. Hung on a leaf net directly, a pair of macros slowed that leaf's
+# registers by about 50 ps.
 set leaves {}
 foreach pair $macro_clocks {
   lassign $pair iterm root
@@ -82,14 +84,19 @@ foreach pair $macro_clocks {
   }
 
   set leaf_buffer [[$best getFirstOutput] getInst]
-  foreach input [$leaf_buffer getITerms] {
+  set parent_net [[lindex [lmap input [$leaf_buffer getITerms] { expr {[$input isInputSignal] ? $input : [continue]} }] 0] getNet]
+  set parent_driver [$parent_net getFirstOutput]
+  if {$parent_driver eq "NULL"} { error "the leaf buffer [$leaf_buffer getName] is driven from a port" }
+  set parent_buffer [$parent_driver getInst]
+  foreach input [$parent_buffer getITerms] {
     if {[$input isInputSignal]} { $iterm connect [$input getNet] }
   }
   set pin [$macro getName]/[[$iterm getMTerm] getName]
   insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins [list $pin] \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name clkbuf_macro -net_name clknet_macro
-  puts [format "%s clock beside %s, %.1f um away" [$macro getName] [$leaf_buffer getName] [expr {$nearest / double($dbu)}]]
+  puts [format "%s clock beside %s, %.1f um away, driven as its parent %s" [$macro getName] [$leaf_buffer getName] \
+    [expr {$nearest / double($dbu)}] [$parent_buffer getName]]
 }
 
 # port budgets follow the tree

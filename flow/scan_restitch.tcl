@@ -190,6 +190,17 @@ proc distance {from to} {
 proc leaf_path {insts} {
   set points {}
   foreach inst $insts { lappend points [list $inst {*}[centre $inst]] }
+
+  # a leaf that spans a macro is priced around it
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  set measure distance
+  foreach box $::macro_boxes {
+    lassign $box x_min y_min x_max y_max
+    if {$x_min > [tcl::mathfunc::min {*}$xs] && $x_max < [tcl::mathfunc::max {*}$xs]
+        && [tcl::mathfunc::min {*}$ys] < $y_max} { set measure step_cost }
+  }
+
   set path {}
   set here $::position
   set first 1
@@ -198,7 +209,7 @@ proc leaf_path {insts} {
     set nearest -1
     set index 0
     foreach point $points {
-      set length [expr {$first ? [step_cost $here [lrange $point 1 2]] : [distance $here [lrange $point 1 2]]}]
+      set length [expr {$first ? [step_cost $here [lrange $point 1 2]] : [$measure $here [lrange $point 1 2]]}]
       if {$nearest < 0 || $length < $nearest} {
         set nearest $length
         set best $index
@@ -219,10 +230,10 @@ proc leaf_path {insts} {
       set b [lrange [lindex $path [expr {$i + 1}]] 1 2]
       for {set j [expr {$i + 2}]} {$j < $count} {incr j} {
         set c [lrange [lindex $path $j] 1 2]
-        set gain [expr {[distance $a $b] - [distance $a $c]}]
+        set gain [expr {[$measure $a $b] - [$measure $a $c]}]
         if {$j + 1 < $count} {
           set d [lrange [lindex $path [expr {$j + 1}]] 1 2]
-          set gain [expr {$gain + [distance $c $d] - [distance $b $d]}]
+          set gain [expr {$gain + [$measure $c $d] - [$measure $b $d]}]
         }
         if {$gain > 0} {
           set path [concat [lrange $path 0 $i] [lreverse [lrange $path [expr {$i + 1}] $j]] [lrange $path [expr {$j + 1}] end]]
