@@ -111,6 +111,26 @@ first column.
      - 0
      - not recorded
      - not taken
+   * - :doc:`r10_hold_cause`
+     - 1c1f0c1
+     - timing of the layout of s03 at FF and SS, no flow change
+     - .
+     - .
+     - +10.2 FF (s03)
+     - .
+     - .
+     - .
+     - .
+   * - :doc:`r11_scan_along_tree`
+     - f6937e8
+     - final database, six layouts from the placement of 1.0
+     - +52.2 (layout E, flow's figure)
+     - 0
+     - +9.8 FF (layout E, flow's figure)
+     - 3 to 9 edges, 1 track each; 3 in layout E
+     - 0
+     - not recorded
+     - 83,957 placed (layout E)
 
 Sign-off runs have records of their own: :doc:`signoff_s01`, :doc:`signoff_s02`
 and :doc:`signoff_s03`. s03 is the release sign-off of the layout of r07
