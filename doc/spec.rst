@@ -871,9 +871,16 @@ Scan
 The block has full scan with the kit's scan flop (``SDFHx*``). The flops
 carry synchronous resets or none. The scan flops are swapped in after the
 floorplan, and the chains are stitched by location after the first global
-placement. ``scan_out`` is tied low in the RTL until then.
+placement, so that placement and its repairs see them. Once the clock trees
+are built the chains are stitched again along the trees: each clock's scan
+flops are ordered by a walk that takes the branches of every clock buffer
+latest first, so that a flop feeds one on its own leaf or on a sibling leaf
+clocked no later, and the walk is cut into chains of equal length. A scan
+connection on one leaf meets hold at FF without a delay cell, where one
+between leaves that part high in the tree does not (runs r10 and r11).
+``scan_out`` is tied low in the RTL until the first stitch.
 
-.. list-table:: Scan chains at the first placement (commit 2fe881d)
+.. list-table:: Scan chains of the final layout
    :header-rows: 1
    :widths: 20 15 15 50
 
@@ -881,22 +888,17 @@ placement. ``scan_out`` is tied low in the RTL until then.
      - Clock
      - Pins
      - Flops
-   * - 0 to 30
+   * - 0 to 34
      - ``clk``
      - West
-     - 22,050 in all, 711 to 712 a chain
-   * - 31
+     - 22,889 in all, 653 or 654 a chain
+   * - 35
      - ``hclk``
      - East
      - 180
 
 Each chain stays within one clock domain, and the core chains are balanced
-to within one flop. The plan set at most about 700 flops a chain, and the
-core chains exceed it by 12 flops. The synthesis of commit 7cb200b has
-23,582 registers, 1,352 more than the placed netlist, so its core chains
-will hold about 755 flops each (estimate). That is beyond the 5% over 700
-that the floorplan check accepts, so the chain length is to be settled at
-the next placement.
+to within one flop, below the plan's figure of about 700 flops a chain.
 
 A synchronizer flop sits on a chain of the clock that drives it. Clock gates
 take their test enable from ``scan_en``, so the gated clocks run during

@@ -371,18 +371,19 @@ if the check fails there on every item named.
      - Logs with a hit of 7, a garbled figure and no figure, and reports
        with a hit of 7 and without the figure.
    * - ``check-scan``
-     - A shift simulation of the placed netlist through every chain, with
+     - A shift simulation of the final netlist through every chain, with
        cell models made from the kit's Liberty. Every chain returns its
        pattern, every scan flop is on a chain, and the chains match the
-       stitch log.
+       summary that the stitch along the clock tree writes to the
+       clock-tree log.
      - A generated netlist with broken chains and flops off the chains.
    * - ``check-xreset``
      - A four-state simulation of the RTL from unknown state, in which
        every control output is known at every sample after reset.
      - A top that leaves ``vx_miss`` and ``ahb_resp`` unknown.
    * - ``check-floorplan``
-     - The placed design and the flow's settings against the floorplan and
-       scan targets: utilization, 3:2 core and die, macro set, orientation,
+     - The placed design and the flow's settings against the floorplan
+       targets, and the final layout against the scan targets: utilization, 3:2 core and die, macro set, orientation,
        edges, channels and grid, pin sides, keep-outs, routing layers, the
        M7 reservation with no block shape in a band, and the scan flops,
        chains and domains.
