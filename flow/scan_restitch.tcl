@@ -312,12 +312,38 @@ proc port_y {name} {
   return [expr {([$box yMin] + [$box yMax]) / 2.0}]
 }
 
+proc port_place {name} {
+  set box [[lindex [[$::block findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # clk: the walk cut into equal parts, which take the core ports in the order of their heights
+# The walk is taken as a ring and cut where the chains' ends lie nearest the scan ports, so that the
+# wires to the ports stay short.
 set roots [build_tree $flops(clk)]
 set sequence {}
 foreach root $roots { lappend sequence {*}[walk $root] }
 if {[llength $sequence] != [llength $flops(clk)]} { error "scan restitch: the walk of clk reached [llength $sequence] of [llength $flops(clk)] flops" }
 set count [llength $sequence]
+set port [port_place "scan_in\[0\]"]
+set places [lmap inst $sequence { centre $inst }]
+set best_offset 0
+set best_length -1
+for {set offset 0} {$offset < $count / $core_chains} {incr offset} {
+  set length 0
+  for {set i 0} {$i < $core_chains} {incr i} {
+    set first [lindex $places [expr {($offset + $i * $count / $core_chains) % $count}]]
+    set last [lindex $places [expr {($offset + ($i + 1) * $count / $core_chains - 1) % $count}]]
+    set length [expr {$length + [step_cost $port $first] + [step_cost $last $port]}]
+  }
+  if {$best_length < 0 || $length < $best_length} {
+    set best_length $length
+    set best_offset $offset
+  }
+}
+set sequence [concat [lrange $sequence $best_offset end] [lrange $sequence 0 [expr {$best_offset - 1}]]]
+puts [format "scan restitch: the walk is cut %d flops on, %.0f um from the ports to the chain ends" $best_offset \
+  [expr {$best_length / double([$block getDefUnits])}]]
 set parts {}
 for {set i 0} {$i < $core_chains} {incr i} {
   set part [lrange $sequence [expr {$i * $count / $core_chains}] [expr {($i + 1) * $count / $core_chains - 1}]]
@@ -354,6 +380,8 @@ proc chain_input_net {port} {
   error "scan restitch: $port reaches no scan input"
 }
 
+# The walk back from the port stops at the first net that has other loads as well: a buffer that the
+# repairs put on the last flop's output may also drive that flop's logic, which must stay with it.
 proc chain_output_pin {port} {
   set net [[$::block findBTerm $port] getNet]
   set pin "NULL"
@@ -369,6 +397,7 @@ proc chain_output_pin {port} {
     if {[llength $inputs] != 1} { error "scan restitch: $port is driven through [$inst getName]" }
     set pin [lindex $inputs 0]
     set net [$pin getNet]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 2} { return $pin }
   }
   error "scan restitch: $port reaches no flop"
 }
