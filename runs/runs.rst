@@ -132,8 +132,10 @@ first column.
      - not recorded
      - 83,957 placed (layout E)
 
-Sign-off runs have records of their own: :doc:`signoff_s01`, :doc:`signoff_s02`
-and :doc:`signoff_s03`. s03 is the release sign-off of the layout of r07
+Sign-off runs have records of their own: :doc:`signoff_s01`, :doc:`signoff_s02`,
+:doc:`signoff_s03` and :doc:`signoff_s04`. s04 is the recorded sign-off of the
+chains along the clock tree (commit 5534a29): ``SIGNOFF PASS pbd: 29 passed``,
+setup +85.5 ps at SS, hold +10.0 ps at FF, 83,885 placed cells. s03 is the release sign-off of the layout of r07
 (commit 0fab597): ``SIGNOFF PASS pbd: 30 passed`` with the locked limits,
 the goals, the faults and the record compared. The release run of 1.0
 (commit 1c1f0c1, :doc:`release_1.0`) rebuilt everything from a fresh clone
@@ -147,6 +149,6 @@ utilization at the floorplan gave, frozen since commit adeb861, is a core of 294
 inside a die of 301.32 x 200.88 um, 60,529 um2, both 3:2. A later RTL change needs a reason
 from a report, a review or a failing test.
 
-``runs/signoff.csv`` holds the figures that sign-off run s02 recorded; ``make signoff
-SIGNOFF_FLAGS=--record`` writes it. s03 compared its figures with them and found
-every one equal, since its layout is that of r07.
+``runs/signoff.csv`` holds the figures that sign-off run s04 recorded; ``make signoff
+SIGNOFF_FLAGS=--record`` writes it. The figures of s02, which s03 and the release
+run of 1.0 compared and found equal, are in the file at commit 1c1f0c1.

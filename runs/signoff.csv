@@ -2,16 +2,16 @@ name,figure,value
 pbd,bench_decode_vertices_per_cycle,1
 pbd,bench_fetch_vertices_per_cycle,1
 pbd,bench_hit_latency_cycles,5
-pbd,cell_area_um2,15981.4
+pbd,cell_area_um2,15087.6
 pbd,core_area_um2,57953.8
 pbd,die_area_um2,60529.2
 pbd,excepted_endpoints,552
 pbd,exceptions,14
-pbd,hold_slack_ns,0.010159
+pbd,hold_slack_ns,0.009993
 pbd,max_delays_ns,0.943
 pbd,period_ns,0.943
-pbd,power_mw,111.688
-pbd,setup_slack_ns,0.049842
+pbd,power_mw,111.645
+pbd,setup_slack_ns,0.085451
 pbd,synth_cells,73699
 pbd,timed_endpoints,96726
-pbd,wire_length_um,791336
+pbd,wire_length_um,823081
