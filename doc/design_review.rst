@@ -13,8 +13,8 @@ wrong figure or leaves a rule open.
 
 Bench runs are named by their plusargs. Every run and check named below
 exists, and each row says where it last passed. Unless a row says otherwise,
-that is release sign-off run s03 (commit 0fab597, the frozen RTL of commit
-609040e with the bench of commit 0cda883 and later), in which every bench
+that is sign-off run s04 of release 1.1 (commit 5534a29, the frozen RTL of
+commit 609040e with the bench of commit 0cda883 and later), in which every bench
 run passed on the RTL and, in gatesim, on the synthesized and the final
 netlist, and ``make signoff`` ran the floorplan and abstract checks after
 it.
@@ -128,7 +128,7 @@ First review
        shape or via lies in a band.
      - ``make check-floorplan`` finds no supply shape or via in a band
        (2,256 supply shapes on M7, none in a band). The grid check of
-       sign-off passed, 7 of 7 items. Both last passed in s03.
+       sign-off passed, 7 of 7 items. Both last passed in s04.
    * - R9
      - The specified macro power is added to each macro's Liberty power, so
        the drop analysis sees about 7 mW per 256x128 macro and 8 mW per
@@ -138,8 +138,8 @@ First review
        figures for both shapes, so the specified power is applied in full
        on top of it. The drop is then judged on at least the required power,
        about 30 mW more in all, and the grid is sized for that.
-     - The IR-drop check of sign-off: 1.92% on VSS and 1.76% on VDD against
-       3%, with the specified macro power added. Last passed in s03.
+     - The IR-drop check of sign-off: 1.89% on VSS and 1.76% on VDD against
+       3%, with the specified macro power added. Last passed in s04.
    * - R10
      - The locked cell limit of 100,000 lets synthesis reach about 150,000
        logic cells, three times the estimate, before the size check fails.
@@ -152,7 +152,7 @@ First review
      - The run table records 65,006 cells at the first synthesis and 72,625
        at commit 7cb200b, and run r08 the frozen RTL at 6, 8 and 10 lanes
        (66,005, 73,699 and 85,496). ``LANES`` stays 8. The size check of
-       sign-off passed at 73,699 synthesized cells in s03.
+       sign-off passed at 73,699 synthesized cells in s04.
 
 Second review
 =============
@@ -225,7 +225,7 @@ Second review
        before the first fetch of the old block until after the new block's
        decode-done, with the output queue full from at most one edge after
        the claim. It passed on the RTL and, in gatesim, on the synthesized
-       and the final netlist in s03. The planted fault ``queue_reserve``
+       and the final netlist in s04. The planted fault ``queue_reserve``
        fails it.
    * - R15
      - Routing blockages that keep the block's wires out of the reserved M7
@@ -235,7 +235,7 @@ Second review
      - The blockages exist only while the block is routed. The abstract
        obstructs M7 outside the bands and leaves the bands open.
      - ``make check-abstract`` on the hand-off LEF, run by ``make signoff``
-       after sign-off runs s01, s02 and s03, with ``make check-abstract-bad``
+       after sign-off runs s01 to s04, with ``make check-abstract-bad``
        as its bad case. ``make check-floorplan``
        finds no block shape in a band.
    * - R16
@@ -288,5 +288,6 @@ Change during design
        512 flops, and the hit latency stays at five edges.
      - Run r07: 4 gcell edges one track over, in the halo at the pin edge of
        b1_hi, with detailed routing clean (the cause and the changes tried
-       are in run r09). Every bench run passed in s03, and the routing
-       check passed there.
+       are in run r09). The layout of s04 ends with 9 such edges beside
+       b1_hi, one track each, and detailed routing clean (run r11). Every
+       bench run passed in s04, and the routing check passed there.

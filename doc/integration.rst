@@ -11,8 +11,8 @@ Views
 
 ``make handoff`` rebuilds the hand-off set from the repository into
 ``build/pbd/final``, after ``make`` has built the final layout. The set of
-release 1.0 was built from a fresh clone in the release run
-(``runs/release_1.0.rst``), which also signed it off.
+release 1.1 was built from a fresh clone in the release run
+(``runs/release_1.1.rst``), which also signed it off.
 
 .. list-table:: Hand-off manifest
    :header-rows: 1
@@ -94,22 +94,31 @@ space between two copies is the chip's routing channel for those pins, and
 its width follows from the chip's routing, not from a rule of the block.
 
 The chip's grid joins the block's M9 straps, at their pitch and positions
-above, or its M8 straps. The block's own static drop is 1.92% on ``VSS`` and
-1.76% on ``VDD`` (sign-off run s03, with the supply held ideal at all 14 M9
+above, or its M8 straps. The block's own static drop is 1.89% on ``VSS`` and
+1.76% on ``VDD`` (sign-off run s04, with the supply held ideal at all 14 M9
 straps of each net and the specified macro power), against the
 specification's 3% for each rail. The chip's grid down to the block's M9
-straps may therefore drop at most 1.08% of the supply at each copy, since
+straps may therefore drop at most 1.10% of the supply at each copy, since
 the two drops add.
+
+Size and power
+==============
+
+A copy holds 83,885 placed standard cells (15,088 um2) besides its taps, end
+caps and fill, and the ten macros (14,348 um2). In the bench's workload at
+TT it draws 111.6 mW, of which 72.1 mW in the macros, an estimate from their
+typical views with the specification's macro power added, and 1.374 mW of
+leakage (sign-off run s04). The four copies draw about 447 mW.
 
 Clocks and timing
 =================
 
 ``clk`` (1.06 GHz) and ``hclk`` (400 MHz) are asynchronous. The port budgets
 of the SDC are the chip's side of each interface. The timing views carry the
-block's clock insertion delay, measured in sign-off run s03 as the mean
+block's clock insertion delay, measured in sign-off run s04 as the mean
 arrival at the registers:
 
-.. list-table:: Clock insertion delay, sign-off run s03
+.. list-table:: Clock insertion delay, sign-off run s04
    :header-rows: 1
 
    * - Clock
@@ -117,18 +126,19 @@ arrival at the registers:
      - TT
      - FF
    * - ``clk``
-     - 311 ps
-     - 235 ps
-     - 192 ps
+     - 315 ps
+     - 239 ps
+     - 196 ps
    * - ``hclk``
-     - 74 ps
+     - 73 ps
      - 55 ps
-     - 45 ps
+     - 44 ps
 
-The skew at the ``clk`` registers is 29.1 ps at SS, and at the port
-registers 12.9 ps, so the chip balances its own registers at the ports
-against the mean. Inside the block setup is met with 49.8 ps to spare at SS
-and hold with 10.2 ps at FF (s03). Flat timing of the four copies with the
+The skew at the ``clk`` registers is 31.5 ps at SS, and at the port
+registers 11.5 ps, so the chip balances its own registers at the ports
+against the mean. The macros are clocked about one clock buffer ahead of
+that mean. Inside the block setup is met with 85.5 ps to spare at SS and
+hold with 10.0 ps at FF (s04). Flat timing of the four copies with the
 chip has not been run here, and the block keeps no hold margin beyond that
 figure.
 
@@ -188,10 +198,12 @@ specified in ``doc/interface.rst``, section Registers.
 Scan
 ====
 
-36 chains: 35 on ``clk`` (``scan_in[34:0]`` to ``scan_out[34:0]``), of 653
-or 654 flops each (chain 0 has 653), and one on ``hclk`` (``scan_in[35]`` to
-``scan_out[35]``) of 180 flops, 23,069 scan flops in all. ``scan_en`` high
+36 chains: 35 on ``clk`` (``scan_in[34:0]`` to ``scan_out[34:0]``), of 654
+flops each but chain 2, which has 653, and one on ``hclk`` (``scan_in[35]``
+to ``scan_out[35]``) of 180 flops, 23,069 scan flops in all. The chains
+follow the clock trees, so a chain's flops lie where its part of the tree
+lies, not in a band beside its ports. ``scan_en`` high
 selects shift, at 100 MHz on both clocks, and opens every clock gate. Chains
 of the kit's scan flop invert at each stage that uses its inverted output, so
-some chains return their pattern inverted (chain 0 does, chain 1 does not).
-The lengths are those that the scan check of s03 shifted through.
+a chain of odd length returns its pattern inverted (chain 2 does, the others do not).
+The lengths are those that the scan check of s04 shifted through.

@@ -54,7 +54,7 @@ Split read
 
 The risk of the split is that a vertex now comes from two macros, and that
 the outer pair's data has to cross the inner pair to reach its register. The
-figures below are of the final layout of run r07, signed off in s03.
+figures below are of the final layout of release 1.1, signed off in s04.
 
 .. list-table:: Read pins to bank register, final layout (``make store-read-wires``)
    :header-rows: 1
@@ -64,22 +64,22 @@ figures below are of the final layout of run r07, signed off in s03.
      - Routed wire, mean and most (um)
    * - b0 lo, b0 hi
      - 74.1 and 121.1, 81.9 and 152.7
-     - 77.3 and 122.7, 88.5 and 158.3
+     - 77.3 and 129.2, 89.2 and 164.3
    * - b1 lo, b1 hi
      - 22.3 and 69.3, 32.1 and 100.9
-     - 24.6 and 70.9, 40.5 and 113.1
+     - 24.7 and 77.2, 41.1 and 120.8
    * - b2 lo, b2 hi
      - 37.6 and 70.5, 27.2 and 96.5
-     - 48.3 and 109.5, 28.9 and 101.6
+     - 48.7 and 95.3, 29.0 and 98.8
    * - b3 lo, b3 hi
      - 88.9 and 122.3, 79.0 and 148.3
-     - 96.4 and 155.6, 81.6 and 154.5
+     - 96.8 and 140.1, 81.5 and 151.6
 
 The distance is Manhattan, from each ``rd_out`` pin to the register bit that
 takes it, and the wire is the routed length of the nets between them,
 through the two-bank select.
 
-.. list-table:: Read path slack at SS, func (``make timing-excerpt`` on s03)
+.. list-table:: Read path slack at SS, func (``make timing-excerpt`` on s04)
    :header-rows: 1
 
    * - Bank
@@ -87,28 +87,29 @@ through the two-bank select.
      - Slack (ps)
      - Cell and wire delay (ps)
    * - 0
-     - ``u_store_b0_hi`` to ``pair_data[241]``
-     - 481.7
-     - 341.6 and 17.6
+     - ``u_store_b0_hi`` to ``pair_data[200]``
+     - 526.5
+     - 333.6 and 25.3
    * - 1
-     - ``u_store_b1_hi`` to ``pair_data[241]``
-     - 492.1
-     - 341.7 and 10.0
+     - ``u_store_b1_hi`` to ``pair_data[251]``
+     - 534.8
+     - 337.0 and 18.5
    * - 2
-     - ``u_store_b2_hi`` to ``pair_data[460]``
-     - 503.5
-     - 344.2 and 10.6
+     - ``u_store_b2_hi`` to ``pair_data[386]``
+     - 537.2
+     - 342.6 and 11.0
    * - 3
-     - ``u_store_b3_hi`` to ``pair_data[460]``
-     - 476.8
-     - 345.2 and 18.6
+     - ``u_store_b3_hi`` to ``pair_data[386]``
+     - 520.4
+     - 345.1 and 19.7
 
 The macro's clock-to-output is 239.8 ps of each path. The worst pair, bank
-3, keeps 477 ps, so the crossing of the inner pair costs no margin that
-matters. The macros have a typical view only, so these slacks are
+3, keeps 520 ps, so the crossing of the inner pair costs no margin that
+matters. Release 1.0 kept 477 ps there; each macro is now clocked one buffer
+ahead of the registers around it (run r11). The macros have a typical view only, so these slacks are
 estimates.
 
-In the workload run of s03 (power at TT), the eight store macros draw
+In the workload run of s04 (power at TT), the eight store macros draw
 24.0 mW by their Liberty views (3.0 mW each), and sign-off adds the
 specified 4 mW each, 56.0 mW in all of the 72.1 mW of the ten macros. Both
 figures are estimates, for the same reason.
@@ -139,7 +140,7 @@ still queued ahead of it, against the limit of six.
      - transfer on the vertex port
 
 The testbench times every hit with ``vx_ready`` high from acceptance to
-transfer and prints the longest. It was 5 cycles in every run of s03, the
+transfer and prints the longest. It was 5 cycles in every run of s04, the
 workload run included, on the RTL, and the project's
 hit-latency check read the same figure from that run. The bench measures
 the whole latency at the ports, not each stage; the stages are those of the

@@ -252,14 +252,14 @@ control transfer.
 Results
 =======
 
-All twelve runs pass on the frozen RTL of commit 609040e in release
-sign-off run s03 (commit 0fab597), on the RTL and, in gatesim, on the
+All twelve runs pass on the frozen RTL of commit 609040e in sign-off run
+s04 (commit 5534a29), on the RTL and, in gatesim, on the
 synthesized and the final netlist from four start states each. That includes
 the stalled re-decode, the outstanding-fetch check and the full staging case
 of ``stop`` (``redecode,redecode_stalled`` takes 0.26 s of simulation). The
-fault check of s03 caught all five planted faults, the four above in the
+fault check of s04 caught all five planted faults, the four above in the
 bench and ``withdrawn_macro`` in the macro-set check. Coverage and mutants
-in s03 give the results below, the same as in s02.
+in s04 give the results below, the same as in s02 and s03.
 
 .. list-table:: Bench figures, RTL of commit 609040e
    :header-rows: 1
@@ -286,7 +286,7 @@ in s03 give the results below, the same as in s02.
      - 0.980
      - 32/33 to 1
 
-The sign-off mutant check and coverage passed on the RTL of commit 609040e (s03).
+The sign-off mutant check and coverage passed on the RTL of commit 609040e (s04).
 
 .. list-table:: Mutants and coverage, RTL of commit 609040e
    :header-rows: 1
