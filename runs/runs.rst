@@ -135,7 +135,11 @@ first column.
 Sign-off runs have records of their own: :doc:`signoff_s01`, :doc:`signoff_s02`,
 :doc:`signoff_s03` and :doc:`signoff_s04`. s04 is the recorded sign-off of the
 chains along the clock tree (commit 5534a29): ``SIGNOFF PASS pbd: 29 passed``,
-setup +85.5 ps at SS, hold +10.0 ps at FF, 83,885 placed cells. s03 is the release sign-off of the layout of r07
+setup +85.5 ps at SS, hold +10.0 ps at FF, 83,885 placed cells. The release
+run of 1.1 (commit db1780d, :doc:`release_1.1`) rebuilt everything from a
+fresh clone, gave the layout of s04 bit for bit and ended ``SIGNOFF PASS
+pbd: 30 passed`` with the lock, the record of s04, the goals and the faults
+compared. s03 is the release sign-off of the layout of r07
 (commit 0fab597): ``SIGNOFF PASS pbd: 30 passed`` with the locked limits,
 the goals, the faults and the record compared. The release run of 1.0
 (commit 1c1f0c1, :doc:`release_1.0`) rebuilt everything from a fresh clone

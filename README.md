@@ -10,55 +10,58 @@ bank pairs of the decoded-block store (in place of the withdrawn 256x256 shape) 
 
 ![pbd floorplan](doc/images/pbd_floorplan.png)
 
-The floorplan of the final layout of run r07, drawn from its DEF by `make picture-floorplan`
-(a larger copy, `doc/images/pbd_floorplan_large.png`, by `make picture-floorplan-large`): the
-staging macros on the north edge, the four store pairs b0 to b3 on the south edge with the vertex
-pins between pairs 1 and 2, the pin edges by port group, and the 25 reserved M7 bands as blue
-stripes. Routing is left out.
+The floorplan of the final layout of release 1.1 (sign-off run s04), drawn from its DEF by
+`make picture-floorplan` (a larger copy, `doc/images/pbd_floorplan_large.png`, by
+`make picture-floorplan-large`): the staging macros on the north edge, the four store pairs b0 to
+b3 on the south edge with the vertex pins between pairs 1 and 2, the pin edges by port group, and
+the 25 reserved M7 bands as blue stripes. Routing is left out.
 
 ## Targets and results
 
-Measured on the final layout of run r07 by the release sign-off run s03 (`make signoff` with
-`--release`, commit 0fab597) and the project's own checks that the same target runs after it.
-The release run of 1.0 (below) rebuilt everything from a fresh clone and measured the same
-figures. Slack is the worst over both modes; setup is judged at SS 0.63 V 100 C and hold at SS,
-TT and FF, with extracted parasitics, 5% OCV and the specification's uncertainties. Paths into
-the SRAM macros, and the macros' share of power and IR drop, rest on typical-only views and are
-estimates.
+Measured on the final layout of commit 5534a29 by the recorded sign-off run s04 (`make signoff`
+with `--record`) and the project's own checks that the same target runs after it. The release run
+of 1.1 (below) rebuilt everything from a fresh clone of commit db1780d and compared its figures
+with that record. Slack is the worst over both modes; setup is judged at SS 0.63 V 100 C and hold
+at SS, TT and FF, with extracted parasitics, 5% OCV and the specification's uncertainties. Paths
+into the SRAM macros, and the macros' share of power and IR drop, rest on typical-only views and
+are estimates.
 
-| Target | Specification | Measured |
+| Target | Specification | Measured (s04) |
 |---|---|---|
-| Core clock `clk` | 1.06 GHz (0.943 ns) at SS | setup slack +49.8 ps (5.3% of the period) |
-| Hold, every corner | slack at least 0 | +10.2 ps (worst, FF; +17.0 at TT, +23.3 at SS) |
-| Fabric clock `hclk` | 400 MHz, asynchronous | setup slack +838.6 ps at SS |
-| Scan shift | 100 MHz on both clocks | setup slack +721.8 ps |
+| Core clock `clk` | 1.06 GHz (0.943 ns) at SS | setup slack +85.5 ps (9.1% of the period) |
+| Hold, every corner | slack at least 0 | +10.0 ps (worst, FF; +17.0 at TT, +31.1 at SS) |
+| Fabric clock `hclk` | 400 MHz, asynchronous | setup slack +833.1 ps at SS |
+| Scan shift | 100 MHz on both clocks | setup slack +723.0 ps |
 | Port budgets | L2 425 ps, tiler 375 ps, vertex 470 ps, AHB 1.0 ns | met (constrained, sdc and slack checks) |
 | Pin edges | L2 north, tiler west, vertex south, AHB east | as specified (floorplan check) |
 | Outline | fixed at RTL freeze: die 60,525 to 60,535 um2 | die 301.32 x 200.88 um (60,529 um2, 3:2), 45.72% at the floorplan |
 | Signal layers | M1 to M7, M8 and M9 power only | M2 to M7 (routing check) |
 | M7 reservation | a third of the tracks | 25 bands, 1,575 of 4,708 tracks (33.5%), open in the abstract |
-| Static IR drop | 3% each rail | 1.92% (VSS), 1.76% (VDD) |
+| Static IR drop | 3% each rail | 1.89% (VSS), 1.76% (VDD) |
 | Vt mix | SLVT at most 25% of cells | 0.0% |
 | Fetch hit latency | at most 6 cycles | 5 cycles (bench, every run) |
 | Decode rate | 1.0 vertex per cycle | 1.000 (bench workload) |
 | Fetch rate | 1.0 vertex per cycle | 1.000 (bench workload) |
 | Withdrawn macro | none in any netlist | none (own check, and a planted fault that it catches) |
-| Size | about 50,000 cells (estimate), 100,000 ceiling | 73,699 after synthesis, 100,059 placed |
+| Size | about 50,000 cells (estimate), 100,000 ceiling | 73,699 after synthesis, 83,885 placed |
+| Scan-path hold buffers (release 1.1) | at most 1,600 feeding only scan inputs | 269 (1.0: 16,210) |
+| Placed cells (release 1.1) | at most 88,000 | 83,885 (1.0: 100,059) |
 | DRC, LVS | no class of error beyond a stock block's | 0 judged violations, LVS passed |
 | Coverage | 90% line and branch | 100% line, 99.2% branch |
-| Hand-off constraints | equal to sign-off | 57 of 57 slacks within 2 ps (largest 0.044 ps) |
+| Hand-off constraints | equal to sign-off | 54 of 54 slacks within 2 ps (largest 0.050 ps) |
 
-Other figures of s03: power 111.7 mW in the bench's workload at TT (macros 72.1 mW), clk
-insertion delay 311 ps at SS with 29.1 ps of skew, 15,981 um2 of standard cells and 14,348 um2
-of macros, mutants 96.7% (control 90%).
+Other figures of s04: power 111.6 mW in the bench's workload at TT (macros 72.1 mW, the rest
+39.5 mW), leakage 1.374 mW at TT (standard cells 0.085 mW), clk insertion delay 315 ps at SS with
+31.5 ps of skew, 15,088 um2 of standard cells and 14,348 um2 of macros, 2,528 hold buffers,
+84.8 mm of scan chain (Manhattan, `make scan-figures`), 823 mm of routed wire, mutants 96.7%
+(control 90%). `runs/signoff_s04.rst` sets each against 1.0.
 
 ## What is closed and what is open
 
-Signed off: release sign-off run s03 ended `SIGNOFF PASS pbd: 30 passed; not applicable:
-frozen, antenna, rebuilt, levels`, with the locked limits (lock), the goals, the five planted
-faults and the record compared and passed, and every own check that `make signoff` runs after
-it passed. See `runs/signoff_s03.rst`, which also holds the timing excerpt of the final layout
-and the breakdown of its cells.
+Signed off: sign-off run s04 ended `SIGNOFF PASS pbd: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, record` (the record was written, not compared), with the locked limits
+and testbench (lock), the goals and the five planted faults compared and passed, and every own
+check that `make signoff` runs after it passed. The release run of 1.1 is described below.
 
 Closed:
 - The whole block at full size: every unit, `LANES` = 8, the ten macros, 36 scan chains.
@@ -68,38 +71,79 @@ Closed:
 - RTL freeze at commit 609040e, with the outline frozen since commit adeb861
   (core 294.84 x 196.56 um, die 301.32 x 200.88 um, 60,529 um2). See `runs/runs.rst`.
 - The cases of the plan's two reviews, R1 to R18 in `doc/design_review.rst`, each with the run
-  in which it last passed; R14 (re-decode with `vx_ready` held low throughout) is the bench run
-  `redecode_stalled`, passed on the RTL and both netlists.
+  in which it last passed.
 - The size against `LANES` (run r08): 66,005, 73,699 and 85,496 cells at 6, 8 and 10 lanes, with
   decode rates 0.727, 1.000 and 1.000. No legal value comes within 10% of the estimate.
+- Release 1.1's area recovery: the cause of 1.0's hold buffers (run r10) and the chains stitched
+  again along the clock tree with the macros clocked one buffer ahead (run r11), 269 hold buffers
+  on scan paths and 83,885 placed cells, both under their targets.
 
 Open:
-- Global routing ends 4 gcell edges one track over the derated capacity, in the halo at the
-  pin edge of macro b1_hi (run r07); detailed routing closes them with no violation. The cause
-  is the west bank register's bus, which the queue and vertex pins at the bottom of the gap
-  draw into the lowest rows over b1_hi. Changes of the reserve, the congestion rounds and a
-  placement region for the register did not remove it (run r09), and a floorplan change that
-  would moves what the floorplan targets fix.
-- The cell count is about 1.5 times the plan's estimate of 50,000 (runs r02 and r08); the
+- Global routing ends 9 gcell edges one track over the derated capacity, beside macro b1_hi
+  (route stage of s04's layout), against 4 in 1.0, so the bar of no more than 1.0's four edges is
+  missed; detailed routing closes them with no violation. The edges lie where the bank buses cross
+  b1_hi on M6, which is full there in every layout (run r09). Across the layouts of run r11 the
+  count moved between 3 and 10 with small changes of the scan order, and the chains along the tree
+  carry 40 mm more wire than 1.0's. No change that lowers it for a cause was found.
+- Power is unchanged (111.6 mW against 111.7): the hold buffers removed leak almost nothing at TT,
+  and the longer chains, which hang on the flops' functional outputs, spend the switching that
+  they saved.
+- The hold buffers on data inputs (1,875 on D pins and 220 before other logic) stay. Run r10
+  traces most of them to flops whose clock paths part high in the tree, and the rest to input
+  ports and the macros' 50 ps hold time; moving registers onto their launch register's leaf
+  (run r11, layout F) saved 193 and was not kept.
+- The cell count after synthesis is about 1.5 times the plan's estimate of 50,000 (runs r02 and r08); the
   specification carries the measured figure, and nothing was padded or cut.
 - The SRAM macros have typical views only, so the slack on their paths, their power and their
   share of the IR drop are estimates.
-- The DRC deck judges windows drawn at random (131 of 651 in s03), not the whole die.
+- The DRC deck judges windows drawn at random (131 of 651 in s04), not the whole die.
 - The bench sees a slot's claim only through decode-done, so at the two edges before its
   window it accepts either a hit or a miss (`doc/verification.rst`).
 - Flat timing of four copies with a chip has not been run.
+
+## Release 1.1
+
+Release 1.1 is commit db1780d. It recovers the area that release 1.0 spent on hold buffers on
+its scan paths, at their cause, with the RTL, the testbench (now locked beside the limits) and the
+outline unchanged. Run r10 traced 1.0's hold buffers: the chains were stitched by place before the
+clock tree existed, so most steps ran between flops whose clock paths part high in the tree, where
+the on-chip derates leave a direct connection short of hold. The chains are now stitched again after
+the clock trees, along their leaves, and each macro is clocked one buffer ahead of its leaves (run
+r11). Against 1.0:
+
+| Figure | 1.0 (s03) | 1.1 (s04, release run) |
+|---|---|---|
+| Hold buffers, of them feeding only scan inputs | 18,994, 16,210 | 2,528, 269 (target at most 1,600) |
+| Placed standard cells | 100,059 | 83,885 (target at most 88,000) |
+| Standard-cell area | 15,981 um2 | 15,088 um2 |
+| Setup slack at SS, hold slack at FF | +49.8 ps, +10.2 ps | +85.5 ps, +10.0 ps |
+| Leakage at TT | 1.374 mW | 1.374 mW |
+| Power in the workload at TT, outside the macros | 111.7 mW, 39.6 mW | 111.6 mW, 39.5 mW |
+| Scan chains, Manhattan length | 44.0 mm | 84.8 mm |
+| Store read slack, worst bank | 476.8 ps | 520.4 ps |
+| Global route, edges one track over | 4 | 9 (missed, see Open) |
+
+From a fresh clone of db1780d with an empty build folder, `make`, `make handoff` and
+`make signoff SIGNOFF_FLAGS=--release` ran in 63 minutes with 8 threads and ended
+`SIGNOFF PASS pbd: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, with the lock
+(limits and testbench), the record of s04, the goals and the five planted faults compared and
+passed. Its final DEF is bit for bit that of s04, and every recorded figure equal. Every own check
+passed, the hand-off constraint check matched all 54 sign-off slacks within 2 ps, and its bad input
+failed as it must. The commands, times and every check line are in `runs/release_1.1.rst`, and the
+hand-off set in `doc/integration.rst`. Commits after db1780d change only the records and documents
+that name it.
 
 ## Release 1.0
 
 Release 1.0 is commit 1c1f0c1. From a fresh clone of it with an empty build folder, `make`,
 `make handoff` and `make signoff SIGNOFF_FLAGS=--release` ran in 73 minutes with 8 threads and
 ended `SIGNOFF PASS pbd: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, with the
-locked limits, `runs/signoff.csv`, the goals and the five planted faults compared and passed.
-Every own check passed, the hand-off constraint check matched all 57 sign-off slacks within
-2 ps, and its bad input failed as it must. All figures of that run equal those of s03 above.
-The commands, times and every check line are in `runs/release_1.0.rst`, and the hand-off set
-and where each file comes from in `doc/integration.rst`. Commits after 1c1f0c1 change only
-the records and documents that name it.
+locked limits, `runs/signoff.csv`, the goals and the five planted faults compared and passed
+(record and figures of s02 and s03, `runs/signoff_s03.rst`). The commands, times and every check
+line are in `runs/release_1.0.rst`. Release 1.0 still builds from its own commit: a fresh clone of
+1c1f0c1 rebuilt by `make THREADS=8` during the work on 1.1 gave its final DEF bit for bit
+(sha256 a21b3424...). Its sign-off compares with the record of its own commit, not with the one
+on main.
 
 ## Building
 
@@ -110,23 +154,24 @@ result from committed files into `build/` (best made a link to a folder under `/
 |---|---|
 | `make kit` | run-time copy of the ASAP7 platform under `build/kit`, without the withdrawn 256x256 views |
 | `make synth` | synthesized netlist, `build/pbd/synth/pbd.v` |
-| `make floorplan place` | floorplan, power grid, M7 reservation, scan swap and stitching, placement |
-| `make cts route eco finish` | clock trees, routing, the ECO stage and the final database |
+| `make floorplan place` | floorplan, power grid, M7 reservation, scan swap and first stitch, placement |
+| `make cts route eco finish` | clock trees, the scan chains stitched again along them, routing, the ECO stage and the final database |
 | `make picture picture-final` | the placed and the final routed layout pictures under `build/pbd/picture` |
 | `make picture-floorplan picture-floorplan-large` | the README's floorplan pictures under `doc/images` |
 | `make timing-excerpt cell-breakdown store-read-wires` | the worst paths of a sign-off run split into cell and wire, the placed cells by origin, the store read wires |
+| `make scan-figures hold-cause` | hold buffers by what they feed and the chain lengths of the final layout; every hold path of a sign-off run at FF (run r10) |
 | `make synth-lanes bench-lanes` | synthesis and the workload run at `LANES` 6 and 10 (run r08) |
 | `make handoff` | GDS, LEF abstract, Liberty by corner, netlist, SPEF, and SDC by mode and corner under `build/pbd/final` |
 | `make check-handoff-sdc` | the hand-off netlist, SPEF and SDC in a fresh timing session against the sign-off slacks |
 | `make equiv-synth equiv-place` | equivalence of the synthesized and placed netlists with the RTL |
 | `make checks` | the project's own checks: Vt mix, macro shapes, hit latency, scan shift, four-state reset |
-| `make check-floorplan` | the placed design against the floorplan and scan targets |
+| `make check-floorplan` | the placed design against the floorplan targets, the final one against the scan targets |
 | `make signoff` | the whole sign-off of the final layout |
 
 The test command, which continuous integration runs, is `bash .ci/run`. It runs the sign-off
 function checks (lock, design, bench, mutants and coverage), the flow through placement, the equivalence
-of the placed netlist, the early sign-off checks on the placed DEF and the floorplan check, and
-ends with a line `N passed, N failed`.
+of the placed netlist, the early sign-off checks on the placed DEF, and the floorplan and scan-chain
+check (which builds the final layout), and ends with a line `N passed, N failed`.
 
 ## Tools
 
@@ -145,4 +190,4 @@ bench for sign-off, OpenROAD draws the routed layout picture, and the klayout Py
 | `doc/verification.rst` | the reference model, the bench runs, the own checks and the mutant results |
 | `runs/runs.rst` | the table of runs and a record of each run that decided something |
 | `doc/rebank.rst`, `doc/integration.rst` | the rebank note and the integration notes |
-| `runs/signoff.csv` | the figures of the last recorded sign-off run (s02, equal in s03), written by `make signoff SIGNOFF_FLAGS=--record` |
+| `runs/signoff.csv` | the figures of the last recorded sign-off run (s04), written by `make signoff SIGNOFF_FLAGS=--record` |
