@@ -151,9 +151,9 @@ HANDOFF_BAD := $(BUILD)/handoff_bad
 
 check-handoff-sdc-bad: $(FINAL)_func_ss.sdc $(FINAL)_ss.spef $(TIMER_LIBS)
 	mkdir -p $(HANDOFF_BAD)
-	sed 's/^create_clock -name clk -period 943 /create_clock -name clk -period 933 /' $(FINAL)_func_ss.sdc \
+	sed 's/^create_clock -name clk -period 833 /create_clock -name clk -period 823 /' $(FINAL)_func_ss.sdc \
 	  > $(HANDOFF_BAD)/$(DESIGN)_func_ss.sdc
-	grep -q '^create_clock -name clk -period 933 ' $(HANDOFF_BAD)/$(DESIGN)_func_ss.sdc
+	grep -q '^create_clock -name clk -period 823 ' $(HANDOFF_BAD)/$(DESIGN)_func_ss.sdc
 	! $(check_handoff_sdc) --sdc-dir $(HANDOFF_BAD) --modes func --corners ss --work $(HANDOFF_BAD)/work \
 	  > $(HANDOFF_BAD)/check.txt
 	$(call expect_failures,$(HANDOFF_BAD)/check.txt,"func SS setup" "func SS setup clk" "func SS output setup")

@@ -1,5 +1,8 @@
-# core clock
-create_clock -name clk -period 943 [get_ports clk]
+# core clock: the 1.20 GHz speed grade (833 ps). Its sign-off covers the specification's 1.06 GHz
+# (943 ps): every bound below is either the core period, which only grows at 943 ps, or a port
+# budget in picoseconds that does not move with the clock (doc/integration.rst, speed grade).
+set core_period 833
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -76,17 +79,17 @@ for {set chain 0} {$chain < 35} {incr chain} {
     lappend core_scan_in {*}[get_ports "scan_in\[$chain\]"]
     lappend core_scan_out {*}[get_ports "scan_out\[$chain\]"]
 }
-port_budget $core [expr {0.4 * 943}] [concat [get_ports scan_en] $core_scan_in] $core_scan_out
+port_budget $core [expr {0.4 * $core_period}] [concat [get_ports scan_en] $core_scan_in] $core_scan_out
 port_budget $fabric [expr {0.4 * 2500}] [get_ports {scan_in[35]}] [get_ports {scan_out[35]}]
 
 # rst_n is asynchronous to clk and only feeds the two-flop reset synchronizer, so its path is
 # bounded to one core period and has no hold check.
-set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # clk and hclk are asynchronous. Every crossing passes a two-flop synchronizer or a handshake with
 # held data, so each path between them is bounded to one core period and has no hold check.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay 943 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

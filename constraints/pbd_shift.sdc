@@ -1,4 +1,6 @@
-# shift clocks, both at 100 MHz
+# shift clocks, both at 100 MHz. The crossing and reset bounds below stay one period of the core
+# clock's speed grade (833 ps, as in the functional constraints).
+set core_period 833
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 60 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -61,12 +63,12 @@ port_budget $fabric 4000 \
 
 # rst_n is asynchronous to clk and only feeds the two-flop reset synchronizer, so its path is
 # bounded to one core period and has no hold check.
-set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # clk and hclk are asynchronous in shift too. Every crossing passes a two-flop synchronizer or a
 # handshake with held data, so each path between them is bounded to one core period and has no hold check.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay 943 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
