@@ -427,3 +427,26 @@ hold-cause: $(KIT_STAMP)
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	test $$status -eq 0 || { tail -n 20 $(HOLD_CAUSE_DIR)/*_FF.log; exit 1; }
 	python3 scripts/hold_cause.py $(HOLD_CAUSE_DIR)
+
+.PHONY: grade-cause grade-cause-bad
+
+# every setup end of a sign-off run's layout within GRADE_MARGIN ps under the committed functional
+# constraints at SS, taken apart and grouped by start and end register (runs/r12_grade_cause.rst)
+GRADE_CAUSE_DIR := $(BUILD)/grade_cause
+GRADE_MARGIN ?= 30
+
+grade-cause: $(KIT_STAMP)
+	rm -rf $(GRADE_CAUSE_DIR)
+	mkdir -p $(GRADE_CAUSE_DIR)
+	test -f $(SIGNOFF_DIR)/layout/final.odb || { echo "grade-cause: no final layout in $(SIGNOFF_DIR)"; exit 1; }
+	SIGNOFF_DIR=$(SIGNOFF_DIR) CAUSE_DIR=$(GRADE_CAUSE_DIR) CAUSE_CORNER=SS CAUSE_SDC=$(FUNC_SDC) \
+	GRADE_MARGIN=$(GRADE_MARGIN) openroad -exit -no_init -no_splash -threads 4 scripts/grade_cause.tcl \
+	  > $(GRADE_CAUSE_DIR)/SS.log 2>&1 || { tail -n 20 $(GRADE_CAUSE_DIR)/SS.log; exit 1; }
+	python3 scripts/grade_cause.py $(GRADE_CAUSE_DIR)/setup_SS.csv $(GRADE_MARGIN)
+
+# a table with a slack that can't be read has to stop the grouping
+grade-cause-bad:
+	mkdir -p $(CHECKS_DIR)
+	! python3 scripts/grade_cause.py tests/cases/grade_cause_bad/setup_SS.csv 30 > $(CHECKS_DIR)/grade_cause_bad.txt 2>&1
+	cat $(CHECKS_DIR)/grade_cause_bad.txt
+	grep -q "line 3: slack is '--', not a number" $(CHECKS_DIR)/grade_cause_bad.txt
