@@ -131,6 +131,17 @@ first column.
      - 0
      - not recorded
      - 83,957 placed (layout E)
+   * - :doc:`r12_grade_cause`
+     - 4cf13f5
+     - timing of the layout of s04 at 0.833 ns; then the full flow with
+       synthesis at 0.833 ns, no other change
+     - -24.5 (s04's layout), +38.9 (grade's layout, slack-only sign-off)
+     - -77.3, then 0
+     - +10.0 FF, then +10.2 FF
+     - 9, then 8 edges, 1 track each
+     - 0
+     - 15,088, then not recorded
+     - 83,885, then not recorded
 
 Sign-off runs have records of their own: :doc:`signoff_s01`, :doc:`signoff_s02`,
 :doc:`signoff_s03` and :doc:`signoff_s04`. s04 is the recorded sign-off of the
