@@ -113,7 +113,7 @@ leakage (sign-off run s04). The four copies draw about 447 mW.
 Clocks and timing
 =================
 
-``clk`` (1.06 GHz) and ``hclk`` (400 MHz) are asynchronous. The port budgets
+``clk`` (1.20 GHz in the grade's constraints, 1.06 GHz in the specification) and ``hclk`` (400 MHz) are asynchronous. The port budgets
 of the SDC are the chip's side of each interface. The timing views carry the
 block's clock insertion delay, measured in sign-off run s04 as the mean
 arrival at the registers:
@@ -141,6 +141,36 @@ that mean. Inside the block setup is met with 85.5 ps to spare at SS and
 hold with 10.0 ps at FF (s04). Flat timing of the four copies with the
 chip has not been run here, and the block keeps no hold margin beyond that
 figure.
+
+Speed grade
+===========
+
+Release 1.2 signs the block off as a 1.20 GHz speed grade: ``clk`` at
+0.833 ns at SS in the functional mode, in place of the specification's
+0.943 ns (1.06 GHz). The committed constraints and the hand-off SDC are the
+grade's; nothing else in them changed. The grade's sign-off covers 1.06 GHz,
+as the constraints show:
+
+- Every ``clk`` setup check is against the next edge, with no multicycle
+  path, so at 0.943 ns its required time is 110 ps later and its arrival the
+  same: each register-to-register, macro and clock-gate setup slack grows by
+  110 ps.
+- The port budgets are fixed in ps (L2 425, tiler 375, vertex port 470) and
+  count from the mean clock arrival, which does not depend on the period, so
+  each input and output setup slack also grows by 110 ps. The scan ports in
+  ``func`` take 40% of the period, 44 ps more at 0.943 ns, and still gain
+  66 ps.
+- The crossings and ``rst_n`` are bounded by one core period
+  (``set_max_delay``), 0.833 ns in the grade's constraints, so the bound only
+  widens at 0.943 ns.
+- Hold, ``hclk``, shift, the slew, capacitance and fanout limits and the
+  clock tree checks do not depend on the core period; the clock's pulse
+  width only widens.
+
+A chip that runs the block at 1.06 GHz may time it with the hand-off SDC as
+it stands or with its core period set to 943 ps; the slacks then are at
+least those of the grade. The grade's power and IR drop are at 1.20 GHz and
+so bound those at 1.06 GHz.
 
 Hand-off constraints
 ====================

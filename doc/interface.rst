@@ -28,7 +28,7 @@ Ports
    * - L2 request and return
      - North
      - ``clk``
-     - 425 ps of 943 ps
+     - 425 ps, of 833 ps at the 1.20 GHz grade (943 ps at 1.06 GHz)
    * - Tiler decode, fetch and decode-done
      - West
      - ``clk``
@@ -42,7 +42,7 @@ Ports
      - ``hclk``
      - 1.0 ns of 2.5 ns
    * - Scan data
-     - West (chains 0 to 30), east (chain 31)
+     - West (chains 0 to 34, on ``clk``), east (chain 35, on ``hclk``)
      - Shift clock
      - 4.0 ns of 10 ns
 
@@ -59,7 +59,8 @@ Ports
      - in
      - 1
      -
-     - Core clock, 0.943 ns.
+     - Core clock: 0.833 ns in the 1.20 GHz speed grade that the committed
+       constraints sign off, which covers the specification's 0.943 ns.
    * - ``rst_n``
      - in
      - 1

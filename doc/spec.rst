@@ -27,7 +27,11 @@ verification document.
      - Target
    * - Core clock ``clk``
      - 0.943 ns (1.06 GHz) at SS, 0.63 V, 100 C. Setup uncertainty 28 ps,
-       hold 8 ps. Hold is also closed at FF.
+       hold 8 ps. Hold is also closed at FF. The 1.20 GHz speed grade
+       (release 1.2) is signed off at 0.833 ns with the same uncertainties,
+       derates, corners and port budgets; the committed constraints are the
+       grade's, and its sign-off covers 0.943 ns (``doc/integration.rst``,
+       section Speed grade).
    * - Fabric clock ``hclk``
      - 2.5 ns (400 MHz), asynchronous to ``clk``. Setup uncertainty 60 ps,
        hold 8 ps.
@@ -514,7 +518,7 @@ Clocks and modes
    * - Core
      - ``clk``
      - West
-     - 0.943 ns
+     - 0.833 ns (grade), 0.943 ns (specification)
      - 10 ns
      - 28 / 8 ps (60 / 8 ps in shift)
      - All logic but the register block
@@ -536,7 +540,7 @@ back the same way, sent continually, and the core's ports-open state, shown
 as STATUS.CORE_RESET, reaches the fabric side through a two-flop
 synchronizer. Every path between the clocks ends at a synchronizer or at
 held handshake data, and is bounded by a maximum delay of one core period
-(0.943 ns), which also bounds ``rst_n`` to its synchronizer. Each handshake recovers from a reset of either side alone. The
+(0.833 ns in the grade's constraints, 0.943 ns at the specification's clock), which also bounds ``rst_n`` to its synchronizer. Each handshake recovers from a reset of either side alone. The
 sender starts a transfer only while its request and the synchronized
 acknowledge agree, and a receiver leaving reset takes a request that is
 already pending.
@@ -757,6 +761,11 @@ Timing budgets
 The figures below are the budgets of the plan, with estimates of their
 use. Those on macro paths rest on the typical-only macro Liberty. A repeated
 wire on M5 and M6 is taken at about 2.5 ps per um at SS (estimate).
+
+The budgets below are at the specification's 0.943 ns. At the 0.833 ns grade
+each available time is 110 ps less and the port budgets are unchanged, so
+inputs leave ``l2_*`` 380 ps, ``tl_*`` 430 ps and ``vx_ready`` 335 ps; the
+grade's timing is in ``runs/r12_grade_cause.rst``.
 
 .. list-table:: Budgets
    :header-rows: 1
