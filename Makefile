@@ -450,3 +450,32 @@ grade-cause-bad:
 	! python3 scripts/grade_cause.py tests/cases/grade_cause_bad/setup_SS.csv 30 > $(CHECKS_DIR)/grade_cause_bad.txt 2>&1
 	cat $(CHECKS_DIR)/grade_cause_bad.txt
 	grep -q "line 3: slack is '--', not a number" $(CHECKS_DIR)/grade_cause_bad.txt
+
+.PHONY: bench-grade
+
+# Every bench run of design.json at BENCH_PERIOD ns, by default the speed grade's 0.833, in the
+# four-state simulator. A run passes when the simulator exits 0, its last BENCH line is BENCH PASS
+# and it prints no BENCH FAIL or ERROR; a run that prints no BENCH line fails. Sign-off runs the
+# bench at design.json's 0.943 ns (doc/verification.rst, speed grade).
+BENCH_PERIOD ?= 0.833
+BENCH_GRADE_DIR := $(BUILD)/bench_grade
+
+bench-grade: design.json $(RTL_FILES) $(SRAM_MODELS) $(BENCH_FILES)
+	rm -rf $(BENCH_GRADE_DIR)
+	mkdir -p $(BENCH_GRADE_DIR)
+	python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' \
+	  > $(BENCH_GRADE_DIR)/runs.txt
+	test -s $(BENCH_GRADE_DIR)/runs.txt
+	status=0; number=0; \
+	while read -r arguments; do \
+	  number=$$((number + 1)); log=$(BENCH_GRADE_DIR)/run_$$number.log; \
+	  $(call four_state_simulation,pbd_tb,$(RTL_FILES) $(SRAM_MODELS) tests/xreset/ICGx1_ASAP7_75t_R.sv \
+	    $(BENCH_FILES)) $$arguments +period_ns=$(BENCH_PERIOD) < /dev/null > $$log 2>&1; code=$$?; \
+	  if [ $$code -eq 0 ] && [ "$$(grep '^BENCH ' $$log | tail -n 1)" = "BENCH PASS" ] \
+	     && ! grep -q 'BENCH FAIL\|ERROR' $$log; then \
+	    echo "PASS $$arguments at $(BENCH_PERIOD) ns"; \
+	  else \
+	    echo "FAIL $$arguments at $(BENCH_PERIOD) ns (exit $$code): $$(grep -m 1 'ERROR\|^BENCH' $$log)"; status=1; \
+	  fi; \
+	done < $(BENCH_GRADE_DIR)/runs.txt; \
+	echo "bench at $(BENCH_PERIOD) ns: $$number runs"; exit $$status
