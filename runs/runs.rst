@@ -144,7 +144,10 @@ first column.
      - 83,885, then not recorded
 
 Sign-off runs have records of their own: :doc:`signoff_s01`, :doc:`signoff_s02`,
-:doc:`signoff_s03` and :doc:`signoff_s04`. s04 is the recorded sign-off of the
+:doc:`signoff_s03`, :doc:`signoff_s04` and :doc:`signoff_s05`. s05 is the recorded
+sign-off of the 1.20 GHz grade (commit 33d7b08): ``SIGNOFF PASS pbd: 29 passed``, setup
++38.9 ps at SS at 0.833 ns, hold +10.2 ps at FF, 82,897 placed cells; a first start with the
+bench at 0.833 ns failed on one bench run (:doc:`signoff_s05`). s04 is the recorded sign-off of the
 chains along the clock tree (commit 5534a29): ``SIGNOFF PASS pbd: 29 passed``,
 setup +85.5 ps at SS, hold +10.0 ps at FF, 83,885 placed cells. The release
 run of 1.1 (commit db1780d, :doc:`release_1.1`) rebuilt everything from a
@@ -164,6 +167,7 @@ utilization at the floorplan gave, frozen since commit adeb861, is a core of 294
 inside a die of 301.32 x 200.88 um, 60,529 um2, both 3:2. A later RTL change needs a reason
 from a report, a review or a failing test.
 
-``runs/signoff.csv`` holds the figures that sign-off run s04 recorded; ``make signoff
-SIGNOFF_FLAGS=--record`` writes it. The figures of s02, which s03 and the release
+``runs/signoff.csv`` holds the figures that sign-off run s05 recorded; ``make signoff
+SIGNOFF_FLAGS=--record`` writes it. Those of s04, which the release run of 1.1 compared,
+are in the file at commit db1780d. The figures of s02, which s03 and the release
 run of 1.0 compared and found equal, are in the file at commit 1c1f0c1.
