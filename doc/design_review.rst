@@ -13,11 +13,13 @@ wrong figure or leaves a rule open.
 
 Bench runs are named by their plusargs. Every run and check named below
 exists, and each row says where it last passed. Unless a row says otherwise,
-that is sign-off run s04 of release 1.1 (commit 5534a29, the frozen RTL of
+that is sign-off run s05 of release 1.2 (commit 33d7b08, the frozen RTL of
 commit 609040e with the bench of commit 0cda883 and later), in which every bench
 run passed on the RTL and, in gatesim, on the synthesized and the final
-netlist, and ``make signoff`` ran the floorplan and abstract checks after
-it.
+netlist, with the bench's clock at the specification's 0.943 ns, and ``make
+signoff`` ran the floorplan and abstract checks after it. At the grade's
+0.833 ns one bench run, ``redecode,redecode_stalled``, fails its own scenario
+check (R14, and ``doc/verification.rst``, section Speed grade).
 
 First review
 ============
@@ -128,7 +130,7 @@ First review
        shape or via lies in a band.
      - ``make check-floorplan`` finds no supply shape or via in a band
        (2,256 supply shapes on M7, none in a band). The grid check of
-       sign-off passed, 7 of 7 items. Both last passed in s04.
+       sign-off passed, 7 of 7 items. Both last passed in s05.
    * - R9
      - The specified macro power is added to each macro's Liberty power, so
        the drop analysis sees about 7 mW per 256x128 macro and 8 mW per
@@ -138,8 +140,9 @@ First review
        figures for both shapes, so the specified power is applied in full
        on top of it. The drop is then judged on at least the required power,
        about 30 mW more in all, and the grid is sized for that.
-     - The IR-drop check of sign-off: 1.89% on VSS and 1.76% on VDD against
-       3%, with the specified macro power added. Last passed in s04.
+     - The IR-drop check of sign-off: 2.07% on VSS and 1.96% on VDD against
+       3% at the grade's power, with the specified macro power added. Last
+       passed in s05.
    * - R10
      - The locked cell limit of 100,000 lets synthesis reach about 150,000
        logic cells, three times the estimate, before the size check fails.
@@ -152,7 +155,8 @@ First review
      - The run table records 65,006 cells at the first synthesis and 72,625
        at commit 7cb200b, and run r08 the frozen RTL at 6, 8 and 10 lanes
        (66,005, 73,699 and 85,496). ``LANES`` stays 8. The size check of
-       sign-off passed at 73,699 synthesized cells in s04.
+       sign-off passed at 73,699 synthesized cells in s04 and at 72,770,
+       synthesized for the grade's 0.833 ns, in s05.
 
 Second review
 =============
@@ -225,8 +229,11 @@ Second review
        before the first fetch of the old block until after the new block's
        decode-done, with the output queue full from at most one edge after
        the claim. It passed on the RTL and, in gatesim, on the synthesized
-       and the final netlist in s04. The planted fault ``queue_reserve``
-       fails it.
+       and the final netlist in s05, with the bench's clock at 0.943 ns. At
+       0.833 ns the run does not reach this case in one round (the queue
+       fills 32 edges before decode-done, one edge late) and fails
+       (``make bench-grade``, a listed miss). The planted fault
+       ``queue_reserve`` fails it.
    * - R15
      - Routing blockages that keep the block's wires out of the reserved M7
        bands are written into the hand-off abstract as obstructions. The chip
@@ -235,7 +242,7 @@ Second review
      - The blockages exist only while the block is routed. The abstract
        obstructs M7 outside the bands and leaves the bands open.
      - ``make check-abstract`` on the hand-off LEF, run by ``make signoff``
-       after sign-off runs s01 to s04, with ``make check-abstract-bad``
+       after sign-off runs s01 to s05, with ``make check-abstract-bad``
        as its bad case. ``make check-floorplan``
        finds no block shape in a band.
    * - R16
@@ -291,3 +298,52 @@ Change during design
        are in run r09). The layout of s04 ends with 9 such edges beside
        b1_hi, one track each, and detailed routing clean (run r11). Every
        bench run passed in s04, and the routing check passed there.
+
+Findings on release 1.1, settled in release 1.2
+===============================================
+
+The 1.20 GHz grade (release 1.2) came with three findings on release 1.1.
+Release 1.2 changed no RTL: synthesis built for 0.833 ns closed every path
+class that run r12 lists, so no row below names an RTL change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R19
+     - Global routing of 1.1 ended 9 gcell edges one track over beside
+       b1_hi, against 4 in 1.0, with M6 over b1_hi full in every layout
+       since 1.0 (run r09). The grade adds repair and wire near the store
+       buses, which could raise the count.
+     - Moderate
+     - None needed: the grade's layout ends global routing with 8 such
+       edges, one track each, beside b1_hi, and detailed routing is clean.
+       The count did not rise, so the floorplan around b1_hi is unchanged;
+       the bar of 1.0's four edges stays missed (README, Open).
+     - The route stage of the layout of s05; the routing check of s05.
+   * - R20
+     - The chains along the clock tree carry 84.8 mm of scan wire on the
+       flops' functional outputs. At the grade that wire loads launch
+       registers of long paths.
+     - Moderate
+     - None needed: the start registers of the 279 ends within 30 ps at
+       0.833 ns have scan steps of 0.7 to 2.9 um, and none of the 9 failing
+       ends starts at one whose step exceeds 20 um (run r12). The restitch
+       weighs no step.
+     - Run r12 (``make grade-cause`` on s04).
+   * - R21
+     - 1,875 hold buffers stand before D pins. Where such an end also ends a
+       long path, the buffer is in series with it.
+     - Moderate
+     - Counted in run r12: 220 of the 279 ends within 30 ps have one on
+       their worst path (215 of them ``vx_ready`` into the vertex queue's
+       data register), 1 of the 9 failing ends. In the grade's layout 9 of
+       the 45 ends within 60 ps have one (at most 82.1 ps), all from
+       ``vx_ready``, whose worst end keeps +38.9 ps. They stay, listed in
+       the README as what limits the grade.
+     - Run r12; setup of s05.

@@ -94,31 +94,34 @@ space between two copies is the chip's routing channel for those pins, and
 its width follows from the chip's routing, not from a rule of the block.
 
 The chip's grid joins the block's M9 straps, at their pitch and positions
-above, or its M8 straps. The block's own static drop is 1.89% on ``VSS`` and
-1.76% on ``VDD`` (sign-off run s04, with the supply held ideal at all 14 M9
-straps of each net and the specified macro power), against the
-specification's 3% for each rail. The chip's grid down to the block's M9
-straps may therefore drop at most 1.10% of the supply at each copy, since
-the two drops add.
+above, or its M8 straps. The block's own static drop is 2.07% on ``VSS`` and
+1.96% on ``VDD`` at the grade's power (sign-off run s05, equal in the release
+run of 1.2, with the supply held ideal at all 14 M9 straps of each net and the
+specified macro power), against the specification's 3% for each rail. The
+chip's grid down to the block's M9 straps may therefore drop at most 0.93% of
+the supply at each copy, since the two drops add. At 1.06 GHz the block draws
+less, and its own drop is smaller (1.89% in s04 of release 1.1).
 
 Size and power
 ==============
 
-A copy holds 83,885 placed standard cells (15,088 um2) besides its taps, end
+A copy holds 82,897 placed standard cells (14,940 um2) besides its taps, end
 caps and fill, and the ten macros (14,348 um2). In the bench's workload at
-TT it draws 111.6 mW, of which 72.1 mW in the macros, an estimate from their
-typical views with the specification's macro power added, and 1.374 mW of
-leakage (sign-off run s04). The four copies draw about 447 mW.
+TT and the grade's 0.833 ns it draws 120.5 mW, of which 75.9 mW in the
+macros, an estimate from their typical views with the specification's macro
+power added, and 1.374 mW of leakage (sign-off run s05, equal in the release
+run of 1.2). The four copies draw about 482 mW. At 0.943 ns release 1.1 drew
+111.6 mW in the same workload.
 
 Clocks and timing
 =================
 
 ``clk`` (1.20 GHz in the grade's constraints, 1.06 GHz in the specification) and ``hclk`` (400 MHz) are asynchronous. The port budgets
 of the SDC are the chip's side of each interface. The timing views carry the
-block's clock insertion delay, measured in sign-off run s04 as the mean
-arrival at the registers:
+block's clock insertion delay, measured in sign-off run s05 (equal in the
+release run of 1.2) as the mean arrival at the registers:
 
-.. list-table:: Clock insertion delay, sign-off run s04
+.. list-table:: Clock insertion delay, sign-off run s05
    :header-rows: 1
 
    * - Clock
@@ -126,19 +129,19 @@ arrival at the registers:
      - TT
      - FF
    * - ``clk``
-     - 315 ps
-     - 239 ps
-     - 196 ps
+     - 268 ps
+     - 205 ps
+     - 169 ps
    * - ``hclk``
-     - 73 ps
-     - 55 ps
-     - 44 ps
+     - 69 ps
+     - 52 ps
+     - 42 ps
 
-The skew at the ``clk`` registers is 31.5 ps at SS, and at the port
-registers 11.5 ps, so the chip balances its own registers at the ports
+The skew at the ``clk`` registers is 28.1 ps at SS, and at the port
+registers 15.5 ps, so the chip balances its own registers at the ports
 against the mean. The macros are clocked about one clock buffer ahead of
-that mean. Inside the block setup is met with 85.5 ps to spare at SS and
-hold with 10.0 ps at FF (s04). Flat timing of the four copies with the
+that mean. Inside the block setup is met at 0.833 ns with 38.9 ps to spare
+at SS and hold with 10.2 ps at FF (s05). Flat timing of the four copies with the
 chip has not been run here, and the block keeps no hold margin beyond that
 figure.
 
@@ -187,7 +190,7 @@ It reads the mode's constraints, takes the register nearest each clock's
 mean arrival, and writes each port delay as a number in ps: the budget plus
 that register's late arrival for ``-max`` and its early arrival for
 ``-min`` on inputs, and the budget less the same on outputs. The arrival
-follows the corner (about 0.31 ns on ``clk`` at SS and 0.19 ns at FF), so
+follows the corner (about 0.27 ns on ``clk`` at SS and 0.17 ns at FF), so
 a file is true at its own corner only and there is one file for each mode
 and corner.
 
@@ -229,11 +232,11 @@ Scan
 ====
 
 36 chains: 35 on ``clk`` (``scan_in[34:0]`` to ``scan_out[34:0]``), of 654
-flops each but chain 2, which has 653, and one on ``hclk`` (``scan_in[35]``
+flops each but chain 30, which has 653, and one on ``hclk`` (``scan_in[35]``
 to ``scan_out[35]``) of 180 flops, 23,069 scan flops in all. The chains
 follow the clock trees, so a chain's flops lie where its part of the tree
 lies, not in a band beside its ports. ``scan_en`` high
 selects shift, at 100 MHz on both clocks, and opens every clock gate. Chains
 of the kit's scan flop invert at each stage that uses its inverted output, so
-a chain of odd length returns its pattern inverted (chain 2 does, the others do not).
-The lengths are those that the scan check of s04 shifted through.
+a chain of odd length returns its pattern inverted (chain 30 does, the others do not).
+The lengths are those that the scan check of s05 shifted through.

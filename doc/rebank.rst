@@ -54,7 +54,8 @@ Split read
 
 The risk of the split is that a vertex now comes from two macros, and that
 the outer pair's data has to cross the inner pair to reach its register. The
-figures below are of the final layout of release 1.1, signed off in s04.
+figures below are of the final layout of release 1.2, signed off in s05 at
+the 1.20 GHz grade (0.833 ns), and equal in the release run of 1.2.
 
 .. list-table:: Read pins to bank register, final layout (``make store-read-wires``)
    :header-rows: 1
@@ -63,23 +64,23 @@ figures below are of the final layout of release 1.1, signed off in s04.
      - Distance, mean and most (um)
      - Routed wire, mean and most (um)
    * - b0 lo, b0 hi
-     - 74.1 and 121.1, 81.9 and 152.7
-     - 77.3 and 129.2, 89.2 and 164.3
+     - 72.8 and 92.2, 99.1 and 165.2
+     - 75.8 and 99.9, 107.7 and 187.3
    * - b1 lo, b1 hi
-     - 22.3 and 69.3, 32.1 and 100.9
-     - 24.7 and 77.2, 41.1 and 120.8
+     - 20.9 and 40.3, 48.6 and 113.4
+     - 23.1 and 47.2, 60.2 and 142.6
    * - b2 lo, b2 hi
-     - 37.6 and 70.5, 27.2 and 96.5
-     - 48.7 and 95.3, 29.0 and 98.8
+     - 42.8 and 70.7, 27.3 and 88.2
+     - 56.2 and 100.3, 29.0 and 98.9
    * - b3 lo, b3 hi
-     - 88.9 and 122.3, 79.0 and 148.3
-     - 96.8 and 140.1, 81.5 and 151.6
+     - 94.5 and 122.5, 79.1 and 140.1
+     - 103.7 and 146.0, 81.7 and 151.2
 
 The distance is Manhattan, from each ``rd_out`` pin to the register bit that
 takes it, and the wire is the routed length of the nets between them,
 through the two-bank select.
 
-.. list-table:: Read path slack at SS, func (``make timing-excerpt`` on s04)
+.. list-table:: Read path slack at SS, func, 0.833 ns (``make timing-excerpt`` on s05)
    :header-rows: 1
 
    * - Bank
@@ -87,31 +88,32 @@ through the two-bank select.
      - Slack (ps)
      - Cell and wire delay (ps)
    * - 0
-     - ``u_store_b0_hi`` to ``pair_data[200]``
-     - 526.5
-     - 333.6 and 25.3
+     - ``u_store_b0_hi`` to ``pair_data[240]``
+     - 379.7
+     - 346.6 and 34.0
    * - 1
-     - ``u_store_b1_hi`` to ``pair_data[251]``
-     - 534.8
-     - 337.0 and 18.5
+     - ``u_store_b1_hi`` to ``pair_data[240]``
+     - 392.3
+     - 344.5 and 27.7
    * - 2
-     - ``u_store_b2_hi`` to ``pair_data[386]``
-     - 537.2
-     - 342.6 and 11.0
+     - ``u_store_b2_hi`` to ``pair_data[456]``
+     - 414.1
+     - 343.4 and 8.6
    * - 3
-     - ``u_store_b3_hi`` to ``pair_data[386]``
-     - 520.4
-     - 345.1 and 19.7
+     - ``u_store_b3_hi`` to ``pair_data[456]``
+     - 395.3
+     - 344.8 and 16.9
 
-The macro's clock-to-output is 239.8 ps of each path. The worst pair, bank
-3, keeps 520 ps, so the crossing of the inner pair costs no margin that
-matters. Release 1.0 kept 477 ps there; each macro is now clocked one buffer
-ahead of the registers around it (run r11). The macros have a typical view only, so these slacks are
+The macro's clock-to-output is 239.8 ps of each path. The worst bank, the
+outer pair 0, keeps 380 ps at 0.833 ns, so the crossing of the inner pair
+costs no margin that matters at the grade either. Release 1.1 kept 520 ps at
+0.943 ns (410 ps at 0.833 ns) and release 1.0 477 ps; since 1.1 each macro
+is clocked one buffer ahead of the registers around it (run r11). The macros have a typical view only, so these slacks are
 estimates.
 
-In the workload run of s04 (power at TT), the eight store macros draw
-24.0 mW by their Liberty views (3.0 mW each), and sign-off adds the
-specified 4 mW each, 56.0 mW in all of the 72.1 mW of the ten macros. Both
+In the workload run of s05 (power at TT, 0.833 ns), the eight store macros
+draw 27.0 mW by their Liberty views (3.4 mW each), and sign-off adds the
+specified 4 mW each, 59.0 mW in all of the 75.9 mW of the ten macros. Both
 figures are estimates, for the same reason.
 
 Hit latency
@@ -140,8 +142,9 @@ still queued ahead of it, against the limit of six.
      - transfer on the vertex port
 
 The testbench times every hit with ``vx_ready`` high from acceptance to
-transfer and prints the longest. It was 5 cycles in every run of s04, the
-workload run included, on the RTL, and the project's
+transfer and prints the longest. It was 5 cycles in every run of s05 (the
+bench's clock at 0.943 ns), the workload run included, on the RTL, and in
+every run of ``make bench-grade`` at 0.833 ns; the project's
 hit-latency check read the same figure from that run. The bench measures
 the whole latency at the ports, not each stage; the stages are those of the
 RTL.

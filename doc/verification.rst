@@ -253,13 +253,13 @@ Results
 =======
 
 All twelve runs pass on the frozen RTL of commit 609040e in sign-off run
-s04 (commit 5534a29), on the RTL and, in gatesim, on the
+s05 (commit 33d7b08), at the bench's 0.943 ns, on the RTL and, in gatesim, on the
 synthesized and the final netlist from four start states each. That includes
 the stalled re-decode, the outstanding-fetch check and the full staging case
 of ``stop`` (``redecode,redecode_stalled`` takes 0.26 s of simulation). The
-fault check of s04 caught all five planted faults, the four above in the
+fault check of s05 caught all five planted faults, the four above in the
 bench and ``withdrawn_macro`` in the macro-set check. Coverage and mutants
-in s04 give the results below, the same as in s02 and s03.
+in s05 give the results below, the same as in s02 to s04.
 
 .. list-table:: Bench figures, RTL of commit 609040e
    :header-rows: 1
@@ -313,7 +313,7 @@ and fails, as a listed miss, on ``redecode,redecode_stalled`` alone
 run prints the same figures at 0.833 ns: 1.000 decode and 1.000 fetch
 vertices per cycle, hit latency 5 cycles.
 
-The sign-off mutant check and coverage passed on the RTL of commit 609040e (s04).
+The sign-off mutant check and coverage passed on the RTL of commit 609040e (s05).
 
 .. list-table:: Mutants and coverage, RTL of commit 609040e
    :header-rows: 1
