@@ -14,6 +14,10 @@ flop, so no combinational path runs from an input to an output. A ready output
 does not depend on the valid input of the same cycle, and a valid output does
 not depend on the ready input of the same cycle.
 
+Release 1.2, the 1.20 GHz speed grade, changes no port, no register and no
+behaviour seen at them: only the core clock's period is shorter, and every
+handshake counts in cycles as before.
+
 Ports
 =====
 
