@@ -9,8 +9,11 @@ what is seen at the ports and registers, and is the reference for the
 testbench. Formats, the FP32 rules and the internal structure are in the
 specification.
 
-Every input is registered at the boundary and every output comes from a
-flop, so no combinational path runs from an input to an output. A ready output
+Every output comes from a flop, so no combinational path runs from an input
+to an output. Inputs are registered at the boundary, except the ready inputs
+``vx_ready`` and ``l2_req_ready``, which decide in the same cycle whether the
+vertex queue and the fetcher's request register move on (run r12 times
+them). A ready output
 does not depend on the valid input of the same cycle, and a valid output does
 not depend on the ready input of the same cycle.
 
