@@ -147,7 +147,10 @@ Sign-off runs have records of their own: :doc:`signoff_s01`, :doc:`signoff_s02`,
 :doc:`signoff_s03`, :doc:`signoff_s04` and :doc:`signoff_s05`. s05 is the recorded
 sign-off of the 1.20 GHz grade (commit 33d7b08): ``SIGNOFF PASS pbd: 29 passed``, setup
 +38.9 ps at SS at 0.833 ns, hold +10.2 ps at FF, 82,897 placed cells; a first start with the
-bench at 0.833 ns failed on one bench run (:doc:`signoff_s05`). s04 is the recorded sign-off of the
+bench at 0.833 ns failed on one bench run (:doc:`signoff_s05`). The release run of 1.2
+(commit 422596e, :doc:`release_1.2`) rebuilt everything from a fresh clone, gave the layout of
+s05 bit for bit and ended ``SIGNOFF PASS pbd: 30 passed`` with the lock, the record of s05, the
+goals and the faults compared. s04 is the recorded sign-off of the
 chains along the clock tree (commit 5534a29): ``SIGNOFF PASS pbd: 29 passed``,
 setup +85.5 ps at SS, hold +10.0 ps at FF, 83,885 placed cells. The release
 run of 1.1 (commit db1780d, :doc:`release_1.1`) rebuilt everything from a
