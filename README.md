@@ -4,13 +4,13 @@ pbd decodes compressed vertex blocks from a tile-based GPU's parameter buffer in
 decoded vertices, and returns single vertices to rasterizer setup on request. The tiler sends
 decode commands and fetch requests, compressed lines come back from L2 on a 256-bit stream, and a
 32-bit AHB-Lite port on a separate 400 MHz fabric clock holds control, status and counters. The
-block runs at 1.06 GHz in ASAP7, flat, with ten SRAM macros: eight `fakeram_256x128` as four
-bank pairs of the decoded-block store (in place of the withdrawn 256x256 shape) and two
-`fakeram7_64x256` for the staging buffer. The GPU has four copies.
+block is specified at 1.06 GHz and signed off as a 1.20 GHz speed grade in ASAP7, flat, with ten
+SRAM macros: eight `fakeram_256x128` as four bank pairs of the decoded-block store (in place of the
+withdrawn 256x256 shape) and two `fakeram7_64x256` for the staging buffer. The GPU has four copies.
 
 ![pbd floorplan](doc/images/pbd_floorplan.png)
 
-The floorplan of the final layout of release 1.1 (sign-off run s04), drawn from its DEF by
+The floorplan of the final layout of release 1.2 (sign-off run s05), drawn from its DEF by
 `make picture-floorplan` (a larger copy, `doc/images/pbd_floorplan_large.png`, by
 `make picture-floorplan-large`): the staging macros on the north edge, the four store pairs b0 to
 b3 on the south edge with the vertex pins between pairs 1 and 2, the pin edges by port group, and
@@ -18,88 +18,145 @@ the 25 reserved M7 bands as blue stripes. Routing is left out.
 
 ## Targets and results
 
-Measured on the final layout of commit 5534a29 by the recorded sign-off run s04 (`make signoff`
+Measured on the final layout of commit 33d7b08 by the recorded sign-off run s05 (`make signoff`
 with `--record`) and the project's own checks that the same target runs after it. The release run
-of 1.1 (below) rebuilt everything from a fresh clone of commit db1780d and compared its figures
+of 1.2 (below) rebuilt everything from a fresh clone of commit 422596e and compared its figures
 with that record. Slack is the worst over both modes; setup is judged at SS 0.63 V 100 C and hold
-at SS, TT and FF, with extracted parasitics, 5% OCV and the specification's uncertainties. Paths
-into the SRAM macros, and the macros' share of power and IR drop, rest on typical-only views and
-are estimates.
+at SS, TT and FF, with extracted parasitics, 5% OCV and the specification's uncertainties. The
+committed constraints are the 1.20 GHz grade's; a check at the specification's 0.943 ns has at
+least the grade's slack (`doc/integration.rst`, section Speed grade). Paths into the SRAM macros,
+and the macros' share of power and IR drop, rest on typical-only views and are estimates.
 
-| Target | Specification | Measured (s04) |
+| Target | Specification | Measured (s05) |
 |---|---|---|
-| Core clock `clk` | 1.06 GHz (0.943 ns) at SS | setup slack +85.5 ps (9.1% of the period) |
-| Hold, every corner | slack at least 0 | +10.0 ps (worst, FF; +17.0 at TT, +31.1 at SS) |
-| Fabric clock `hclk` | 400 MHz, asynchronous | setup slack +833.1 ps at SS |
-| Scan shift | 100 MHz on both clocks | setup slack +723.0 ps |
+| Core clock `clk` | 1.06 GHz (0.943 ns) at SS; grade 1.20 GHz (0.833 ns) | setup slack +38.9 ps at 0.833 ns; worst path `vx_ready` to `u_store.u_queue.count[1]`, the vertex port's input class (run r12) |
+| Hold, every corner | slack at least 0 | +10.2 ps (worst, FF; +18.2 at TT, +30.9 at SS) |
+| Fabric clock `hclk` | 400 MHz, asynchronous | setup slack +829.0 ps at SS |
+| Scan shift | 100 MHz on both clocks | setup slack +439.0 ps (a crossing under its 833 ps bound) |
 | Port budgets | L2 425 ps, tiler 375 ps, vertex 470 ps, AHB 1.0 ns | met (constrained, sdc and slack checks) |
 | Pin edges | L2 north, tiler west, vertex south, AHB east | as specified (floorplan check) |
-| Outline | fixed at RTL freeze: die 60,525 to 60,535 um2 | die 301.32 x 200.88 um (60,529 um2, 3:2), 45.72% at the floorplan |
+| Outline | fixed at RTL freeze: die 60,525 to 60,535 um2 | die 301.32 x 200.88 um (60,529 um2, 3:2), 46.02% of the core at the floorplan (floorplan check) |
 | Signal layers | M1 to M7, M8 and M9 power only | M2 to M7 (routing check) |
 | M7 reservation | a third of the tracks | 25 bands, 1,575 of 4,708 tracks (33.5%), open in the abstract |
-| Static IR drop | 3% each rail | 1.89% (VSS), 1.76% (VDD) |
+| Static IR drop | 3% each rail, at the grade's power | 2.07% (worst rail) |
 | Vt mix | SLVT at most 25% of cells | 0.0% |
-| Fetch hit latency | at most 6 cycles | 5 cycles (bench, every run) |
-| Decode rate | 1.0 vertex per cycle | 1.000 (bench workload) |
-| Fetch rate | 1.0 vertex per cycle | 1.000 (bench workload) |
+| Fetch hit latency | at most 6 cycles | 5 cycles (bench, every run, at 0.943 ns; every run of `make bench-grade` at 0.833 ns) |
+| Decode rate | 1.0 vertex per cycle | 1.000 (bench workload, at 0.943 and at 0.833 ns) |
+| Fetch rate | 1.0 vertex per cycle | 1.000 (bench workload, at 0.943 and at 0.833 ns) |
 | Withdrawn macro | none in any netlist | none (own check, and a planted fault that it catches) |
-| Size | about 50,000 cells (estimate), 100,000 ceiling | 73,699 after synthesis, 83,885 placed |
-| Scan-path hold buffers (release 1.1) | at most 1,600 feeding only scan inputs | 269 (1.0: 16,210) |
-| Placed cells (release 1.1) | at most 88,000 | 83,885 (1.0: 100,059) |
+| Size | about 50,000 cells (estimate), 100,000 ceiling | 72,770 after synthesis, 82,897 placed |
+| Scan-path hold buffers (since 1.1) | at most 1,600 feeding only scan inputs | 277 |
+| Placed cells (since 1.1) | at most 88,000 | 82,897 |
+| Global routing (since 1.2) | no worse than 1.1's 9 edges one track over; detailed routing clean | 8 edges one track over, 0 router violations |
 | DRC, LVS | no class of error beyond a stock block's | 0 judged violations, LVS passed |
 | Coverage | 90% line and branch | 100% line, 99.2% branch |
-| Hand-off constraints | equal to sign-off | 54 of 54 slacks within 2 ps (largest 0.050 ps) |
+| Hand-off constraints | equal to sign-off | 54 of 54 slacks within 2 ps (largest 0.047 ps) |
 
-Other figures of s04: power 111.6 mW in the bench's workload at TT (macros 72.1 mW, the rest
-39.5 mW), leakage 1.374 mW at TT (standard cells 0.085 mW), clk insertion delay 315 ps at SS with
-31.5 ps of skew, 15,088 um2 of standard cells and 14,348 um2 of macros, 2,528 hold buffers,
-84.8 mm of scan chain (Manhattan, `make scan-figures`), 823 mm of routed wire, mutants 96.7%
-(control 90%). `runs/signoff_s04.rst` sets each against 1.0.
+Other figures of s05: power 120.5 mW in the bench's workload at TT and 0.833 ns (macros 75.9 mW,
+the rest 44.6 mW), leakage 1.374 mW at TT (standard cells 0.085 mW), clk insertion delay 268 ps
+at SS with 28.1 ps of skew (port skew 15.5 ps), 14,940 um2 of standard cells and 14,348 um2 of
+macros, 2,501 hold buffers, 74.8 mm of scan chain (Manhattan, `make scan-figures`), 789 mm of
+routed wire, mutants 96.7% (control 90%). `runs/signoff_s05.rst` sets each against 1.1.
 
 ## What is closed and what is open
 
-Signed off: sign-off run s04 ended `SIGNOFF PASS pbd: 29 passed; not applicable: frozen,
-antenna, rebuilt, levels, record` (the record was written, not compared), with the locked limits
-and testbench (lock), the goals and the five planted faults compared and passed, and every own
-check that `make signoff` runs after it passed. The release run of 1.1 is described below.
+Signed off: sign-off run s05 ended `SIGNOFF PASS pbd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record` (the record was written, not compared), with
+the locked limits and testbench (lock), the goals and the five planted faults compared and passed,
+and every own check that `make signoff` runs after it passed. The release run of 1.2 is described
+below.
 
 Closed:
 - The whole block at full size: every unit, `LANES` = 8, the ten macros, 36 scan chains.
+- The 1.20 GHz speed grade (release 1.2): setup +38.9 ps at 0.833 ns at SS, with every other bar
+  of 1.1 held. Run r12 timed 1.1's layout at 0.833 ns (-24.5 ps, 9 ends) and traced each class;
+  synthesis built for the grade's period closed them all, with no change to the RTL, the
+  floorplan or the flow.
 - The flow from synthesis through scan, clock trees, routing, an ECO stage and GDS, rebuilt
   by `make` in a few minutes with 8 threads, and the hand-off set (`make handoff`), with one
   self-contained SDC for each mode and corner and a check of it against sign-off.
 - RTL freeze at commit 609040e, with the outline frozen since commit adeb861
   (core 294.84 x 196.56 um, die 301.32 x 200.88 um, 60,529 um2). See `runs/runs.rst`.
-- The cases of the plan's two reviews, R1 to R18 in `doc/design_review.rst`, each with the run
-  in which it last passed.
+- The cases of the plan's two reviews, R1 to R18, and the three findings on 1.1, R19 to R21, in
+  `doc/design_review.rst`, each with the run in which it last passed or was settled.
 - The size against `LANES` (run r08): 66,005, 73,699 and 85,496 cells at 6, 8 and 10 lanes, with
   decode rates 0.727, 1.000 and 1.000. No legal value comes within 10% of the estimate.
-- Release 1.1's area recovery: the cause of 1.0's hold buffers (run r10) and the chains stitched
-  again along the clock tree with the macros clocked one buffer ahead (run r11), 269 hold buffers
-  on scan paths and 83,885 placed cells, both under their targets.
+- Release 1.1's area recovery (runs r10 and r11), held in 1.2: 277 hold buffers on scan paths and
+  82,897 placed cells, both under their targets.
 
 Open:
-- Global routing ends 9 gcell edges one track over the derated capacity, beside macro b1_hi
-  (route stage of s04's layout), against 4 in 1.0, so the bar of no more than 1.0's four edges is
-  missed; detailed routing closes them with no violation. The edges lie where the bank buses cross
-  b1_hi on M6, which is full there in every layout (run r09). Across the layouts of run r11 the
-  count moved between 3 and 10 with small changes of the scan order, and the chains along the tree
-  carry 40 mm more wire than 1.0's. No change that lowers it for a cause was found.
-- Power is unchanged (111.6 mW against 111.7): the hold buffers removed leak almost nothing at TT,
-  and the longer chains, which hang on the flops' functional outputs, spend the switching that
-  they saved.
-- The hold buffers on data inputs (1,875 on D pins and 220 before other logic) stay. Run r10
-  traces most of them to flops whose clock paths part high in the tree, and the rest to input
-  ports and the macros' 50 ps hold time; moving registers onto their launch register's leaf
-  (run r11, layout F) saved 193 and was not kept.
+- The locked bench's `redecode,redecode_stalled` run fails its own scenario check at the grade's
+  0.833 ns: the fetch that fills the output queue comes 32 edges before decode-done, where the case
+  needs 33. No scoreboard or protocol check fails, and the run passes at 0.80 and at 0.85 to
+  0.943 ns. Sign-off's bench, gate-level, coverage and mutant runs therefore use the
+  specification's 0.943 ns (`design.json`), and only the workload for power runs at 0.833 ns.
+  `make bench-grade` runs all twelve runs at 0.833 ns and fails on that one, a listed miss
+  (`doc/verification.rst`, section Speed grade). The bench is locked and is not mended here.
+- The grade's margin is the vertex port: `vx_ready` into the vertex queue keeps +38.9 ps, with its
+  470 ps budget, its fan-out into the queue's load enable and count, hold buffers of up to 82 ps in
+  series on 9 of its 45 ends within 60 ps, and 31 ps of derates on the port's clock reference. A
+  registered ready with a skid entry would take the fan-out off the input; it was not needed for
+  0.833 ns and was not built (run r12).
+- Global routing ends 8 gcell edges one track over the derated capacity, beside macro b1_hi, so
+  1.0's bar of four edges stays missed (1.1: 9); detailed routing closes them with no violation.
+  The edges lie where the bank buses cross b1_hi on M6, which is full there in every layout
+  (run r09).
+- Power rises with the clock: 120.5 mW at 0.833 ns against 111.6 mW at 0.943 ns, the same energy a
+  cycle outside the macros. No power recovery was attempted.
+- The hold buffers on data inputs (1,811 on D pins and 157 before other logic) stay; run r10
+  traces them to flops whose clock paths part high in the tree, input ports and the macros' 50 ps
+  hold time.
 - The cell count after synthesis is about 1.5 times the plan's estimate of 50,000 (runs r02 and r08); the
   specification carries the measured figure, and nothing was padded or cut.
 - The SRAM macros have typical views only, so the slack on their paths, their power and their
   share of the IR drop are estimates.
-- The DRC deck judges windows drawn at random (131 of 651 in s04), not the whole die.
+- The DRC deck judges windows drawn at random, not the whole die.
 - The bench sees a slot's claim only through decode-done, so at the two edges before its
   window it accepts either a hit or a miss (`doc/verification.rst`).
 - Flat timing of four copies with a chip has not been run.
+
+## Release 1.2
+
+Release 1.2 is commit 422596e. It adds a 1.20 GHz speed grade: the same RTL, testbench, outline,
+macros and floorplan, signed off with `clk` at 0.833 ns at SS, the specification's uncertainties,
+derates and corners, and the port budgets in ps as before (`hclk` 2.5 ns, shift 10 ns). The
+constraints hold the core period in one variable; the crossing and `rst_n` bounds follow it. Run
+r12 timed 1.1's layout at 0.833 ns first: it missed by 24.5 ps on 9 ends (the counters built for
+0.943 ns, `vx_ready` through its port budget, a hold buffer in series on one end), and no failing
+path crossed the die, started at a long scan step or sat on the running-base loop. Synthesis built
+for 0.833 ns closed every class; no RTL, floorplan or flow setting changed. The bench keeps the
+specification's 0.943 ns, since the locked bench fails one run's own scenario check at 0.833 ns
+(Open, above); the workload for power runs at 0.833 ns. Against 1.1:
+
+| Figure | 1.1 (s04, release run), 0.943 ns | 1.2 (s05, release run), 0.833 ns |
+|---|---|---|
+| Setup slack at SS, worst class | +85.5 ps, the hit counter | +38.9 ps, `vx_ready` into the vertex queue |
+| Hold slack at FF / TT / SS | +10.0 / +17.0 / +31.1 ps | +10.2 / +18.2 / +30.9 ps |
+| `hclk` and shift setup slack | +833.1 ps, +723.0 ps | +829.0 ps, +439.0 ps |
+| Standard-cell area, placed cells | 15,088 um2, 83,885 | 14,940 um2, 82,897 |
+| Cells after synthesis | 73,699 | 72,770 |
+| Hold buffers, of them feeding only scan inputs | 2,528, 269 | 2,501, 277 (target at most 1,600) |
+| SLVT share | 0.0% | 0.0% |
+| Leakage at TT, of it standard cells | 1.374 mW, 0.085 mW | 1.374 mW, 0.085 mW |
+| Power in the workload at TT, outside the macros | 111.6 mW, 39.5 mW | 120.5 mW, 44.6 mW |
+| `clk` insertion at SS, skew | 315 ps, 31.5 ps | 268 ps, 28.1 ps |
+| Static IR drop, worst rail | 1.89% | 2.07% |
+| Global route, edges one track over | 9 | 8 |
+| Scan chains, Manhattan length | 84.8 mm | 74.8 mm |
+| Store read slack, worst bank | 520.4 ps | 379.7 ps |
+
+The cell breakdown (`make cell-breakdown`, `runs/signoff_s05.rst`): of 82,897 placed cells,
+72,463 are kept from synthesis, 2,501 are hold buffers, 5,725 timing-repair buffers, 742 port
+buffers, 1,411 clock-tree cells and 55 tie cells.
+
+From a fresh clone of 422596e with an empty build folder, `make`, `make handoff` and
+`make signoff SIGNOFF_FLAGS=--release` ran in 60 minutes with 8 threads and ended
+`SIGNOFF PASS pbd: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, with the lock
+(limits and testbench), the record of s05, the goals and the five planted faults compared and
+passed. Its final DEF is bit for bit that of s05 (sha256 592c01c3...), and every recorded figure
+equal. Every own check passed, the hand-off constraint check matched all 54 sign-off slacks within
+2 ps (largest 0.047 ps), and its bad input failed as it must. The commands, times and every check
+line are in `runs/release_1.2.rst`. Commits after 422596e change only the records and documents
+that name it.
 
 ## Release 1.1
 
@@ -130,8 +187,10 @@ From a fresh clone of db1780d with an empty build folder, `make`, `make handoff`
 passed. Its final DEF is bit for bit that of s04, and every recorded figure equal. Every own check
 passed, the hand-off constraint check matched all 54 sign-off slacks within 2 ps, and its bad input
 failed as it must. The commands, times and every check line are in `runs/release_1.1.rst`, and the
-hand-off set in `doc/integration.rst`. Commits after db1780d change only the records and documents
-that name it.
+hand-off set in `doc/integration.rst`. Release 1.1 still builds from its own commit: a fresh clone
+of db1780d rebuilt by `make THREADS=8` during the work on 1.2 gave the final DEF of s04 bit for bit
+(sha256 7d6490e9...). Its constraints are those of 0.943 ns, and its sign-off compares with the
+record of its own commit.
 
 ## Release 1.0
 
@@ -140,8 +199,8 @@ Release 1.0 is commit 1c1f0c1. From a fresh clone of it with an empty build fold
 ended `SIGNOFF PASS pbd: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, with the
 locked limits, `runs/signoff.csv`, the goals and the five planted faults compared and passed
 (record and figures of s02 and s03, `runs/signoff_s03.rst`). The commands, times and every check
-line are in `runs/release_1.0.rst`. Release 1.0 still builds from its own commit: a fresh clone of
-1c1f0c1 rebuilt by `make THREADS=8` during the work on 1.1 gave its final DEF bit for bit
+line are in `runs/release_1.0.rst`. Release 1.0 still builds from its own commit: fresh clones of
+1c1f0c1 rebuilt by `make THREADS=8` during the work on 1.1 and again on 1.2 gave its final DEF bit for bit
 (sha256 a21b3424...). Its sign-off compares with the record of its own commit, not with the one
 on main.
 
@@ -159,6 +218,8 @@ result from committed files into `build/` (best made a link to a folder under `/
 | `make picture picture-final` | the placed and the final routed layout pictures under `build/pbd/picture` |
 | `make picture-floorplan picture-floorplan-large` | the README's floorplan pictures under `doc/images` |
 | `make timing-excerpt cell-breakdown store-read-wires` | the worst paths of a sign-off run split into cell and wire, the placed cells by origin, the store read wires |
+| `make grade-cause SIGNOFF_DIR=...` | every setup end of a sign-off run within `GRADE_MARGIN` ps at SS, taken apart and grouped (run r12) |
+| `make bench-grade` | every bench run at the grade's 0.833 ns (`BENCH_PERIOD`) in the simulator; fails on one run, a listed miss |
 | `make scan-figures hold-cause` | hold buffers by what they feed and the chain lengths of the final layout; every hold path of a sign-off run at FF (run r10) |
 | `make synth-lanes bench-lanes` | synthesis and the workload run at `LANES` 6 and 10 (run r08) |
 | `make handoff` | GDS, LEF abstract, Liberty by corner, netlist, SPEF, and SDC by mode and corner under `build/pbd/final` |
@@ -190,4 +251,4 @@ bench for sign-off, OpenROAD draws the routed layout picture, and the klayout Py
 | `doc/verification.rst` | the reference model, the bench runs, the own checks and the mutant results |
 | `runs/runs.rst` | the table of runs and a record of each run that decided something |
 | `doc/rebank.rst`, `doc/integration.rst` | the rebank note and the integration notes |
-| `runs/signoff.csv` | the figures of the last recorded sign-off run (s04), written by `make signoff SIGNOFF_FLAGS=--record` |
+| `runs/signoff.csv` | the figures of the last recorded sign-off run (s05), written by `make signoff SIGNOFF_FLAGS=--record` |
