@@ -451,7 +451,55 @@ grade-cause-bad:
 	cat $(CHECKS_DIR)/grade_cause_bad.txt
 	grep -q "line 3: slack is '--', not a number" $(CHECKS_DIR)/grade_cause_bad.txt
 
-.PHONY: bench-grade
+.PHONY: bench-grade bench-periods bench-periods-1.2 bench-trace
+
+# Every bench run of design.json at each core period from 0.80 to 0.943 ns, built once in the
+# two-state simulator as sign-off builds it (scripts/bench_periods.py). It fails on any failing run
+# or missing BENCH line (doc/verification.rst, Core periods).
+BENCH_PERIODS ?= 0.80,0.81,0.82,0.83,0.833,0.84,0.85,0.86,0.87,0.88,0.89,0.90,0.91,0.92,0.93,0.94,0.943
+BENCH_PERIODS_DIR := $(BUILD)/bench_periods
+
+bench-periods: design.json $(RTL_FILES) $(SRAM_MODELS) $(BENCH_FILES) scripts/bench_periods.py
+	python3 scripts/bench_periods.py --out $(BENCH_PERIODS_DIR) --periods $(BENCH_PERIODS) --threads $(THREADS)
+
+# The bench of release 1.2 (commit 422596e) over the same periods, which has to fail: its stalled
+# re-decode run misses its own case at 0.82 to 0.84 ns (runs/r13_bench_periods.rst). It needs the
+# repository's history; exit 2 (no build) is not taken for the expected failure.
+BENCH_OLD_REVISION := 422596e
+BENCH_OLD_DIR := $(BUILD)/bench_periods_1.2
+
+bench-periods-1.2: scripts/bench_periods.py
+	rm -rf $(BENCH_OLD_DIR)
+	mkdir -p $(BENCH_OLD_DIR)/source
+	git archive $(BENCH_OLD_REVISION) tb | tar -x -C $(BENCH_OLD_DIR)/source
+	python3 scripts/bench_periods.py --out $(BENCH_OLD_DIR)/run --periods $(BENCH_PERIODS) --threads $(THREADS) \
+	  --tb $(BENCH_OLD_DIR)/source/tb > $(BENCH_OLD_DIR)/summary.txt; test $$? -eq 1
+	grep -v '^PASS' $(BENCH_OLD_DIR)/summary.txt
+	for period in 0.82 0.83 0.833 0.84; do \
+	  grep -q "^FAIL $$period ns run 7 (+test=redecode,redecode_stalled): .*stalled re-decode case not reached" \
+	    $(BENCH_OLD_DIR)/summary.txt || { echo "1.2's bench did not fail at $$period ns"; exit 1; }; \
+	done
+
+# Run r13: both benches over the same periods with the trace monitor bound in, which prints the
+# store's claims, the fetches and decode-done pulses (with +trace_edges) and the phases of hclk
+# against clk. The mended bench has to pass; 1.2's fails as above.
+BENCH_TRACE_DIR := $(BUILD)/bench_trace
+
+bench-trace: scripts/bench_periods.py tests/bench_trace/pbd_bench_trace.sv $(RTL_FILES) $(SRAM_MODELS) $(BENCH_FILES)
+	rm -rf $(BENCH_TRACE_DIR)
+	mkdir -p $(BENCH_TRACE_DIR)/source
+	git archive $(BENCH_OLD_REVISION) tb | tar -x -C $(BENCH_TRACE_DIR)/source
+	python3 scripts/bench_periods.py --out $(BENCH_TRACE_DIR)/bench_1.2 --periods $(BENCH_PERIODS) --threads $(THREADS) \
+	  --tb $(BENCH_TRACE_DIR)/source/tb --extra tests/bench_trace/pbd_bench_trace.sv > $(BENCH_TRACE_DIR)/bench_1.2.txt; \
+	  test $$? -eq 1
+	python3 scripts/bench_periods.py --out $(BENCH_TRACE_DIR)/bench --periods $(BENCH_PERIODS) --threads $(THREADS) \
+	  --extra tests/bench_trace/pbd_bench_trace.sv > $(BENCH_TRACE_DIR)/bench.txt
+	for bench in bench_1.2 bench; do \
+	  $(BENCH_TRACE_DIR)/$$bench/obj/Vpbd_tb +test=redecode,redecode_stalled +trace_edges +period_ns=0.833 \
+	    < /dev/null > $(BENCH_TRACE_DIR)/$$bench.edges_0.833.log 2>&1; \
+	  grep -q "^TRACE phases" $(BENCH_TRACE_DIR)/$$bench.edges_0.833.log || exit 1; \
+	done
+	grep -h "^FAIL\|^phases\|^bench periods" $(BENCH_TRACE_DIR)/bench_1.2.txt $(BENCH_TRACE_DIR)/bench.txt
 
 # Every bench run of design.json at BENCH_PERIOD ns, by default the speed grade's 0.833, in the
 # four-state simulator. A run passes when the simulator exits 0, its last BENCH line is BENCH PASS
