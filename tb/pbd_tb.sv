@@ -123,7 +123,7 @@ module pbd_tb;
   string test_name = "random";
   int seed = 1;
   int scale = 1;
-  real period_ns = 0.943;
+  real period_ns = 0.833;
   real clk_high_ns = 0.471;
   real clk_low_ns = 0.472;
   longint watchdog_cycles = 80000;
@@ -136,7 +136,7 @@ module pbd_tb;
   // clocks
   initial begin
     if ($value$plusargs("period_ns=%f", period_ns) == 0)
-      period_ns = 0.943;
+      period_ns = 0.833;
     clk_high_ns = $floor(period_ns * 500.0) / 1000.0;
     clk_low_ns = period_ns - clk_high_ns;
     forever begin
@@ -145,11 +145,28 @@ module pbd_tb;
     end
   end
 
+  // hclk starts at an offset drawn per run from its test names and seed, and each of its cycles
+  // lasts 2.501 to 2.509 ns, drawn from the same generator, so that its edges drift against clk
+  // and the register crossings meet clk at every phase over a run, at any core period. The mean
+  // cycle of 2.505 ns is 0.2% longer than 2.5 ns.
+  real hclk_start_ns = 0.37;
+
   initial begin
-    #0.37;
+    pbd_random draw;
+    string names;
+    int run_seed;
+    int period_ps;
+    names = "random";
+    run_seed = 1;
+    void'($value$plusargs("test=%s", names));
+    void'($value$plusargs("seed=%d", run_seed));
+    draw = new(longint'(run_seed) * 1000 + longint'(names.len()) * 17 + longint'(names.getc(0)) + 5003);
+    hclk_start_ns = real'(draw.range(0, 2499)) / 1000.0;
+    #(hclk_start_ns);
     forever begin
-      #1.25 hclk = 1;
-      #1.25 hclk = 0;
+      period_ps = draw.range(2501, 2509);
+      #(real'(period_ps - period_ps / 2) / 1000.0) hclk = 1;
+      #(real'(period_ps / 2) / 1000.0) hclk = 0;
     end
   end
 
@@ -607,6 +624,14 @@ module pbd_tb;
       @(posedge clk);
   endtask
 
+  // Called at a falling clock edge, returns at the first falling edge after rising edge number
+  // `rising`. A request queued there is offered by its driver from the next rising edge on, so it
+  // is taken at rising + 2 at the earliest, whatever order the processes of one edge run in.
+  task automatic offer_after(longint rising);
+    while (cycle < rising)
+      @(negedge clk);
+  endtask
+
   task automatic wait_decodes(int limit);
     longint start;
     start = cycle;
@@ -735,6 +760,7 @@ module pbd_tb;
     rst_n = 0;
     hresetn = 0;
     wait_cycles(12);
+    $display("clocks: clk %0.3f ns, hclk 2.501 to 2.509 ns from %0.3f ns", period_ns, hclk_start_ns);
     ahb_ops.delete();
     ahb_reset_cycles = 1;
     ahb_serve();
@@ -1107,11 +1133,15 @@ module pbd_tb;
     int early;
     int hits_before_claim;
     int misses_after_claim;
+    int others;
+    int last;
+    int window_start;
     calm();
     l2_latency_min = 12;
     l2_latency_max = 12;
     hits_before_claim = 0;
     misses_after_claim = 0;
+    window_start = rng.range(0, 4);
 
     // decode time of a workload block with the store idle
     warm = board.place(SHAPE_WORKLOAD);
@@ -1150,13 +1180,24 @@ module pbd_tb;
         break;
       end
       accepted = board.blocks[index].accepted;
+
+      // Offsets count edges from the command's acceptance. The claim lies span - CLAIM_TO_DONE
+      // edges after it, as decode-done follows the command by span edges in every round. The last
+      // fetch is offered from an edge between four edges before the claim and the claim, in turn
+      // over the rounds from a start drawn per run. It is taken at that edge or the next, because
+      // with five fetches outstanding tl_fet_ready is high at least at every other edge, so it is
+      // taken no later than one edge after the claim. The others are offered early enough that
+      // they are taken before it, even when several fall on one edge.
+      others = FETCH_LIMIT - early - 1;
+      last = int'(span) - CLAIM_TO_DONE - 4 + (round + window_start) % 5;
       offsets.delete();
-      offsets.push_back(int'(span) - CLAIM_TO_DONE + rng.range(-3, 1));
-      for (int i = 1; i < FETCH_LIMIT - early; i++)
-        offsets.push_back(rng.range(0, offsets[0]));
+      for (int i = 0; i < others; i++)
+        offsets.push_back(rng.range(0, last - others));
       offsets.sort();
+      offsets.push_back(last);
+      @(negedge clk);
       foreach (offsets[i]) begin
-        wait_until(accepted + offsets[i] - 2);
+        offer_after(accepted + offsets[i] - 2);
         if (round % 2 == 1 && i == 0)
           board.fetch(new_block, rng.range(0, 31), EXPECT_MISS);
         else
