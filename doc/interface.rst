@@ -21,6 +21,13 @@ Release 1.2, the 1.20 GHz speed grade, changes no port, no register and no
 behaviour seen at them: only the core clock's period is shorter, and every
 handshake counts in cycles as before.
 
+Release 1.2.1 changes no port, register or behaviour either. It states one
+outcome that 1.2 left open: a fetch that meets the claim of a later block
+of its slot or address misses when accepted 33 edges or fewer before the
+edge at which that block's ``tl_done_valid`` rises (`Requests that meet`_).
+The RTL, unchanged since 1.2, gave that outcome in every bench run at
+every core period of run r13, where the bench checks it.
+
 Ports
 =====
 
@@ -535,8 +542,13 @@ Requests that meet
 
 A claim takes place when the first vertex of a block reaches the store, at
 least two edges before the block's first store write, and is not visible at
-the ports. Where the outcome depends on it, the table gives all outcomes
-the testbench must accept.
+the ports. The block's last write comes at least 31 edges after its first,
+and its ``tl_done_valid`` rises at the edge of the last write, so the claim
+lies at least 33 edges before the edge at which ``tl_done_valid`` rises. A
+fetch accepted at the claim's edge or later is compared after the claim.
+Where the outcome depends on the claim, the table gives all outcomes the
+testbench must accept, and where a fetch falls 33 edges or fewer before
+that edge, the one outcome.
 
 .. list-table:: Outcomes
    :header-rows: 1
@@ -547,7 +559,8 @@ the testbench must accept.
    * - Two decodes for one slot (block A accepted before block B)
      - Both blocks are decoded in command order and both pulse decode-done.
        B's claim wins. A fetch of A accepted after A's decode-done returns
-       A's data or misses, and misses once B's decode-done has pulsed. A
+       A's data or misses, and misses when accepted at the edge 33 edges
+       before the edge at which B's ``tl_done_valid`` rises or later. A
        fetch of B misses until the edge at which B's decode-done rises, and
        hits with B's data from then on. A is ready only if its last write
        came before B's claim, and B is ready only after its last write.
@@ -555,16 +568,22 @@ the testbench must accept.
      - At the later claim the earlier entry is cleared, so the address is
        not held in two entries. A fetch of that address accepted between the
        later command's acceptance and its decode-done returns the block's
-       data or misses. From the later decode-done on it hits in the new slot.
+       data or misses, and misses when accepted from 33 edges before the
+       edge at which the later ``tl_done_valid`` rises until the edge before
+       it. From that edge on it hits in the new slot.
    * - Fetch before decode-done
      - A fetch accepted before the edge at which its block's
        ``tl_done_valid`` rises misses, unless an earlier decode of the same
        address is still ready. A fetch accepted at that edge or later hits,
        until a later claim of the slot or a flush.
    * - Fetch around a re-decode of its slot
-     - A fetch of the old block returns the old block's data or misses. It
-       never returns the new block's data as a hit for the old address, and
-       a fetch of the new address never returns the old block's data.
+     - A fetch of the old block accepted after the new block's command
+       returns the old block's data or misses, as its compare falls before
+       or after the claim. It misses when accepted at the edge 33 edges
+       before the edge at which the new block's ``tl_done_valid`` rises or
+       later, also while the vertex port is stalled. It never returns the
+       new block's data as a hit for the old address, and a fetch of the new
+       address never returns the old block's data.
    * - Decode write and fetch on one bank
      - The fetch takes the bank and keeps its latency. The write waits, and
        decode-done follows the edge at which the last vertex is actually

@@ -1,7 +1,12 @@
 package pbd_scoreboard_pkg;
   import pbd_model_pkg::*;
 
-  localparam int CLAIM_LEAD = 32;
+  // A claim lies at least 34 edges before the decode-done of its block as this bench samples it
+  // (two edges before the first of 32 store writes, and decode-done one edge after the last), and
+  // a fetch taken at the claim's edge or later is compared after it. A fetch taken CLAIM_LEAD
+  // edges or fewer before a later block's decode-done therefore misses the earlier block of its
+  // slot or address (doc/interface.rst, Requests that meet).
+  localparam int CLAIM_LEAD = 34;
 
   // fetch generator modes
   localparam int AUTO_OFF = 0;
