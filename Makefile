@@ -504,7 +504,7 @@ bench-trace: scripts/bench_periods.py tests/bench_trace/pbd_bench_trace.sv $(RTL
 # Every bench run of design.json at BENCH_PERIOD ns, by default the speed grade's 0.833, in the
 # four-state simulator. A run passes when the simulator exits 0, its last BENCH line is BENCH PASS
 # and it prints no BENCH FAIL or ERROR; a run that prints no BENCH line fails. Sign-off runs the
-# bench at design.json's 0.943 ns (doc/verification.rst, speed grade).
+# bench in the two-state simulator at design.json's 0.833 ns.
 BENCH_PERIOD ?= 0.833
 BENCH_GRADE_DIR := $(BUILD)/bench_grade
 

@@ -34,7 +34,7 @@
  "clocks": [
   {
    "port": "clk",
-   "period_ns": 0.943,
+   "period_ns": 0.833,
    "target_ns": 0.833
   },
   {

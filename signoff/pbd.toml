@@ -14,12 +14,6 @@ sdc = ["constraints/pbd_func.sdc"]
 name = "shift"
 sdc = ["constraints/pbd_shift.sdc"]
 
-# The workload whose activity gives power runs at the grade's 0.833 ns, the constraints' period. The
-# bench's other runs keep design.json's 0.943 ns, the specification's clock (doc/verification.rst,
-# speed grade): the locked bench's stalled re-decode run does not reach its case at 0.833 ns.
-[power]
-workload = "test=workload +period_ns=0.833"
-
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.sv"]
