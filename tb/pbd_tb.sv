@@ -145,10 +145,10 @@ module pbd_tb;
     end
   end
 
-  // hclk starts at an offset drawn per run from its test names and seed, and each of its cycles
-  // lasts 2.501 to 2.509 ns, drawn from the same generator, so that its edges drift against clk
-  // and the register crossings meet clk at every phase over a run, at any core period. The mean
-  // cycle of 2.505 ns is 0.2% longer than 2.5 ns.
+  // hclk starts at an offset drawn per run from its seed and every character of its test names,
+  // and each of its cycles lasts 2.501 to 2.509 ns, drawn from the same generator, so that its
+  // edges drift against clk and the register crossings meet clk at every phase over a run, at any
+  // core period. The mean cycle of 2.505 ns is 0.2% longer than 2.5 ns.
   real hclk_start_ns = 0.37;
 
   initial begin
@@ -156,11 +156,15 @@ module pbd_tb;
     string names;
     int run_seed;
     int period_ps;
+    longint unsigned key;
     names = "random";
     run_seed = 1;
     void'($value$plusargs("test=%s", names));
     void'($value$plusargs("seed=%d", run_seed));
-    draw = new(longint'(run_seed) * 1000 + longint'(names.len()) * 17 + longint'(names.getc(0)) + 5003);
+    key = longint'(run_seed) * 1000 + 5003;
+    for (int i = 0; i < names.len(); i++)
+      key = key * 31 + longint'(names.getc(i));
+    draw = new(key);
     hclk_start_ns = real'(draw.range(0, 2499)) / 1000.0;
     #(hclk_start_ns);
     forever begin
