@@ -482,8 +482,10 @@ bench-periods-1.2: scripts/bench_periods.py
 
 # Run r13: both benches over the same periods with the trace monitor bound in, which prints the
 # store's claims, the fetches and decode-done pulses (with +trace_edges) and the phases of hclk
-# against clk. The mended bench has to pass; 1.2's fails as above.
+# against clk. The mended bench has to pass; 1.2's fails as above. Then redecode_stalled alone with
+# seeds 1 to 60 at each period on both benches, where only the mended one has to pass.
 BENCH_TRACE_DIR := $(BUILD)/bench_trace
+BENCH_STRESS_SEEDS := $(shell seq 1 60)
 
 bench-trace: scripts/bench_periods.py tests/bench_trace/pbd_bench_trace.sv $(RTL_FILES) $(SRAM_MODELS) $(BENCH_FILES)
 	rm -rf $(BENCH_TRACE_DIR)
@@ -494,12 +496,18 @@ bench-trace: scripts/bench_periods.py tests/bench_trace/pbd_bench_trace.sv $(RTL
 	  test $$? -eq 1
 	python3 scripts/bench_periods.py --out $(BENCH_TRACE_DIR)/bench --periods $(BENCH_PERIODS) --threads $(THREADS) \
 	  --extra tests/bench_trace/pbd_bench_trace.sv > $(BENCH_TRACE_DIR)/bench.txt
+	python3 scripts/bench_periods.py --out $(BENCH_TRACE_DIR)/stalled_1.2 --periods $(BENCH_PERIODS) --threads $(THREADS) \
+	  --tb $(BENCH_TRACE_DIR)/source/tb $(foreach seed,$(BENCH_STRESS_SEEDS),--run "+test=redecode_stalled +seed=$(seed)") \
+	  > $(BENCH_TRACE_DIR)/stalled_1.2.txt; test $$? -eq 1
+	python3 scripts/bench_periods.py --out $(BENCH_TRACE_DIR)/stalled --periods $(BENCH_PERIODS) --threads $(THREADS) \
+	  $(foreach seed,$(BENCH_STRESS_SEEDS),--run "+test=redecode_stalled +seed=$(seed)") > $(BENCH_TRACE_DIR)/stalled.txt
 	for bench in bench_1.2 bench; do \
 	  $(BENCH_TRACE_DIR)/$$bench/obj/Vpbd_tb +test=redecode,redecode_stalled +trace_edges +period_ns=0.833 \
 	    < /dev/null > $(BENCH_TRACE_DIR)/$$bench.edges_0.833.log 2>&1; \
 	  grep -q "^TRACE phases" $(BENCH_TRACE_DIR)/$$bench.edges_0.833.log || exit 1; \
 	done
 	grep -h "^FAIL\|^phases\|^bench periods" $(BENCH_TRACE_DIR)/bench_1.2.txt $(BENCH_TRACE_DIR)/bench.txt
+	grep -h "^failed\|^bench periods" $(BENCH_TRACE_DIR)/stalled_1.2.txt $(BENCH_TRACE_DIR)/stalled.txt
 
 # Every bench run of design.json at BENCH_PERIOD ns, by default the speed grade's 0.833, in the
 # four-state simulator. A run passes when the simulator exits 0, its last BENCH line is BENCH PASS

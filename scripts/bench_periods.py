@@ -14,6 +14,7 @@ Options:
   --tb DIR            take the bench files (their base names in design.json) from DIR instead
   --extra FILE        one more source file, such as a trace monitor (repeatable)
   --plusarg ARG       one more plusarg for every run (repeatable)
+  --run ARGS          a run's plusargs, in place of design.json's runs (repeatable)
   --threads N         runs side by side and build jobs
   --limit S           seconds a run may take
 
@@ -62,6 +63,7 @@ def main():
     parser.add_argument("--tb", default="")
     parser.add_argument("--extra", action="append", default=[])
     parser.add_argument("--plusarg", action="append", default=[])
+    parser.add_argument("--run", action="append", default=[])
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--limit", type=float, default=120.0)
     args = parser.parse_args()
@@ -70,7 +72,7 @@ def main():
     periods = [p.strip() for p in args.periods.split(",") if p.strip()]
     for period in periods:
         float(period)
-    runs = design["bench"]["plusargs"]
+    runs = args.run or design["bench"]["plusargs"]
     if not runs or not periods:
         print("bench periods: no runs or no periods")
         return 2
@@ -158,6 +160,13 @@ def main():
         gaps = [b - a for a, b in zip(values, values[1:])] + [values[0] + span - values[-1]]
         print(f"phases at {period} ns: transfers of all runs at {len(values)} distinct phases, "
               f"largest gap {max(gaps)} ps of {span}")
+    reasons = {}
+    for job, passed, reason, phases, spent in results:
+        if not passed:
+            key = reason.split("ERROR", 1)[-1].split(":")[0].strip()
+            reasons[key] = reasons.get(key, 0) + 1
+    for key in sorted(reasons):
+        print(f"failed {reasons[key]} times: {key}")
     slowest = max(seconds.values())
     print(f"bench periods: {len(runs)} runs at {len(periods)} periods, {len(jobs) - failed} passed, "
           f"{failed} failed; slowest period's runs took {slowest:.1f} s together")

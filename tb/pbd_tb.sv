@@ -1190,15 +1190,19 @@ module pbd_tb;
       // fetch is offered from an edge between four edges before the claim and the claim, in turn
       // over the rounds from a start drawn per run. It is taken at that edge or the next, because
       // with five fetches outstanding tl_fet_ready is high at least at every other edge, so it is
-      // taken no later than one edge after the claim. The others are offered early enough that
-      // they are taken before it, even when several fall on one edge.
+      // taken no later than one edge after the claim. The others are drawn up to its edge, and
+      // one planned at or after the edge of the next is moved to the edge before it, from the
+      // last down, so that each is taken at its own edge and all before the last.
       others = FETCH_LIMIT - early - 1;
       last = int'(span) - CLAIM_TO_DONE - 4 + (round + window_start) % 5;
       offsets.delete();
       for (int i = 0; i < others; i++)
-        offsets.push_back(rng.range(0, last - others));
+        offsets.push_back(rng.range(0, last));
       offsets.sort();
       offsets.push_back(last);
+      for (int i = others - 1; i >= 0; i--)
+        if (offsets[i] >= offsets[i + 1])
+          offsets[i] = offsets[i + 1] - 1;
       @(negedge clk);
       foreach (offsets[i]) begin
         offer_after(accepted + offsets[i] - 2);
