@@ -1,8 +1,10 @@
 // Trace monitor for the bench, bound into pbd_tb by make bench-trace (run r13). It changes no
-// stimulus and makes no check: it prints, for each core edge, the store's claims, the fetches and
-// decode commands accepted and the decode-done pulses, and at the end of the run the phases of
-// the hclk rising edges against the last clk rising edge before them, over all hclk edges and
-// over the hclk edges that start an AHB transfer to this block (the register crossings).
+// stimulus and makes no check: with +trace_edges it prints, for each core edge, the store's
+// claims, the fetches and decode commands accepted, tl_fet_ready while a fetch is offered and
+// not taken or while the bench holds vx_ready low, and the decode-done pulses; at the end of
+// the run it prints the phases of the hclk rising edges against the last clk rising edge before
+// them, over all hclk edges and over the hclk edges that start an AHB transfer to this block (the
+// register crossings).
 module pbd_bench_trace;
   realtime last_clk = 0;
   int phase_all[int];
@@ -23,6 +25,10 @@ module pbd_bench_trace;
         $display("TRACE %0d decode %h slot %0d", pbd_tb.cycle + 1, pbd_tb.tl_dec_addr, pbd_tb.tl_dec_slot);
       if (pbd_tb.tl_fet_valid && pbd_tb.tl_fet_ready)
         $display("TRACE %0d fetch %h vertex %0d", pbd_tb.cycle + 1, pbd_tb.tl_fet_addr, pbd_tb.tl_fet_vertex);
+      if (pbd_tb.tl_fet_valid && !pbd_tb.tl_fet_ready && pbd_tb.rst_n)
+        $display("TRACE %0d fetch offered, tl_fet_ready low", pbd_tb.cycle + 1);
+      if (!pbd_tb.tl_fet_valid && pbd_tb.rst_n && pbd_tb.vx_hold_low)
+        $display("TRACE %0d no fetch offered, tl_fet_ready %0d", pbd_tb.cycle + 1, pbd_tb.tl_fet_ready);
       if (pbd_tb.tl_done_valid)
         $display("TRACE %0d done slot %0d", pbd_tb.cycle + 1, pbd_tb.tl_done_slot);
       if (pbd_tb.vx_valid && pbd_tb.vx_ready)
