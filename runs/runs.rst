@@ -142,6 +142,17 @@ first column.
      - 0
      - 15,088, then not recorded
      - 83,885, then not recorded
+   * - :doc:`r13_bench_periods`
+     - f77205c
+     - bench only: every bench run at 17 core periods from 0.80 to 0.943 ns on the benches of
+       1.2 and 1.2.1, with a trace monitor; no layout change
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
 
 Sign-off runs have records of their own: :doc:`signoff_s01`, :doc:`signoff_s02`,
 :doc:`signoff_s03`, :doc:`signoff_s04` and :doc:`signoff_s05`. s05 is the recorded
