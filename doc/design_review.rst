@@ -13,13 +13,12 @@ wrong figure or leaves a rule open.
 
 Bench runs are named by their plusargs. Every run and check named below
 exists, and each row says where it last passed. Unless a row says otherwise,
-that is sign-off run s05 of release 1.2 (commit 33d7b08, the frozen RTL of
-commit 609040e with the bench of commit 0cda883 and later), in which every bench
-run passed on the RTL and, in gatesim, on the synthesized and the final
-netlist, with the bench's clock at the specification's 0.943 ns, and ``make
-signoff`` ran the floorplan and abstract checks after it. At the grade's
-0.833 ns one bench run, ``redecode,redecode_stalled``, fails its own scenario
-check (R14, and ``doc/verification.rst``, section Speed grade).
+that is sign-off run s06 of release 1.2.1 (commit f77205c, the frozen RTL of
+commit 609040e with the bench of release 1.2.1), in which every bench run
+passed on the RTL and, in gatesim, on the synthesized and the final netlist,
+with the bench's clock at the grade's 0.833 ns, and ``make signoff`` ran the
+floorplan and abstract checks after it. ``make bench-periods`` runs every
+bench run at each core period from 0.80 to 0.943 ns (run r13).
 
 First review
 ============
@@ -228,12 +227,11 @@ Second review
        ``+test=redecode,redecode_stalled``) holds ``vx_ready`` low from
        before the first fetch of the old block until after the new block's
        decode-done, with the output queue full from at most one edge after
-       the claim. It passed on the RTL and, in gatesim, on the synthesized
-       and the final netlist in s05, with the bench's clock at 0.943 ns. At
-       0.833 ns the run does not reach this case in one round (the queue
-       fills 32 edges before decode-done, one edge late) and fails
-       (``make bench-grade``, a listed miss). The planted fault
-       ``queue_reserve`` fails it.
+       the claim, reached by construction in every round at every core
+       period from 0.80 to 0.943 ns (R23). It passed on the RTL and, in
+       gatesim, on the synthesized and the final netlist in s06, with the
+       bench's clock at 0.833 ns. The planted fault ``queue_reserve`` fails
+       it.
    * - R15
      - Routing blockages that keep the block's wires out of the reserved M7
        bands are written into the hand-off abstract as obstructions. The chip
@@ -347,3 +345,53 @@ class that run r12 lists, so no row below names an RTL change.
        ``vx_ready``, whose worst end keeps +38.9 ps. They stay, listed in
        the README as what limits the grade.
      - Run r12; setup of s05.
+
+Findings on release 1.2, settled in release 1.2.1
+=================================================
+
+Release 1.2 signed the grade off with the bench at 0.943 ns. Two findings
+on its bench were settled in release 1.2.1, which changes the bench, the
+interface document and ``design.json``, and no RTL, constraint, floorplan or
+flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R22
+     - A fetch of the old block is accepted 34 or 33 edges before the new
+       block's decode-done (as the bench samples it), after the claim. The
+       interface did not say whether it hits or misses, and the bench,
+       seeing the claim only through decode-done, accepted either. A fault
+       that let such a fetch hit the old block's data would pass.
+     - Moderate
+     - The outcome is specified: the claim lies at least 33 edges before
+       the edge at which ``tl_done_valid`` rises, and a fetch accepted at
+       the claim's edge or later is compared after it, so such a fetch
+       misses (``doc/interface.rst``, Requests that meet). The scoreboard
+       checks it exactly (``CLAIM_LEAD`` 34 in place of 32), for the slot
+       and for the address. No RTL change.
+     - Every bench run in s06 and in ``make bench-periods`` (run r13); in
+       ``redecode_stalled`` the last fetch is taken at the claim or the
+       edge after it in at least two rounds of every run.
+   * - R23
+     - ``redecode,redecode_stalled`` missed its own case at 0.82 to 0.84 ns
+       (and 0.88, 0.92 to 0.94 ns): the last fetch, planned up to one edge
+       after the claim, was taken one edge later when ``tl_fet_ready`` was
+       low there. The register crossings met ``clk`` at few phases at some
+       periods (8 phases, 100 ps apart, at 0.80 ns).
+     - Moderate
+     - The stimulus is mended, never the checks: the last fetch is offered
+       no later than the claim, so it is taken no later than one edge after
+       it, the others before it, each queued at a falling edge; ``hclk``
+       starts at an offset and drifts against ``clk`` per run
+       (``doc/verification.rst``, Changes to the bench against release
+       1.2).
+     - ``make bench-periods``: 204 of 204 runs at 17 periods; 1,020 of 1,020
+       runs of ``redecode_stalled`` alone with seeds 1 to 60 (run r13).
+       ``make bench-periods-1.2`` fails on 1.2's bench, as it must.

@@ -61,12 +61,19 @@ just after its block's decode-done until a later claim of the slot or the
 address, or a flush, may have removed the block, and it must miss when no
 ready block can hold its address. Where the interface leaves the outcome
 free, either is accepted. The bench sees the claim only through
-decode-done, so it takes the claim to be at most 32 edges before it. In the
-RTL the claim comes 34 edges before decode-done, so a fetch of the old block
-accepted 34 or 33 edges before the new block's decode-done is allowed to hit,
-where the specification makes it a miss. A hit there must still carry the
-old block's vertex, but the hit or miss outcome itself is not checked at
-those two edges. This is a known weakness of the bench.
+decode-done. A claim lies at least 34 edges before its block's decode-done
+as the bench samples it (two edges before the first of 32 store writes, and
+decode-done one edge after the last), and a fetch accepted at the claim's
+edge or later is compared after it. A fetch accepted 34 edges or fewer
+before the decode-done of a later block of its slot or address must
+therefore miss the earlier block, as ``doc/interface.rst`` (Requests that
+meet) states, and the scoreboard checks that outcome exactly
+(``CLAIM_LEAD``). Before that edge the claim may already have come, so
+either outcome is accepted there, and a hit must carry the old block's
+vertex. Release 1.2's bench took the claim to be at most 32 edges before
+decode-done and accepted either outcome at the two edges 34 and 33 before
+it, where the interface left the outcome unstated; release 1.2.1 closes that
+weakness (review finding R22).
 
 Checks in every run
 ===================
@@ -179,17 +186,28 @@ as follows.
    low.
 2. One or two fetches of the old block are accepted. They must hit with the
    old block's data.
-3. The new block's decode command for the same slot is accepted. The other
-   fetches, six in all, are accepted at random edges, the last of them
-   between three edges before and one edge after the new block's claim,
-   which lies exactly 34 edges before its decode-done here. In odd rounds
-   one of them is for the new block and must miss. Two more fetches, of the
-   new and the old block, then wait at a closed ``tl_fet_ready``.
+3. The new block's decode command for the same slot is accepted. Its claim
+   lies 56 edges after the command and exactly 34 edges before its
+   decode-done here. The other fetches, six in all, follow. The last is
+   offered from an edge between four edges before the claim and the claim,
+   in turn over the rounds from a start drawn per run, so every run offers
+   it at the claim in at least two rounds. With five fetches outstanding
+   ``tl_fet_ready`` is high at least at every other edge, so the last is
+   taken at the edge it is offered or the next, between four edges before
+   and one edge after the claim. The others are drawn at random edges up to
+   the last one's, and one planned at or after the edge of the next is
+   moved to the edge before it, so that each is taken at its own edge,
+   before the last. Each fetch is queued at a falling clock edge, so the
+   order in which the processes of a rising edge run does not move it. In
+   odd rounds the first is for the new block and must miss. Two more
+   fetches, of the new and the old block, then wait at a closed
+   ``tl_fet_ready``.
 4. One to six edges after the new block's decode-done, ``vx_ready`` rises.
-5. A fetch of the old block accepted after the new command may hit with the
-   old data or miss, as the interface allows. A hit with any other data
-   fails the run. The waiting fetch of the new block must hit and that of
-   the old block must miss.
+5. A fetch of the old block accepted after the new command and more than 34
+   edges before the new block's decode-done may hit with the old data or
+   miss, as the interface allows; one accepted later must miss. A hit with
+   any other data fails the run. The waiting fetch of the new block must hit
+   and that of the old block must miss.
 6. The new block is read back whole as hits and the old block as misses.
 
 The run fails a round in which ``vx_ready`` was high at any edge from the
@@ -200,7 +218,7 @@ decode-done), or the vertices transferred do not number exactly the eight
 fetches accepted. A fetch of the old block hits only if its compare came
 before the claim, so the run also fails unless, over all rounds, at least
 one fetch of the old block accepted during the re-decode hit and one
-missed. In the bench check given under Results, 41 of them hit and 6
+missed. In the bench check given under Results, 44 of them hit and 3
 missed.
 
 Planted faults
@@ -286,32 +304,103 @@ in s05 give the results below, the same as in s02 to s04.
      - 0.980
      - 32/33 to 1
 
-Speed grade
------------
+Speed grade and core periods
+----------------------------
 
 The bench counts in core cycles, so its figures do not depend on the clock
-period, but its stimulus is timed partly in ns (the ``hclk`` register
-accesses, the resets off the clock edge), so the period moves where in a
-run each random round falls. Sign-off runs each bench run with ``clk`` at
-the first clock's ``period_ns`` of ``design.json``. At the 1.20 GHz grade's
-0.833 ns, eleven of the twelve runs pass and ``redecode,redecode_stalled``
-fails its own scenario check: in one round the fetch that fills the output
-queue is accepted 32 edges before decode-done, where the case needs at least
-33 (``stalled re-decode case not reached``). No scoreboard or protocol check
-fails. The same run passes at 0.80, 0.85, 0.87, 0.90 and 0.943 ns and
-fails at 0.82 and 0.84 ns (the sign-off bench's binary, seed 1). The bench
-is locked, so the case is not mended here.
+period. Sign-off runs each bench run with ``clk`` at the first clock's
+``period_ns`` of ``design.json``, which since release 1.2.1 is the 1.20 GHz
+grade's 0.833 ns: sign-off's bench, gate simulation, coverage, mutants and
+power workload all run at the grade. Release 1.2 ran them at the
+specification's 0.943 ns, because its bench's ``redecode,redecode_stalled``
+run failed its own scenario check at 0.833 ns.
 
-``design.json`` therefore keeps ``period_ns`` at the specification's 0.943 ns,
-at which every run passes as in 1.1, and gives the grade's 0.833 ns as
-``target_ns``; the timing constraints are the grade's. The workload run
-whose activity gives power runs at 0.833 ns (``[power]`` in
-``signoff/pbd.toml``), so power and IR drop are the grade's. ``make
-bench-grade`` runs all twelve runs at 0.833 ns in the four-state simulator
-and fails, as a listed miss, on ``redecode,redecode_stalled`` alone
-(``make bench-grade BENCH_PERIOD=0.943`` passes all twelve). Its workload
-run prints the same figures at 0.833 ns: 1.000 decode and 1.000 fetch
-vertices per cycle, hit latency 5 cycles.
+``make bench-periods`` builds the bench once in the two-state simulator, as
+sign-off builds it, and runs all twelve runs at each core period from 0.80
+to 0.943 ns (every 0.01 ns, and 0.833 and 0.943 ns). It fails on any
+failing run or missing BENCH line, and CI runs it. On the bench of 1.2.1
+all 204 runs pass (run r13). ``make bench-periods-1.2`` runs release 1.2's
+bench (commit 422596e) over the same periods and passes only if that bench
+fails there at 0.82 to 0.84 ns: it fails 8 of 204 runs, all
+``redecode,redecode_stalled``, at 0.82, 0.83, 0.833, 0.84, 0.88, 0.92, 0.93
+and 0.94 ns, each with ``stalled re-decode case not reached``. ``make
+bench-grade`` runs the twelve runs at 0.833 ns in the four-state simulator.
+
+Run r13 traced the cause. In 1.2's bench the last of the six fetches was
+planned for an edge between three edges before and one edge after the claim.
+With five fetches outstanding and the sink stopped, ``tl_fet_ready`` is high
+and low at alternate edges, since the fetch port decides it an edge ahead
+and counts a fetch that it might take. A fetch planned for a low edge is
+taken one edge later, so one planned for the edge after the claim was taken
+two edges after it, where the case needs at most one. The period decides
+only which rounds draw that plan: the bench's generator is drawn at every
+core edge by the L2 driver, so a round's draws depend on the edge at which
+it makes them, and the start-up and every register access take a number of
+core edges that depends on the ratio of the two clocks. With seeds 1 to 60
+the run ``redecode_stalled`` alone failed 677 of 1,020 times over the 17
+periods on 1.2's bench, at every period, and passes all 1,020 on 1.2.1's.
+
+The crossings: 1.2's ``hclk`` ran at 2.5 ns from 0.37 ns in every run. At
+0.80 ns, where 2.5 ns is 3.125 core periods, the AHB transfers of all twelve
+runs started at 8 phases of ``clk``, 100 ps apart, and at 0.90 ns at 9; at
+0.833 ns the ``hclk`` edges move 1 ps a cycle against ``clk``, so the eight
+transfers of ``redecode,redecode_stalled`` all started between 355 and
+387 ps after a ``clk`` edge. In 1.2.1 ``hclk`` starts at an offset drawn per
+run and each of its cycles lasts 2.501 to 2.509 ns, drawn from the same
+generator; at every period from 0.80 to 0.943 ns the transfers of the
+twelve runs start at 309 to 362 distinct phases, with the largest gap
+between them 11 to 18 ps (run r13).
+
+Changes to the bench against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every check, assertion, scenario check, scoreboard rule and run of 1.2's
+bench stays with its bounds; no run is removed or shortened, and the runs
+stay twelve. The changes, each with its reason:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Change
+     - Reason
+   * - ``redecode_stalled``: the last fetch is offered from an edge between
+       four edges before the claim and the claim, in turn over the rounds
+       from a start drawn per run, where 1.2 drew its edge between three
+       before and one after the claim.
+     - ``tl_fet_ready`` alternates with five fetches outstanding, so a fetch
+       is taken at the edge it is offered or the next. Offered no later
+       than the claim, the last is taken no later than one edge after it,
+       which the case needs, and in at least two rounds of every run at or
+       after it, so that the old block's fetches fall on both sides of the
+       claim by construction. The edges at which it is taken cover those
+       of 1.2's plan and one more before them.
+   * - ``redecode_stalled``: a fetch planned at or after the edge of the
+       next is moved to the edge before it, from the last down.
+     - Two fetches planned for one edge are taken one after the other, and
+       could push the last past its edge. The draw is 1.2's (each up to the
+       last one's edge).
+   * - ``redecode_stalled``: fetches are queued at a falling clock edge
+       (``offer_after``), not at a rising edge.
+     - At a rising edge the driver may run before or after the test, which
+       moved a fetch by one edge according to the simulator's process
+       order.
+   * - ``hclk`` starts at an offset of 0 to 2.499 ns and each of its cycles
+       lasts 2.501 to 2.509 ns, both drawn per run from the seed and every
+       character of the test names.
+     - The register crossings then meet ``clk`` at every phase at any core
+       period. The mean cycle of 2.505 ns is 0.2% longer than the 2.5 ns
+       maximum, within the 1% by which sign-off lets a run's clock differ
+       from its period.
+   * - Each run prints ``clocks:`` with the core period and ``hclk``'s
+       start.
+     - The record of what each run drew.
+   * - The period without ``+period_ns`` is 0.833 ns, in place of 0.943 ns.
+     - The grade's clock; sign-off always gives ``+period_ns``.
+   * - The scoreboard takes a later claim to end a block 34 edges before
+       the later block's decode-done (``CLAIM_LEAD``), in place of 32.
+     - ``doc/interface.rst`` now gives the outcome there (a miss), so the
+       bench checks it exactly. This only tightens a check.
 
 The sign-off mutant check and coverage passed on the RTL of commit 609040e (s05).
 
