@@ -10,7 +10,7 @@ pbd,exceptions,14
 pbd,hold_slack_ns,0.010173
 pbd,max_delays_ns,0.833
 pbd,period_ns,0.833
-pbd,power_mw,120.486
+pbd,power_mw,120.492
 pbd,setup_slack_ns,0.038931
 pbd,synth_cells,72770
 pbd,timed_endpoints,96726
