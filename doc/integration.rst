@@ -95,8 +95,8 @@ its width follows from the chip's routing, not from a rule of the block.
 
 The chip's grid joins the block's M9 straps, at their pitch and positions
 above, or its M8 straps. The block's own static drop is 2.07% on ``VSS`` and
-1.96% on ``VDD`` at the grade's power (sign-off run s05, equal in the release
-run of 1.2, with the supply held ideal at all 14 M9 straps of each net and the
+1.96% on ``VDD`` at the grade's power (sign-off run s05, equal in s06 and in the release
+runs of 1.2 and 1.2.1, with the supply held ideal at all 14 M9 straps of each net and the
 specified macro power), against the specification's 3% for each rail. The
 chip's grid down to the block's M9 straps may therefore drop at most 0.93% of
 the supply at each copy, since the two drops add. At 1.06 GHz the block draws
@@ -109,8 +109,8 @@ A copy holds 82,897 placed standard cells (14,940 um2) besides its taps, end
 caps and fill, and the ten macros (14,348 um2). In the bench's workload at
 TT and the grade's 0.833 ns it draws 120.5 mW, of which 75.9 mW in the
 macros, an estimate from their typical views with the specification's macro
-power added, and 1.374 mW of leakage (sign-off run s05, equal in the release
-run of 1.2). The four copies draw about 482 mW. At 0.943 ns release 1.1 drew
+power added, and 1.374 mW of leakage (sign-off run s05, equal in s06 and in the release
+runs of 1.2 and 1.2.1). The four copies draw about 482 mW. At 0.943 ns release 1.1 drew
 111.6 mW in the same workload.
 
 Clocks and timing
@@ -118,8 +118,8 @@ Clocks and timing
 
 ``clk`` (1.20 GHz in the grade's constraints, 1.06 GHz in the specification) and ``hclk`` (400 MHz) are asynchronous. The port budgets
 of the SDC are the chip's side of each interface. The timing views carry the
-block's clock insertion delay, measured in sign-off run s05 (equal in the
-release run of 1.2) as the mean arrival at the registers:
+block's clock insertion delay, measured in sign-off run s05 (equal in s06 and in the
+release runs of 1.2 and 1.2.1) as the mean arrival at the registers:
 
 .. list-table:: Clock insertion delay, sign-off run s05
    :header-rows: 1

@@ -271,13 +271,14 @@ Results
 =======
 
 All twelve runs pass on the frozen RTL of commit 609040e in sign-off run
-s05 (commit 33d7b08), at the bench's 0.943 ns, on the RTL and, in gatesim, on the
-synthesized and the final netlist from four start states each. That includes
-the stalled re-decode, the outstanding-fetch check and the full staging case
-of ``stop`` (``redecode,redecode_stalled`` takes 0.26 s of simulation). The
-fault check of s05 caught all five planted faults, the four above in the
-bench and ``withdrawn_macro`` in the macro-set check. Coverage and mutants
-in s05 give the results below, the same as in s02 to s04.
+s06 (commit f77205c), at the grade's 0.833 ns, on the RTL and, in gatesim, on
+the synthesized and the final netlist from four start states each. That
+includes the stalled re-decode, the outstanding-fetch check and the full
+staging case of ``stop``. The fault check of s06 caught all five planted
+faults, the four above in the bench and ``withdrawn_macro`` in the macro-set
+check. Coverage and mutants in s06 give the results below, the same as in
+s02 to s05, where the bench ran at 0.943 ns. ``make bench-periods`` passes
+all twelve runs at each of 17 periods from 0.80 to 0.943 ns (run r13).
 
 .. list-table:: Bench figures, RTL of commit 609040e
    :header-rows: 1
@@ -402,7 +403,7 @@ stay twelve. The changes, each with its reason:
      - ``doc/interface.rst`` now gives the outcome there (a miss), so the
        bench checks it exactly. This only tightens a check.
 
-The sign-off mutant check and coverage passed on the RTL of commit 609040e (s05).
+The sign-off mutant check and coverage passed on the RTL of commit 609040e (s06, at 0.833 ns).
 
 .. list-table:: Mutants and coverage, RTL of commit 609040e
    :header-rows: 1

@@ -155,7 +155,13 @@ first column.
      - .
 
 Sign-off runs have records of their own: :doc:`signoff_s01`, :doc:`signoff_s02`,
-:doc:`signoff_s03`, :doc:`signoff_s04` and :doc:`signoff_s05`. s05 is the recorded
+:doc:`signoff_s03`, :doc:`signoff_s04`, :doc:`signoff_s05` and :doc:`signoff_s06`. s06 is the
+recorded sign-off of release 1.2.1 (commit f77205c), with the bench, gate simulation, coverage,
+mutants and power at the grade's 0.833 ns on the mended bench of run r13: ``SIGNOFF PASS pbd: 29
+passed``, on the layout of s05 bit for bit. The release run of 1.2.1 (commit e8b3120,
+:doc:`release_1.2.1`) rebuilt everything from a fresh clone, gave that layout again and ended
+``SIGNOFF PASS pbd: 30 passed`` with the lock, the record of s06, the goals and the faults
+compared. s05 is the recorded
 sign-off of the 1.20 GHz grade (commit 33d7b08): ``SIGNOFF PASS pbd: 29 passed``, setup
 +38.9 ps at SS at 0.833 ns, hold +10.2 ps at FF, 82,897 placed cells; a first start with the
 bench at 0.833 ns failed on one bench run (:doc:`signoff_s05`). The release run of 1.2
@@ -181,7 +187,8 @@ utilization at the floorplan gave, frozen since commit adeb861, is a core of 294
 inside a die of 301.32 x 200.88 um, 60,529 um2, both 3:2. A later RTL change needs a reason
 from a report, a review or a failing test.
 
-``runs/signoff.csv`` holds the figures that sign-off run s05 recorded; ``make signoff
-SIGNOFF_FLAGS=--record`` writes it. Those of s04, which the release run of 1.1 compared,
+``runs/signoff.csv`` holds the figures that sign-off run s06 recorded; ``make signoff
+SIGNOFF_FLAGS=--record`` writes it. Those of s05, which the release run of 1.2 compared, are in
+the file at commit 422596e. Those of s04, which the release run of 1.1 compared,
 are in the file at commit db1780d. The figures of s02, which s03 and the release
 run of 1.0 compared and found equal, are in the file at commit 1c1f0c1.

@@ -10,7 +10,7 @@ withdrawn 256x256 shape) and two `fakeram7_64x256` for the staging buffer. The G
 
 ![pbd floorplan](doc/images/pbd_floorplan.png)
 
-The floorplan of the final layout of release 1.2 (sign-off run s05), drawn from its DEF by
+The floorplan of the final layout of releases 1.2 and 1.2.1 (sign-off runs s05 and s06, one DEF), drawn from it by
 `make picture-floorplan` (a larger copy, `doc/images/pbd_floorplan_large.png`, by
 `make picture-floorplan-large`): the staging macros on the north edge, the four store pairs b0 to
 b3 on the south edge with the vertex pins between pairs 1 and 2, the pin edges by port group, and
@@ -18,16 +18,17 @@ the 25 reserved M7 bands as blue stripes. Routing is left out.
 
 ## Targets and results
 
-Measured on the final layout of commit 33d7b08 by the recorded sign-off run s05 (`make signoff`
-with `--record`) and the project's own checks that the same target runs after it. The release run
-of 1.2 (below) rebuilt everything from a fresh clone of commit 422596e and compared its figures
-with that record. Slack is the worst over both modes; setup is judged at SS 0.63 V 100 C and hold
+Measured on the final layout of commit f77205c by the recorded sign-off run s06 (`make signoff`
+with `--record`) and the project's own checks that the same target runs after it; the layout is
+bit for bit that of release 1.2 (s05). The release run of 1.2.1 (below) rebuilt everything from a
+fresh clone of commit e8b3120 and compared its figures with that record. The bench, gate
+simulation, coverage, mutants and power workload run at the grade's 0.833 ns. Slack is the worst over both modes; setup is judged at SS 0.63 V 100 C and hold
 at SS, TT and FF, with extracted parasitics, 5% OCV and the specification's uncertainties. The
 committed constraints are the 1.20 GHz grade's; a check at the specification's 0.943 ns has at
 least the grade's slack (`doc/integration.rst`, section Speed grade). Paths into the SRAM macros,
 and the macros' share of power and IR drop, rest on typical-only views and are estimates.
 
-| Target | Specification | Measured (s05) |
+| Target | Specification | Measured (s06) |
 |---|---|---|
 | Core clock `clk` | 1.06 GHz (0.943 ns) at SS; grade 1.20 GHz (0.833 ns) | setup slack +38.9 ps at 0.833 ns; worst path `vx_ready` to `u_store.u_queue.count[1]`, the vertex port's input class (run r12) |
 | Hold, every corner | slack at least 0 | +10.2 ps (worst, FF; +18.2 at TT, +30.9 at SS) |
@@ -40,9 +41,9 @@ and the macros' share of power and IR drop, rest on typical-only views and are e
 | M7 reservation | a third of the tracks | 25 bands, 1,575 of 4,708 tracks (33.5%), open in the abstract |
 | Static IR drop | 3% each rail, at the grade's power | 2.07% (worst rail) |
 | Vt mix | SLVT at most 25% of cells | 0.0% |
-| Fetch hit latency | at most 6 cycles | 5 cycles (bench, every run, at 0.943 ns; every run of `make bench-grade` at 0.833 ns) |
-| Decode rate | 1.0 vertex per cycle | 1.000 (bench workload, at 0.943 and at 0.833 ns) |
-| Fetch rate | 1.0 vertex per cycle | 1.000 (bench workload, at 0.943 and at 0.833 ns) |
+| Fetch hit latency | at most 6 cycles | 5 cycles (bench, every run, at 0.833 ns; every run at 17 periods from 0.80 to 0.943 ns, `make bench-periods`) |
+| Decode rate | 1.0 vertex per cycle | 1.000 (bench workload at 0.833 ns) |
+| Fetch rate | 1.0 vertex per cycle | 1.000 (bench workload at 0.833 ns) |
 | Withdrawn macro | none in any netlist | none (own check, and a planted fault that it catches) |
 | Size | about 50,000 cells (estimate), 100,000 ceiling | 72,770 after synthesis, 82,897 placed |
 | Scan-path hold buffers (since 1.1) | at most 1,600 feeding only scan inputs | 277 |
@@ -52,21 +53,31 @@ and the macros' share of power and IR drop, rest on typical-only views and are e
 | Coverage | 90% line and branch | 100% line, 99.2% branch |
 | Hand-off constraints | equal to sign-off | 54 of 54 slacks within 2 ps (largest 0.047 ps) |
 
-Other figures of s05: power 120.5 mW in the bench's workload at TT and 0.833 ns (macros 75.9 mW,
+Other figures of s06, equal to those of s05: power 120.5 mW in the bench's workload at TT and 0.833 ns (macros 75.9 mW,
 the rest 44.6 mW), leakage 1.374 mW at TT (standard cells 0.085 mW), clk insertion delay 268 ps
 at SS with 28.1 ps of skew (port skew 15.5 ps), 14,940 um2 of standard cells and 14,348 um2 of
 macros, 2,501 hold buffers, 74.8 mm of scan chain (Manhattan, `make scan-figures`), 789 mm of
-routed wire, mutants 96.7% (control 90%). `runs/signoff_s05.rst` sets each against 1.1.
+routed wire, mutants 96.7% (control 90%). `runs/signoff_s05.rst` sets each against 1.1, and
+`runs/signoff_s06.rst` gives s06's check lines.
 
 ## What is closed and what is open
 
-Signed off: sign-off run s05 ended `SIGNOFF PASS pbd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record` (the record was written, not compared), with
-the locked limits and testbench (lock), the goals and the five planted faults compared and passed,
-and every own check that `make signoff` runs after it passed. The release run of 1.2 is described
-below.
+Signed off: sign-off run s06 ended `SIGNOFF PASS pbd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record` (the record was written, not compared), with
+the locked limits (lock), the goals and the five planted faults compared and passed, and every
+own check that `make signoff` runs after it passed. The release run of 1.2.1 is described below.
 
 Closed:
 - The whole block at full size: every unit, `LANES` = 8, the ten macros, 36 scan chains.
+- The grade verified at its own clock (release 1.2.1): sign-off's bench, gate simulation,
+  coverage, mutants and power workload run at 0.833 ns, and every bench run passes at each core
+  period from 0.80 to 0.943 ns (`make bench-periods`, 204 of 204, in CI). The bench miss of 1.2
+  (`redecode,redecode_stalled` not reaching its own case at 0.82 to 0.84 ns) is closed by sign-off
+  run s06 and run r13: the case is now reached by construction, and `make bench-periods-1.2`
+  still fails on 1.2's bench, as it must. The register crossings are exercised over the whole
+  phase range at every period (run r13).
+- The claim window (review finding R22): `doc/interface.rst` gives the outcome of a fetch that
+  meets a later claim of its slot or address 33 edges or fewer before that block's decode-done (a
+  miss), and the bench checks it exactly, where 1.2's accepted either at two edges.
 - The 1.20 GHz speed grade (release 1.2): setup +38.9 ps at 0.833 ns at SS, with every other bar
   of 1.1 held. Run r12 timed 1.1's layout at 0.833 ns (-24.5 ps, 9 ends) and traced each class;
   synthesis built for the grade's period closed them all, with no change to the RTL, the
@@ -76,21 +87,15 @@ Closed:
   self-contained SDC for each mode and corner and a check of it against sign-off.
 - RTL freeze at commit 609040e, with the outline frozen since commit adeb861
   (core 294.84 x 196.56 um, die 301.32 x 200.88 um, 60,529 um2). See `runs/runs.rst`.
-- The cases of the plan's two reviews, R1 to R18, and the three findings on 1.1, R19 to R21, in
-  `doc/design_review.rst`, each with the run in which it last passed or was settled.
+- The cases of the plan's two reviews, R1 to R18, the three findings on 1.1, R19 to R21, and
+  the two on 1.2's bench, R22 and R23, in `doc/design_review.rst`, each with the run in which it
+  last passed or was settled.
 - The size against `LANES` (run r08): 66,005, 73,699 and 85,496 cells at 6, 8 and 10 lanes, with
   decode rates 0.727, 1.000 and 1.000. No legal value comes within 10% of the estimate.
 - Release 1.1's area recovery (runs r10 and r11), held in 1.2: 277 hold buffers on scan paths and
   82,897 placed cells, both under their targets.
 
 Open:
-- The locked bench's `redecode,redecode_stalled` run fails its own scenario check at the grade's
-  0.833 ns: the fetch that fills the output queue comes 32 edges before decode-done, where the case
-  needs 33. No scoreboard or protocol check fails, and the run passes at 0.80 and at 0.85 to
-  0.943 ns. Sign-off's bench, gate-level, coverage and mutant runs therefore use the
-  specification's 0.943 ns (`design.json`), and only the workload for power runs at 0.833 ns.
-  `make bench-grade` runs all twelve runs at 0.833 ns and fails on that one, a listed miss
-  (`doc/verification.rst`, section Speed grade). The bench is locked and is not mended here.
 - The grade's margin is the vertex port: `vx_ready` into the vertex queue keeps +38.9 ps, with its
   470 ps budget, its fan-out into the queue's load enable and count, hold buffers of up to 82 ps in
   series on 9 of its 45 ends within 60 ps, and 31 ps of derates on the port's clock reference. A
@@ -110,9 +115,43 @@ Open:
 - The SRAM macros have typical views only, so the slack on their paths, their power and their
   share of the IR drop are estimates.
 - The DRC deck judges windows drawn at random, not the whole die.
-- The bench sees a slot's claim only through decode-done, so at the two edges before its
-  window it accepts either a hit or a miss (`doc/verification.rst`).
+- Before the 33 edges ahead of a later block's decode-done, a fetch of the old block may hit or
+  miss, as the claim falls, and the bench accepts either (the interface leaves it free there).
+  `hclk` in the bench runs 0.2% slower than 2.5 ns on average, so that its edges drift against
+  `clk`; no run uses exactly 2.5 ns.
 - Flat timing of four copies with a chip has not been run.
+
+## Release 1.2.1
+
+Release 1.2.1 is commit e8b3120. It verifies the 1.20 GHz grade at its own clock, with the layout of
+1.2 unchanged (final DEF bit for bit that of s05, sha256 592c01c3...): no change to the RTL,
+constraints, floorplan or flow. What changed against 1.2:
+
+- `design.json` gives `clk` 0.833 ns, so sign-off's bench, gate simulation (three random starts and
+  all ones, on the synthesized and final netlists), coverage, mutants and power workload run at
+  the grade; the `[power]` override of 1.2 is gone.
+- The bench (no longer locked) reaches its stalled re-decode case by construction at every core
+  period, and its `hclk` starts at a drawn offset and drifts against `clk`, so the register
+  crossings meet every phase. Every check, run and bound of 1.2's bench stays; the change list,
+  each with its reason, is in `doc/verification.rst` (Changes to the bench against release 1.2).
+  Run r13 traced the cause first: with five fetches outstanding `tl_fet_ready` alternates, and
+  1.2's plan for the last fetch could land it two edges after the claim.
+- `doc/interface.rst` states the outcome of a fetch that meets a later claim 33 edges or fewer
+  before that block's decode-done (a miss), and the bench checks it exactly (R22).
+- `make bench-periods` runs all twelve runs at 17 periods from 0.80 to 0.943 ns and fails on any
+  failing run (204 of 204 pass); CI runs it. `make bench-periods-1.2` fails on 1.2's bench (8 of
+  204 runs, at 0.82 to 0.84, 0.88 and 0.92 to 0.94 ns), as it must.
+
+From a fresh clone of e8b3120 with an empty build folder, `make`, `make handoff` and
+`make signoff SIGNOFF_FLAGS=--release` ran in 58 minutes with 8 threads and ended
+`SIGNOFF PASS pbd: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, with the lock
+(the limits), the record of s06, the goals and the five planted faults compared and passed, and
+`design.json` giving `clk` 0.833 ns. Its final DEF is bit for bit that of s05 and s06 (sha256
+592c01c3...), and every recorded figure equal. Every own check passed, the hand-off constraint
+check matched all 54 sign-off slacks within 2 ps (largest 0.047 ps), and its bad input failed as
+it must. The commands, times and every check line are in `runs/release_1.2.1.rst`; s06's record
+is `runs/signoff_s06.rst`. Commits after e8b3120 change only the records and documents that name
+it.
 
 ## Release 1.2
 
@@ -125,7 +164,7 @@ r12 timed 1.1's layout at 0.833 ns first: it missed by 24.5 ps on 9 ends (the co
 path crossed the die, started at a long scan step or sat on the running-base loop. Synthesis built
 for 0.833 ns closed every class; no RTL, floorplan or flow setting changed. The bench keeps the
 specification's 0.943 ns, since the locked bench fails one run's own scenario check at 0.833 ns
-(Open, above); the workload for power runs at 0.833 ns. Against 1.1:
+(closed in release 1.2.1); the workload for power runs at 0.833 ns. Against 1.1:
 
 | Figure | 1.1 (s04, release run), 0.943 ns | 1.2 (s05, release run), 0.833 ns |
 |---|---|---|
@@ -155,8 +194,10 @@ From a fresh clone of 422596e with an empty build folder, `make`, `make handoff`
 passed. Its final DEF is bit for bit that of s05 (sha256 592c01c3...), and every recorded figure
 equal. Every own check passed, the hand-off constraint check matched all 54 sign-off slacks within
 2 ps (largest 0.047 ps), and its bad input failed as it must. The commands, times and every check
-line are in `runs/release_1.2.rst`. Commits after 422596e change only the records and documents
-that name it.
+line are in `runs/release_1.2.rst`. Release 1.2 still builds from its own commit: a fresh clone
+of 422596e rebuilt by `make THREADS=4` during the work on 1.2.1 gave the final DEF of s05 bit for
+bit (sha256 592c01c3...). Its bench runs at 0.943 ns, and its sign-off compares with the record
+of its own commit.
 
 ## Release 1.1
 
@@ -219,7 +260,9 @@ result from committed files into `build/` (best made a link to a folder under `/
 | `make picture-floorplan picture-floorplan-large` | the README's floorplan pictures under `doc/images` |
 | `make timing-excerpt cell-breakdown store-read-wires` | the worst paths of a sign-off run split into cell and wire, the placed cells by origin, the store read wires |
 | `make grade-cause SIGNOFF_DIR=...` | every setup end of a sign-off run within `GRADE_MARGIN` ps at SS, taken apart and grouped (run r12) |
-| `make bench-grade` | every bench run at the grade's 0.833 ns (`BENCH_PERIOD`) in the simulator; fails on one run, a listed miss |
+| `make bench-periods` | every bench run at each core period from 0.80 to 0.943 ns (`BENCH_PERIODS`), built as sign-off builds it; fails on any failing run |
+| `make bench-periods-1.2 bench-trace` | release 1.2's bench over the same periods, which must fail; both benches with the trace monitor, the phases of the crossings and 60 seeds of the stalled re-decode (run r13) |
+| `make bench-grade` | every bench run at the grade's 0.833 ns (`BENCH_PERIOD`) in the four-state simulator |
 | `make scan-figures hold-cause` | hold buffers by what they feed and the chain lengths of the final layout; every hold path of a sign-off run at FF (run r10) |
 | `make synth-lanes bench-lanes` | synthesis and the workload run at `LANES` 6 and 10 (run r08) |
 | `make handoff` | GDS, LEF abstract, Liberty by corner, netlist, SPEF, and SDC by mode and corner under `build/pbd/final` |
@@ -230,7 +273,9 @@ result from committed files into `build/` (best made a link to a folder under `/
 | `make signoff` | the whole sign-off of the final layout |
 
 The test command, which continuous integration runs, is `bash .ci/run`. It runs the sign-off
-function checks (lock, design, bench, mutants and coverage), the flow through placement, the equivalence
+function checks (lock, design, bench, mutants and coverage) at `design.json`'s 0.833 ns, every bench
+run at each core period from 0.80 to 0.943 ns (`make bench-periods`, which includes 0.833 and
+0.943 ns), the flow through placement, the equivalence
 of the placed netlist, the early sign-off checks on the placed DEF, and the floorplan and scan-chain
 check (which builds the final layout), and ends with a line `N passed, N failed`.
 
@@ -239,7 +284,8 @@ check (which builds the final layout), and ends with a line `N passed, N failed`
 The project needs the machine's `signoff` command, which is its sign-off: only `SIGNOFF PASS`
 is signed off. Synthesis, place and route, simulation and equivalence run on the tools named in
 `tools/README.rst`, which also holds every command line that names them. Verilator builds the
-bench for sign-off, OpenROAD draws the routed layout picture, and the klayout Python module draws the floorplan pictures.
+bench for sign-off and for `make bench-periods`, OpenROAD draws the routed layout picture, and the
+klayout Python module draws the floorplan pictures.
 
 ## Documents
 
@@ -251,4 +297,4 @@ bench for sign-off, OpenROAD draws the routed layout picture, and the klayout Py
 | `doc/verification.rst` | the reference model, the bench runs, the own checks and the mutant results |
 | `runs/runs.rst` | the table of runs and a record of each run that decided something |
 | `doc/rebank.rst`, `doc/integration.rst` | the rebank note and the integration notes |
-| `runs/signoff.csv` | the figures of the last recorded sign-off run (s05), written by `make signoff SIGNOFF_FLAGS=--record` |
+| `runs/signoff.csv` | the figures of the last recorded sign-off run (s06), written by `make signoff SIGNOFF_FLAGS=--record` |
