@@ -535,3 +535,36 @@ bench-grade: design.json $(RTL_FILES) $(SRAM_MODELS) $(BENCH_FILES)
 	  fi; \
 	done < $(BENCH_GRADE_DIR)/runs.txt; \
 	echo "bench at $(BENCH_PERIOD) ns: $$number runs"; exit $$status
+
+.PHONY: power-cause power-cause-bad
+
+# Run r14: sign-off's workload power taken apart by unit, macro and register, with the share of
+# cycles in which each macro is enabled and each wide register takes a new value, the latter from
+# the workload run of the bench in the two-state simulator with a value-change dump
+POWER_CAUSE_DIR := $(BUILD)/power_cause
+POWER_CAUSE_SIGNOFF ?= $(SIGNOFF_DIR)
+POWER_CAUSE_NETLIST ?= $(FINAL).v
+POWER_CAUSE_BENCH := $(RTL_FILES) $(SRAM_MODELS) tests/xreset/ICGx1_ASAP7_75t_R.sv $(BENCH_FILES) \
+  tests/power_cause/pbd_power_dump.sv
+clock_period = $(shell python3 -c 'import json; print(*[c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "$(1)"])')
+
+power-cause: $(KIT_STAMP)
+	rm -rf $(POWER_CAUSE_DIR)
+	mkdir -p $(POWER_CAUSE_DIR)
+	verilator --binary --timing --trace -Wno-fatal -j $(THREADS) --top pbd_tb -Mdir $(POWER_CAUSE_DIR)/obj \
+	  $(POWER_CAUSE_BENCH) > $(POWER_CAUSE_DIR)/build.log 2>&1 || { tail -n 20 $(POWER_CAUSE_DIR)/build.log; exit 1; }
+	$(POWER_CAUSE_DIR)/obj/Vpbd_tb +test=workload +period_ns=$(call clock_period,clk) \
+	  +vcd=$(POWER_CAUSE_DIR)/workload.vcd < /dev/null > $(POWER_CAUSE_DIR)/workload.log 2>&1
+	test "$$(grep '^BENCH ' $(POWER_CAUSE_DIR)/workload.log | tail -n 1)" = "BENCH PASS"
+	python3 scripts/power_cause.py --signoff $(POWER_CAUSE_SIGNOFF) --netlist $(POWER_CAUSE_NETLIST) \
+	  --vcd $(POWER_CAUSE_DIR)/workload.vcd --flop-liberty $(KIT_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib \
+	  --out $(POWER_CAUSE_DIR)
+	rm -f $(POWER_CAUSE_DIR)/workload.vcd
+
+# a sign-off report without the clock's share of the power has to stop the breakdown
+power-cause-bad:
+	mkdir -p $(CHECKS_DIR)
+	! python3 scripts/power_cause.py --signoff tests/cases/power_cause_bad --netlist $(FINAL).v \
+	  --vcd /dev/null --flop-liberty /dev/null --out $(CHECKS_DIR)/power_cause_bad > $(CHECKS_DIR)/power_cause_bad.txt 2>&1
+	cat $(CHECKS_DIR)/power_cause_bad.txt
+	grep -q "has no figure clock_power_mw" $(CHECKS_DIR)/power_cause_bad.txt
