@@ -395,3 +395,61 @@ flow.
      - ``make bench-periods``: 204 of 204 runs at 17 periods; 1,020 of 1,020
        runs of ``redecode_stalled`` alone with seeds 1 to 60 (run r13).
        ``make bench-periods-1.2`` fails on 1.2's bench, as it must.
+
+Findings on release 1.2.1, settled in release 1.3
+=================================================
+
+Release 1.2.1 drew 120.5 mW in the workload against the target of 100 mW.
+Run r14 found the cause before any change, and release 1.3 changes the RTL
+for it in one step. Each row gives the reason from r14.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R24
+     - No macro clock was gated. Each macro's clock pin costs 1.345 pJ at
+       every edge, 3.229 mW a macro and 32.3 mW for the ten, although the
+       store's banks are enabled in 25 to 60% of the workload's cycles and
+       each staging macro in 51%.
+     - Serious
+     - Each wrapper gates its macro's clock with ``ce_in`` through
+       ``pbd_clock_gate``, opened by ``scan_en``. A macro holds ``rd_out``
+       while not enabled, so no port sees a change. The clock-tree step
+       sizes each of these gates to ``ICGx4`` at the macro's clock pin and
+       hangs it where the macro's own buffer was, so that the macro is
+       still clocked one buffer ahead of the registers around it. r14
+       prices the ten gates at 20.2 mW.
+     - Every bench run, gatesim, rtl and equiv in s07; sign-off's power
+       check in s07.
+   * - R25
+     - 11,194 flops sat on the free clock and drew 20.7 mW, among them wide
+       registers that load in a few percent of the cycles (tag addresses
+       0.023, read-ahead line 0.024) or only with a valid beat (queue
+       entries, bank output registers, the unpacker's chunks and lanes, the
+       prediction's tags and first stages).
+     - Moderate
+     - 30 more gates, each on a register whose enable is a register or one
+       gate from one (``doc/spec.rst``, Clock gates). Registers read only
+       with a valid beat now load only with one, which changes no port.
+       Registers whose enable would come from a port with a budget, from
+       ``vx_ready`` or from the running-base loop, and the crossings' held
+       data, stay on the free clock. r14 prices the 30 gates at 3.9 mW.
+     - Every bench run, gatesim, rtl and equiv in s07; the hit latency of
+       5 cycles in ``make check-latency``.
+   * - R26
+     - A register gated by its beat's valid holds its old value in idle
+       cycles. The prediction's plane totals feed the running bases, which
+       add them at every edge; gated, an idle cycle would add the last
+       beat's totals again.
+     - Serious
+     - The plane totals stay on the free clock, where an invalid beat's
+       totals are zero, and the bases are not gated. The lane sums, which
+       only reach the lane values of a valid beat, are gated.
+     - Every bench run in s07, whose decoded values the scoreboard
+       compares with the reference model.

@@ -497,6 +497,14 @@ uses ``rd_out`` only in the cycle after a read and does not read and write
 one word in the same cycle. The project supplies simulation models
 of both shapes with this behaviour.
 
+Each wrapper gates its macro's clock with ``ce_in``, so a macro sees a clock
+edge only in a cycle in which it is enabled. Its ``ce_in`` pin stays
+connected. Since a macro holds ``rd_out`` while ``ce_in`` is low, an edge
+that the gate removes would have changed nothing, and the block behaves at
+its ports exactly as with a free macro clock. The macro Liberty charges
+1.345 pJ of clock-pin energy at every edge, enabled or not, which was 32 mW
+of the workload's power before the gates (run r14).
+
 The macro Liberty is typical only and the same at all corners. It gives a
 clock-to-output time of 218 ps on ``rd_out`` and a setup and hold time of
 50 ps on all inputs, so timing that rests on these figures is an estimate.
@@ -547,8 +555,59 @@ already pending.
 
 Clock gates are ``pbd_clock_gate`` instances (``ICGx1``) with their test
 enable on ``scan_en``. They gate wide registers that load in parts or
-seldom, such as each 32-bit word of the transpose buffers, the descriptor
-entries and the block fields in the unpacker.
+seldom, and registers that are read only with a valid beat, which then load
+only with one. No gate adds a cycle or changes what is seen at the ports.
+
+.. list-table:: Clock gates
+   :header-rows: 1
+   :widths: 36 34 30
+
+   * - Registers
+     - Enable
+     - Gates
+   * - Each SRAM macro (``pbd_store_ram``, ``pbd_stage_ram``)
+     - The macro's ``ce_in``
+     - 10
+   * - Each 32-bit word of the transpose buffers, and the transpose output
+       register
+     - The word is written, the output register loads
+     - 257
+   * - Each descriptor entry's command, header and parsed fields
+     - The entry's part is loaded
+     - 24
+   * - Header parser stage, staging write buffer, and the beat planner's
+       table, staged beat and planned beat
+     - The register loads
+     - 5
+   * - Unpacker block fields
+     - First beat of a block
+     - 1
+   * - Unpacker window lines: low half, high half, next and read-ahead
+     - The line is loaded (window start, pop or fill)
+     - 4
+   * - Unpacker selected chunks and lane residuals
+     - The beat in the stage before is valid
+     - 2
+   * - Prediction tags of stages 1 to 7, lane residuals of stage 1, lane
+       sums of stage 3 and lane values of stage 4
+     - The beat entering the stage is valid
+     - 9
+   * - Store tag addresses
+     - A claim
+     - 1
+   * - Store accept and write data registers
+     - A vertex enters the register
+     - 2
+   * - Store bank output registers, one per side
+     - A hit in that side's banks
+     - 2
+   * - Vertex queue entries
+     - The entry is written
+     - 5
+
+The prediction's plane totals stay on the free clock, because the running
+bases add them at every edge and an invalid beat's totals are zero. Run r14
+gives what each gate saves in the workload.
 
 Resets
 ======
@@ -870,7 +929,8 @@ Vt mix
 ======
 
 Synthesis and placement map the logic to LVT cells, and the clock gates are
-the RVT ``ICGx1``. SLVT cells are used only by the timing repair after the
+the RVT ``ICGx1``. A macro's gate is sized to ``ICGx4`` by the clock-tree
+step, which places it at the macro's clock pin. SLVT cells are used only by the timing repair after the
 clock tree, and they are at most 25% of the standard cells, counted without
 tap, fill and end cells. LVT is unrestricted.
 

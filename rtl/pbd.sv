@@ -163,6 +163,7 @@ module pbd #(
   pbd_store u_store (
     .clk           (clk),
     .reset         (reset),
+    .scan_en       (scan_en),
     .ports_open    (ports_enable),
     .flush         (flush),
     .tl_fet_valid  (tl_fet_valid),

@@ -46,6 +46,7 @@ module pbd_decode_back #(
   ) u_predict (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .lane_valid(lane_valid),
     .lane_en(lane_en),
     .lane_plane(lane_plane),

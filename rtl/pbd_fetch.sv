@@ -15,6 +15,7 @@ module pbd_fetch #(
   output logic [1:0]  read_bank,
   output logic [7:0]  read_word,
   output logic [1:0]  macro_bank,
+  output logic        macro_hit,
   output logic        select_valid,
   output logic        select_miss,
   output logic [1:0]  select_bank,
@@ -80,6 +81,8 @@ module pbd_fetch #(
   assign fetch_miss = lookup_valid & ~lookup_hit;
 
   // macro read and bank register stages
+  assign macro_hit = macro_valid & ~macro_miss;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       macro_valid <= 1'b0;

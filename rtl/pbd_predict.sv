@@ -3,6 +3,7 @@ module pbd_predict #(
 ) (
   input  logic                   clk,
   input  logic                   reset,
+  input  logic                   scan_en,
   // lane stream
   input  logic                   lane_valid,
   input  logic [LANES-1:0]       lane_en,
@@ -69,16 +70,53 @@ module pbd_predict #(
   end
 
   always_ff @(posedge clk) begin
-    en_q <= {en_q[STAGES-1:1], lane_en};
-    plane_q <= {plane_q[STAGES-1:1], lane_plane};
-    row_q <= {row_q[STAGES-1:1], lane_row};
-    group_q <= {group_q[STAGES-1:1], beat_group};
-    group_end_q <= {group_end_q[STAGES-1:1], beat_group_end};
-    active_q <= {active_q[STAGES-1:1], block_active};
-    slot_q <= {slot_q[STAGES-1:1], block_slot};
-    addr_q <= {addr_q[STAGES-1:1], block_addr};
     start_q <= {start_q[1], lane_valid && beat_block_start};
-    exponent_q <= {exponent_q[3:1], lane_exponent};
+  end
+
+  // Each stage's tags load only with a valid beat, since nothing reads them otherwise.
+  logic [STAGES:1] stage_enable;
+  logic [STAGES:1] stage_clock;
+
+  assign stage_enable = {valid_q[STAGES-1:1], lane_valid};
+
+  for (genvar stage = 1; stage <= STAGES; stage++) begin : g_stage
+    pbd_clock_gate u_stage_gate (
+      .clk         (clk),
+      .enable      (stage_enable[stage]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clock[stage])
+    );
+
+    if (stage == 1) begin : g_first
+      always_ff @(posedge stage_clock[stage]) begin
+        en_q[1] <= lane_en;
+        plane_q[1] <= lane_plane;
+        row_q[1] <= lane_row;
+        group_q[1] <= beat_group;
+        group_end_q[1] <= beat_group_end;
+        active_q[1] <= block_active;
+        slot_q[1] <= block_slot;
+        addr_q[1] <= block_addr;
+        exponent_q[1] <= lane_exponent;
+      end
+    end else begin : g_next
+      always_ff @(posedge stage_clock[stage]) begin
+        en_q[stage] <= en_q[stage - 1];
+        plane_q[stage] <= plane_q[stage - 1];
+        row_q[stage] <= row_q[stage - 1];
+        group_q[stage] <= group_q[stage - 1];
+        group_end_q[stage] <= group_end_q[stage - 1];
+        active_q[stage] <= active_q[stage - 1];
+        slot_q[stage] <= slot_q[stage - 1];
+        addr_q[stage] <= addr_q[stage - 1];
+      end
+
+      if (stage <= 4) begin : g_exponent
+        always_ff @(posedge stage_clock[stage]) begin
+          exponent_q[stage] <= exponent_q[stage - 1];
+        end
+      end
+    end
   end
 
   // prefix sums of the beat, stages 1 to 3
@@ -89,7 +127,9 @@ module pbd_predict #(
     .LANES(LANES)
   ) u_prefix_sum (
     .clk(clk),
+    .scan_en(scan_en),
     .lane_valid(lane_valid),
+    .sum_valid(valid_q[2]),
     .lane_en(lane_en),
     .lane_plane(lane_plane),
     .lane_residual(lane_residual),
@@ -170,7 +210,7 @@ module pbd_predict #(
   // The sign is held twice, so that the 32 magnitude selects of a lane have a register of their own.
   logic [LANES-1:0] negative_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clock[4]) begin
     value_q <= value;
     for (int lane = 0; lane < LANES; lane++) begin
       negative_q[lane] <= value[lane][31];

@@ -2,7 +2,10 @@ module pbd_prefix_sum #(
   parameter int LANES = 8
 ) (
   input  logic                   clk,
+  input  logic                   scan_en,
   input  logic                   lane_valid,
+  // the beat in the stage 2 registers is valid
+  input  logic                   sum_valid,
   input  logic [LANES-1:0]       lane_en,
   input  logic [LANES-1:0][2:0]  lane_plane,
   input  logic [LANES-1:0][31:0] lane_residual,
@@ -39,8 +42,21 @@ module pbd_prefix_sum #(
   logic [LANES-1:0][31:0] residual_q;
   logic [2:1][LANES-1:0]  last_q;
 
-  always_ff @(posedge clk) begin
+  logic residual_clock;
+  logic sum_clock;
+
+  pbd_clock_gate u_residual_gate (
+    .clk         (clk),
+    .enable      (lane_valid),
+    .test_enable (scan_en),
+    .gated_clk   (residual_clock)
+  );
+
+  always_ff @(posedge residual_clock) begin
     residual_q <= lane_residual;
+  end
+
+  always_ff @(posedge clk) begin
     last_q <= {last_q[1], last};
   end
 
@@ -113,9 +129,20 @@ module pbd_prefix_sum #(
     end
   end
 
-  // stage 3 register
-  always_ff @(posedge clk) begin
+  // Stage 3 registers. The lane sums load only with a valid beat. The plane totals load at every edge,
+  // since the running bases add them at every edge and an invalid beat's totals are zero.
+  pbd_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (sum_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clock)
+  );
+
+  always_ff @(posedge sum_clock) begin
     lane_sum <= prefix;
+  end
+
+  always_ff @(posedge clk) begin
     plane_total <= total;
   end
 

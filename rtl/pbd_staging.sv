@@ -63,6 +63,7 @@ module pbd_staging (
 
   pbd_stage_ram u_stage_even (
     .clk     (clk),
+    .scan_en (scan_en),
     .ce_in   (even_ce),
     .we_in   (even_we),
     .addr_in (even_addr),
@@ -72,6 +73,7 @@ module pbd_staging (
 
   pbd_stage_ram u_stage_odd (
     .clk     (clk),
+    .scan_en (scan_en),
     .ce_in   (odd_ce),
     .we_in   (odd_we),
     .addr_in (odd_addr),

@@ -1,6 +1,7 @@
 module pbd_store (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic         ports_open,
   input  logic         flush,
   input  logic         tl_fet_valid,
@@ -48,6 +49,10 @@ module pbd_store (
   logic [1:0]           read_bank;
   logic [7:0]           read_word;
   logic [1:0]           macro_bank;
+  logic                 macro_hit;
+  logic [1:0]           pair_clock;
+  logic                 accept_clock;
+  logic                 write_clock;
   logic                 select_valid;
   logic                 select_miss;
   logic [1:0]           select_bank;
@@ -78,6 +83,7 @@ module pbd_store (
     .read_bank     (read_bank),
     .read_word     (read_word),
     .macro_bank    (macro_bank),
+    .macro_hit     (macro_hit),
     .select_valid  (select_valid),
     .select_miss   (select_miss),
     .select_bank   (select_bank),
@@ -90,6 +96,7 @@ module pbd_store (
   pbd_tag_array u_tags (
     .clk           (clk),
     .reset         (reset),
+    .scan_en       (scan_en),
     .flush         (flush),
     .claim         (claim),
     .claim_slot    (wr_slot),
@@ -124,15 +131,36 @@ module pbd_store (
     end
   end
 
+  // The data words load only with a vertex, since a register of the pair is read only while valid.
+  pbd_clock_gate u_accept_gate (
+    .clk         (clk),
+    .enable      (wr_ready & wr_valid),
+    .test_enable (scan_en),
+    .gated_clk   (accept_clock)
+  );
+
+  pbd_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_free & accept_valid),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock)
+  );
+
+  always_ff @(posedge accept_clock) begin
+    accept_data <= wr_data;
+  end
+
+  always_ff @(posedge write_clock) begin
+    write_data <= accept_data;
+  end
+
   always_ff @(posedge clk) begin
     if (wr_ready) begin
-      accept_data <= wr_data;
       accept_slot <= wr_slot;
       accept_vertex <= wr_vertex;
       accept_last <= wr_last;
     end
     if (write_free) begin
-      write_data <= accept_data;
       write_slot <= accept_slot;
       write_vertex <= accept_vertex;
       write_last <= accept_last;
@@ -167,6 +195,7 @@ module pbd_store (
 
   pbd_store_ram u_store_b0_lo (
     .clk     (clk),
+    .scan_en (scan_en),
     .ce_in   (bank_enable[0]),
     .we_in   (bank_write[0]),
     .addr_in (bank_address[0]),
@@ -176,6 +205,7 @@ module pbd_store (
 
   pbd_store_ram u_store_b0_hi (
     .clk     (clk),
+    .scan_en (scan_en),
     .ce_in   (bank_enable[0]),
     .we_in   (bank_write[0]),
     .addr_in (bank_address[0]),
@@ -185,6 +215,7 @@ module pbd_store (
 
   pbd_store_ram u_store_b1_lo (
     .clk     (clk),
+    .scan_en (scan_en),
     .ce_in   (bank_enable[1]),
     .we_in   (bank_write[1]),
     .addr_in (bank_address[1]),
@@ -194,6 +225,7 @@ module pbd_store (
 
   pbd_store_ram u_store_b1_hi (
     .clk     (clk),
+    .scan_en (scan_en),
     .ce_in   (bank_enable[1]),
     .we_in   (bank_write[1]),
     .addr_in (bank_address[1]),
@@ -203,6 +235,7 @@ module pbd_store (
 
   pbd_store_ram u_store_b2_lo (
     .clk     (clk),
+    .scan_en (scan_en),
     .ce_in   (bank_enable[2]),
     .we_in   (bank_write[2]),
     .addr_in (bank_address[2]),
@@ -212,6 +245,7 @@ module pbd_store (
 
   pbd_store_ram u_store_b2_hi (
     .clk     (clk),
+    .scan_en (scan_en),
     .ce_in   (bank_enable[2]),
     .we_in   (bank_write[2]),
     .addr_in (bank_address[2]),
@@ -221,6 +255,7 @@ module pbd_store (
 
   pbd_store_ram u_store_b3_lo (
     .clk     (clk),
+    .scan_en (scan_en),
     .ce_in   (bank_enable[3]),
     .we_in   (bank_write[3]),
     .addr_in (bank_address[3]),
@@ -230,6 +265,7 @@ module pbd_store (
 
   pbd_store_ram u_store_b3_hi (
     .clk     (clk),
+    .scan_en (scan_en),
     .ce_in   (bank_enable[3]),
     .we_in   (bank_write[3]),
     .addr_in (bank_address[3]),
@@ -242,9 +278,18 @@ module pbd_store (
   // register banks 0 and 1, the east register banks 2 and 3, so that one 256-bit bus, not two,
   // has to cross each inner pair's macros on its way to the queue.
   // macro_bank is the bank read in this cycle.
-  always_ff @(posedge clk) begin
-    pair_data[0] <= macro_bank[0] ? bank_read_data[1] : bank_read_data[0];
-    pair_data[1] <= macro_bank[0] ? bank_read_data[3] : bank_read_data[2];
+  // A side register loads only on a hit in its banks, since a miss or an idle stage never selects it.
+  for (genvar side = 0; side < 2; side++) begin : g_pair
+    pbd_clock_gate u_pair_gate (
+      .clk         (clk),
+      .enable      (macro_hit & (macro_bank[1] == 1'(side))),
+      .test_enable (scan_en),
+      .gated_clk   (pair_clock[side])
+    );
+
+    always_ff @(posedge pair_clock[side]) begin
+      pair_data[side] <= macro_bank[0] ? bank_read_data[2 * side + 1] : bank_read_data[2 * side];
+    end
   end
 
   // side select; a miss selects no bank and so returns zero data
@@ -255,6 +300,7 @@ module pbd_store (
   ) u_queue (
     .clk      (clk),
     .reset    (reset),
+    .scan_en  (scan_en),
     .in_valid (select_valid),
     .in_miss  (select_miss),
     .in_data  (select_data),

@@ -1,6 +1,7 @@
 module pbd_tag_array (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
   input  logic        flush,
   input  logic        claim,
   input  logic [4:0]  claim_slot,
@@ -18,6 +19,7 @@ module pbd_tag_array (
   logic [31:0]       claim_match;
   logic [31:0]       lookup_match;
   logic [4:0]        match_slot;
+  logic              claim_clock;
 
   // compares
   always_comb begin
@@ -62,9 +64,16 @@ module pbd_tag_array (
     end
   end
 
-  always_ff @(posedge clk) begin
+  pbd_clock_gate u_claim_gate (
+    .clk         (clk),
+    .enable      (claim),
+    .test_enable (scan_en),
+    .gated_clk   (claim_clock)
+  );
+
+  always_ff @(posedge claim_clock) begin
     for (int i = 0; i < 32; i++) begin
-      if (claim && claim_slot == 5'(i)) begin
+      if (claim_slot == 5'(i)) begin
         tag_addr[i] <= claim_addr;
       end
     end

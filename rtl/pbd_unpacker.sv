@@ -131,6 +131,11 @@ module pbd_unpacker #(
   logic [LANES-1:0][31:0]      residual;
 
   logic                        block_clock;
+  logic [1:0]                  low_clock;
+  logic                        next_clock;
+  logic                        ahead_clock;
+  logic                        chunk_clock;
+  logic                        residual_clock;
 
   pbd_beat_planner #(
     .LANES (LANES)
@@ -257,23 +262,48 @@ module pbd_unpacker #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (window_pop) begin
-      low_line[127:0] <= next_line[127:0];
-    end
-    if (window_start) begin
-      low_line[255:128] <= entry_line[issued_entry];
-    end else if (window_pop) begin
-      low_line[255:128] <= next_line[255:128];
-    end
-    if (fill_next) begin
-      next_line <= read_data;
-    end else if (window_pop) begin
-      next_line <= ahead_line;
-    end
-    if (fill_ahead) begin
-      ahead_line <= read_data;
-    end
+  pbd_clock_gate u_low_gate (
+    .clk         (clk),
+    .enable      (window_pop),
+    .test_enable (scan_en),
+    .gated_clk   (low_clock[0])
+  );
+
+  pbd_clock_gate u_high_gate (
+    .clk         (clk),
+    .enable      (window_start | window_pop),
+    .test_enable (scan_en),
+    .gated_clk   (low_clock[1])
+  );
+
+  pbd_clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (fill_next | window_pop),
+    .test_enable (scan_en),
+    .gated_clk   (next_clock)
+  );
+
+  pbd_clock_gate u_ahead_gate (
+    .clk         (clk),
+    .enable      (fill_ahead),
+    .test_enable (scan_en),
+    .gated_clk   (ahead_clock)
+  );
+
+  always_ff @(posedge low_clock[0]) begin
+    low_line[127:0] <= next_line[127:0];
+  end
+
+  always_ff @(posedge low_clock[1]) begin
+    low_line[255:128] <= window_start ? entry_line[issued_entry] : next_line[255:128];
+  end
+
+  always_ff @(posedge next_clock) begin
+    next_line <= fill_next ? read_data : ahead_line;
+  end
+
+  always_ff @(posedge ahead_clock) begin
+    ahead_line <= read_data;
   end
 
   // coarse select of two words per lane (no field starts above word 14)
@@ -292,6 +322,17 @@ module pbd_unpacker #(
     selected_sign_position <= located_sign_position;
     selected_lane_plane <= located_lane_plane;
     selected_lane_vertex <= located_lane_vertex;
+  end
+
+  // The chunks and the residuals are read only with a valid beat, so they load only with one.
+  pbd_clock_gate u_chunk_gate (
+    .clk         (clk),
+    .enable      (located_valid),
+    .test_enable (scan_en),
+    .gated_clk   (chunk_clock)
+  );
+
+  always_ff @(posedge chunk_clock) begin
     for (int i = 0; i < LANES; i++) begin
       selected_chunk[i] <= {window_word[located_word[i] + 4'd1], window_word[located_word[i]]};
     end
@@ -320,6 +361,16 @@ module pbd_unpacker #(
     beat_group <= selected_group;
     lane_plane <= selected_lane_plane;
     lane_vertex <= selected_lane_vertex;
+  end
+
+  pbd_clock_gate u_residual_gate (
+    .clk         (clk),
+    .enable      (selected_valid),
+    .test_enable (scan_en),
+    .gated_clk   (residual_clock)
+  );
+
+  always_ff @(posedge residual_clock) begin
     lane_residual <= residual;
   end
 

@@ -3,6 +3,7 @@ module pbd_vertex_queue #(
 ) (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic         in_valid,
   input  logic         in_miss,
   input  logic [255:0] in_data,
@@ -25,6 +26,7 @@ module pbd_vertex_queue #(
   logic                      stored;
   logic                      output_free;
   logic                      load;
+  logic [ENTRIES-1:0]        entry_clock;
 
   assign stored = count != '0;
   assign output_free = ~vx_valid | vx_ready;
@@ -35,9 +37,21 @@ module pbd_vertex_queue #(
   // Every arriving vertex is written at the tail, so the write side never depends on
   // vx_ready. One that goes straight to the output register is dropped again at once by
   // advancing the read pointer with it.
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    pbd_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (in_valid & (int'(write_pointer) == i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock[i])
+    );
+
+    always_ff @(posedge entry_clock[i]) begin
+      entry_data[i] <= in_data;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      entry_data[write_pointer] <= in_data;
       entry_miss[write_pointer] <= in_miss;
     end
   end
