@@ -13,13 +13,25 @@ estimate_parasitics -placement
 report_corners placed
 
 # take the macros off the clock
+# A macro behind its own clock gate comes off with the gate, which is placed at the macro's clock pin
+# and sized to drive it alone.
 set block [ord::get_db_block]
+set dbu [$block getDefUnits]
 set macro_clocks {}
+set macro_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
     if {![get_property $pin is_clock]} continue
     set iterm [$inst findITerm [get_property [get_property $pin liberty_port] name]]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set gate [$driver getInst]
+      lassign [$iterm getAvgXY] found x y
+      $gate swapMaster $macro_gate_master
+      $gate setLocation $x $y
+      set iterm [$gate findITerm CLK]
+    }
     lappend macro_clocks [list $iterm [$iterm getNet]]
     $iterm disconnect
   }
@@ -63,7 +75,6 @@ foreach pair $macro_clocks {
   dict set leaves [$root getName] $found_leaves
 }
 
-set dbu [$block getDefUnits]
 foreach pair $macro_clocks {
   lassign $pair iterm root
   set macro [$iterm getInst]
@@ -90,6 +101,13 @@ foreach pair $macro_clocks {
   set parent_buffer [$parent_driver getInst]
   foreach input [$parent_buffer getITerms] {
     if {[$input isInputSignal]} { $iterm connect [$input getNet] }
+  }
+
+  # a macro's clock gate takes the place of its buffer
+  if {[string match ICG* [[$macro getMaster] getName]]} {
+    puts [format "%s clock beside %s, %.1f um away, driven as its parent %s" [$macro getName] [$leaf_buffer getName] \
+      [expr {$nearest / double($dbu)}] [$parent_buffer getName]]
+    continue
   }
   set pin [$macro getName]/[[$iterm getMTerm] getName]
   insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins [list $pin] \
