@@ -434,12 +434,12 @@ for it in one step. Each row gives the reason from r14.
        entries, bank output registers, the unpacker's chunks and lanes, the
        prediction's tags and first stages).
      - Moderate
-     - 30 more gates, each on a register whose enable is a register or one
+     - 25 more gates, each on a register whose enable is a register or one
        gate from one (``doc/spec.rst``, Clock gates). Registers read only
        with a valid beat now load only with one, which changes no port.
        Registers whose enable would come from a port with a budget, from
        ``vx_ready`` or from the running-base loop, and the crossings' held
-       data, stay on the free clock. r14 prices the 30 gates at 3.9 mW.
+       data, stay on the free clock. r14 prices the 25 gates at 3.9 mW.
      - Every bench run, gatesim, rtl and equiv in s07; the hit latency of
        5 cycles in ``make check-latency``.
    * - R26
