@@ -1,9 +1,13 @@
 include = "signoff/pbd.limits.toml"
 design = "design.json"
 
+# -D stage=route judges the routed DEF before the ECO round, for the power check while closing
+[vars]
+stage = "final"
+
 [files]
 synth = "build/pbd/synth/pbd.v"
-def = "build/pbd/final/pbd.def"
+def = "build/pbd/$stage/pbd.def"
 gds = "build/pbd/final/pbd.gds"
 
 [[mode]]
@@ -85,3 +89,8 @@ fails = "bench:run/test=stop"
 [[fault]]
 patch = "tests/faults/ports_open.patch"
 fails = "bench:run/test=core_reset"
+
+# the workload's power at TT and 0.833 ns, met in release 1.3 (runs r14 and s07)
+[[goal]]
+figure = "power_mw"
+max = 100.0
