@@ -2,16 +2,16 @@ name,figure,value
 pbd,bench_decode_vertices_per_cycle,1
 pbd,bench_fetch_vertices_per_cycle,1
 pbd,bench_hit_latency_cycles,5
-pbd,cell_area_um2,14940.4
+pbd,cell_area_um2,14958.5
 pbd,core_area_um2,57953.8
 pbd,die_area_um2,60529.2
 pbd,excepted_endpoints,552
 pbd,exceptions,14
-pbd,hold_slack_ns,0.010173
+pbd,hold_slack_ns,0.009915
 pbd,max_delays_ns,0.833
 pbd,period_ns,0.833
-pbd,power_mw,120.492
-pbd,setup_slack_ns,0.038931
-pbd,synth_cells,72770
-pbd,timed_endpoints,96726
-pbd,wire_length_um,788555
+pbd,power_mw,94.0709
+pbd,setup_slack_ns,0.024262
+pbd,synth_cells,69789
+pbd,timed_endpoints,96796
+pbd,wire_length_um,808873
