@@ -451,6 +451,33 @@ grade-cause-bad:
 	cat $(CHECKS_DIR)/grade_cause_bad.txt
 	grep -q "line 3: slack is '--', not a number" $(CHECKS_DIR)/grade_cause_bad.txt
 
+.PHONY: power-idle power-idle-bad
+
+# Power of the layout that a sign-off run judged, with both clocks running and the block idle after reset,
+# from a simulation of its routed netlist whose activity the timer takes pin by pin at TT with the run's
+# typical parasitics. Sign-off's own figure runs the bench workload; the summary shows it beside this one.
+# POWER_IDLE_NETLIST and POWER_IDLE_SPEF can name another pair, such as $(FINAL).v and $(FINAL)_tt.spef.
+POWER_IDLE_DIR := build/power_idle
+POWER_IDLE_NETLIST ?= $(SIGNOFF_DIR)/layout/final.v
+POWER_IDLE_SPEF ?= $(SIGNOFF_DIR)/parasitics/TT.spef
+POWER_IDLE_THREADS := $(shell test $(THREADS) -lt 4 && echo $(THREADS) || echo 4)
+power_idle = python3 scripts/power_idle.py --kit $(KIT_DIR) --macro-models $(SRAM_MODELS) --sdc $(FUNC_SDC) \
+  --signoff-report $(SIGNOFF_DIR)/report.json --threads $(POWER_IDLE_THREADS)
+
+power-idle: $(KIT_STAMP) $(TIMER_LIBS)
+	$(power_idle) --netlist $(POWER_IDLE_NETLIST) --spef $(POWER_IDLE_SPEF) --libs $(call timer_libs,TT) \
+	  --out $(POWER_IDLE_DIR)
+
+# reports with too few annotated pins and no Macro line have to fail
+POWER_IDLE_BAD := tests/cases/power_idle_bad
+
+power-idle-bad:
+	mkdir -p $(CHECKS_DIR)/power_idle_bad
+	! $(power_idle) --reports $(POWER_IDLE_BAD) --out $(CHECKS_DIR)/power_idle_bad > $(CHECKS_DIR)/power_idle_bad.txt
+	$(call expect_failures,$(CHECKS_DIR)/power_idle_bad.txt,"pin annotation" "power report")
+	grep -q "^FAIL pin annotation: 9 of 12 pins (75.00%)" $(CHECKS_DIR)/power_idle_bad.txt
+	grep -q "^FAIL power report: .* has no Macro line" $(CHECKS_DIR)/power_idle_bad.txt
+
 .PHONY: bench-grade bench-periods bench-periods-1.2 bench-trace
 
 # Every bench run of design.json at each core period from 0.80 to 0.943 ns, built once in the
