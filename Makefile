@@ -209,6 +209,17 @@ $(FLOORPLAN_PICTURE).png: $(BUILD)/final/$(DESIGN).odb flow/floorplan_picture.py
 $(FLOORPLAN_PICTURE)_large.png: $(BUILD)/final/$(DESIGN).odb flow/floorplan_picture.py
 	$(PYTHON_EXE) flow/floorplan_picture.py $(BUILD)/final/$(DESIGN).def 1600 $@
 
+# the floorplan picture with each clock gate marked; GATES_DEF can name another layout's DEF.
+# doc/images/pbd_gates_s06.png and pbd_gates_s07.png are made by this target and committed.
+.PHONY: picture-gates
+GATES_DEF ?= $(BUILD)/final/$(DESIGN).def
+GATES_PICTURE ?= $(BUILD)/picture/$(DESIGN)_gates.png
+
+picture-gates: $(KIT_STAMP)
+	mkdir -p $(dir $(GATES_PICTURE))
+	PICTURE_MARK='ICG*' PICTURE_MARK_LABEL='clock gates' $(PYTHON_EXE) flow/floorplan_picture.py $(GATES_DEF) 640 \
+	  $(GATES_PICTURE)
+
 # floorplan targets held against the placed design, scan targets against the final one, and both against
 # a bad case that must fail
 check_floorplan = python3 scripts/check_floorplan.py --lef $(CELL_LEFS) $(MACRO_LEFS) --flow flow

@@ -1,3 +1,4 @@
+import fnmatch
 import os
 import re
 import sys
@@ -8,6 +9,10 @@ import klayout.lay as lay
 if len(sys.argv) != 4:
     sys.exit("usage: floorplan_picture.py LAYOUT.def WIDTH OUT.png")
 def_file, width, png_file = sys.argv[1], int(sys.argv[2]), sys.argv[3]
+# PICTURE_MARK, a pattern of cell names such as ICG*, draws each such cell as a square mark over the
+# rest, named in the legend by PICTURE_MARK_LABEL
+mark_pattern = os.environ.get("PICTURE_MARK", "")
+mark_label = os.environ.get("PICTURE_MARK_LABEL", mark_pattern)
 
 # cell sizes and classes
 masters = {}
@@ -118,6 +123,7 @@ shapes("die").insert(die_region - die_region.sized(-round(line * dbu)))
 # standard cells, without fill, decap and tap cells
 macros = {}
 cells = db.Region()
+marks = []
 for name, master, x, y, orient in components:
     if master not in masters or masters[master]["size"] is None:
         sys.exit(f"{def_file}: no LEF size for {master} of {name}")
@@ -126,6 +132,8 @@ for name, master, x, y, orient in components:
         size_x, size_y = size_y, size_x
     box = db.DBox(x / dbu, y / dbu, x / dbu + size_x, y / dbu + size_y)
     cell_class = masters[master]["class"]
+    if mark_pattern and fnmatch.fnmatchcase(master, mark_pattern):
+        marks.append(box.center())
     if cell_class == "BLOCK":
         found = re.search(r"u_(store_b[0-3]_(?:lo|hi)|stage_(?:even|odd))\b", name)
         if not found:
@@ -209,9 +217,19 @@ for group, prefix in groups.items():
                                          x + pixel, y + 0.6 * char_height))
     label("pin_labels_" + group, prefix, x, y, halign, valign)
 
+# marked cells, each a square of three pixels' side or more
+if mark_pattern and not marks:
+    sys.exit(f"{def_file}: no cell matches {mark_pattern}")
+mark_half = max(1.5, 1.5 * pixel * max(1, round(width / 640)))
+for center in marks:
+    shapes("marks").insert(db.DBox(center.x - mark_half, center.y - mark_half,
+                                   center.x + mark_half, center.y + mark_half))
+
 # legend, centred under the die
 legend = [("bands", f"reserved M7 ({len(bands)})"), ("cells", "standard cells"),
           ("pins_other", "clock, reset, scan")]
+if marks:
+    legend = [legend[1], ("marks", f"{mark_label} ({len(marks)})"), legend[2]]
 key = 0.9 * char_height
 spacing = 2.5 * char_width
 legend_width = sum(key + (len(text) + 0.5) * char_width for _, text in legend) + (len(legend) - 1) * spacing
@@ -252,6 +270,7 @@ styles = [
     ("pins_tl", 0x1e8449),
     ("pins_vx", 0x7d3c98),
     ("pins_ahb", 0xd35400),
+    ("marks", 0xd01c1c),
     ("labels", 0x000000),
     ("patches", 0xffffff),
     ("pin_labels_l2", 0xc0392b),
@@ -284,4 +303,4 @@ for name, color in styles:
 height = round(width * area.height() / area.width())
 view.save_image_with_options(png_file, width, height, 0, 3, 0, area, False)
 print(f"wrote {png_file}: {width} x {height} px, font size {font}, {len(macros)} macros, "
-      f"{len(bands)} M7 bands, {len(pins)} pins")
+      f"{len(bands)} M7 bands, {len(pins)} pins" + (f", {len(marks)} marked" if marks else ""))
