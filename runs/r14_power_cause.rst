@@ -21,7 +21,7 @@ Runs
   power-cause-bad`` gives it a report without ``clock_power_mw``, and it
   stops with ``has no figure clock_power_mw``, as it must.
 - ``make power-idle`` on the same layout: the routed netlist simulated idle
-  after reset, and the power tool run on its activity (below).
+  after reset, and the power tool run on its activity (Idle, below).
 
 The workload
 ------------
@@ -251,4 +251,51 @@ Idle
 ----
 
 The power with both clocks running and the block idle is the project's own
-measurement, not sign-off's figure (``make power-idle``, below).
+measurement, not sign-off's figure. ``make power-idle THREADS=4
+POWER_IDLE_NETLIST=<s06 final netlist> POWER_IDLE_SPEF=<s06 typical SPEF>``
+(``scripts/power_idle.py``, about 8 minutes at 4 threads) ran on s06's layout,
+rebuilt from commit e8b3120 (final DEF sha256 592c01c3..., that of s05 and
+s06). It simulates the routed netlist with the kit's cell models from reset:
+``clk`` at 833 ps and ``hclk`` at 2,500 ps, both resets released, every
+request input low and every ready input high, then 400 core cycles to settle
+and a window of 2,000 core cycles (1,666 ns) in which no output asks or
+answers. The timer then takes each net's toggle rate and duty from that window
+at TT with the typical parasitics and the functional constraints' port
+drivers and loads, and defines no clock, so that the simulated activity, and
+not the clock's own, reaches the clock pins behind the gates. 99.12% of the
+pins carry simulated activity; 34 full-adder outputs that drive nothing and
+the 37 held input ports have no parasitics. ``make power-idle-bad`` gives it
+a report with no Macro line and 9 of 12 annotated pins, and it fails on both,
+as it must.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, mW at TT
+     - Workload (sign-off, s06)
+     - Idle (own run)
+   * - all, with the specified macro power
+     - 120.492
+     - 100.513
+   * - macros: Liberty part, specified part
+     - 33.911, 42.000
+     - 33.582, 42.000
+   * - registers (sequential)
+     - 24.257
+     - 16.869
+   * - clock tree buffers and clock gates
+     - 8.769
+     - 8.022
+   * - other logic
+     - 11.556
+     - 0.040
+   * - leakage, within the above
+     - 1.374
+     - 1.377
+
+Idle, the block draws 83% of its workload power. Each macro's clock pin draws
+its 3.229 mW whether or not it is enabled, 32.3 mW of the 33.6, and 16.9 mW
+go to register clock pins, most of them on the free clock. Both are what the
+gates of this release remove; the specified 42 mW stays whatever the block
+does, since sign-off adds it per instance. The same run on the gated layout of
+s07 is in ``runs/signoff_s07.rst``.
