@@ -422,9 +422,11 @@ for it in one step. Each row gives the reason from r14.
        ``pbd_clock_gate``, opened by ``scan_en``. A macro holds ``rd_out``
        while not enabled, so no port sees a change. The clock-tree step
        sizes each of these gates to ``ICGx4`` at the macro's clock pin and
-       hangs it where the macro's own buffer was, so that the macro is
-       still clocked one buffer ahead of the registers around it. r14
-       prices the ten gates at 20.2 mW.
+       hangs it where the macro's own buffer was. The gate's delay now puts
+       the macros' clock 35 to 43 ps after the registers' mean at SS, no
+       longer one buffer ahead of it as from release 1.1 on; the store's
+       read paths keep 360 ps or more (s07). r14 prices the ten gates at
+       20.2 mW; s07 measured 20.2 mW less on their clock pins.
      - Every bench run, gatesim, rtl and equiv in s07; sign-off's power
        check in s07.
    * - R25
@@ -439,7 +441,8 @@ for it in one step. Each row gives the reason from r14.
        with a valid beat now load only with one, which changes no port.
        Registers whose enable would come from a port with a budget, from
        ``vx_ready`` or from the running-base loop, and the crossings' held
-       data, stay on the free clock. r14 prices the 25 gates at 3.9 mW.
+       data, stay on the free clock. r14 prices the 25 gates at 3.9 mW;
+       in s07 the four units that they sit in drew 6.5 mW less.
      - Every bench run, gatesim, rtl and equiv in s07; the hit latency of
        5 cycles in ``make check-latency``.
    * - R26
@@ -453,3 +456,20 @@ for it in one step. Each row gives the reason from r14.
        only reach the lane values of a valid beat, are gated.
      - Every bench run in s07, whose decoded values the scoreboard
        compares with the reference model.
+   * - R27
+     - With most registers and the macros behind gates, many flop to flop
+       and flop to macro paths run between a gated and a free branch of the
+       clock tree, whose clock paths part five or more levels up (2,270
+       paths in s07). The on-chip derates leave them short of hold, and
+       the hold repair doubled its buffers, 2,501 to 5,074 (3,958 on data,
+       520 into macros, 306 on logic, 290 on scan), 0.72 mW in the
+       workload. The macros' clock, now behind each gate, comes 35 to 43 ps
+       after the registers' mean at SS, which adds to the hold need at the
+       macro inputs.
+     - Minor
+     - None in release 1.3: every bar holds (82,894 placed cells of at most
+       88,000, 290 scan hold buffers of at most 1,600, hold +9.9 ps at FF).
+       Open: a clock tree that parts gated and free branches lower, or
+       macro gates placed one level up, might cut them; neither was tried.
+     - Hold in sign-off's slack and corners checks of s07 and of the
+       release run of 1.3.

@@ -116,6 +116,72 @@ draw 27.0 mW by their Liberty views (3.4 mW each), and sign-off adds the
 specified 4 mW each, 59.0 mW in all of the 75.9 mW of the ten macros. Both
 figures are estimates, for the same reason.
 
+Gated macro clocks
+==================
+
+From release 1.3 each macro's clock is gated in its wrapper
+(``pbd_store_ram``, ``pbd_stage_ram``) through ``pbd_clock_gate``: the gate
+opens in a cycle in which the macro's ``ce_in`` is high, and always while
+``scan_en`` is high. Both macros of a pair share the pair's enable, so a pair
+sees a clock edge only in a cycle in which it is read by a fetch or written by
+decode; at most two of the four pairs are enabled in a cycle. A macro holds
+``rd_out`` while ``ce_in`` is low, so an edge that the gate removes changes
+nothing that the store reads (``doc/spec.rst``, Memories). The clock-tree
+step sizes each gate to ``ICGx4`` and places it at its macro's clock pin,
+where the macro's own clock buffer stood; the gate's delay puts the macro's
+clock 35 to 43 ps after the registers' mean at SS, where from release 1.1 to
+1.2.1 it came one buffer before it.
+
+In the release run of 1.3 (the layout of s07) the read paths keep, at SS and
+0.833 ns, 381.6, 391.3, 366.8 and 360.4 ps for pairs 0 to 3 (``make
+timing-excerpt``), with the macros' clock at 337.1, 334.9, 330.7 and
+329.5 ps. The write paths into the macros lose that time for hold: the hold
+repair buffers them (520 hold buffers feed macro inputs), and the worst,
+into ``u_store_b0_lo``'s ``wd_in``, keeps 10.2 ps at FF.
+
+What each pair draws in the bench's workload at TT and 0.833 ns, per macro,
+by the macro Liberty and sign-off's activity (``make power-cause``; the
+specified 4 mW a macro is added by sign-off whatever the macro does):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair
+     - Enabled
+     - Clock pin, mW
+     - Other pins and leakage, mW
+     - With the specified 4 mW, mW
+     - Clock pin in release 1.2.1, mW
+   * - 0
+     - 0.596
+     - 1.923
+     - 0.194, 0.199
+     - 6.12, 6.12
+     - 3.229
+   * - 1
+     - 0.259
+     - 0.837
+     - 0.130
+     - 4.97
+     - 3.229
+   * - 2
+     - 0.255
+     - 0.823
+     - 0.129, 0.130
+     - 4.95
+     - 3.229
+   * - 3
+     - 0.251
+     - 0.811
+     - 0.131
+     - 4.94
+     - 3.229
+
+The eight store macros draw 41.96 mW with the specified 32 mW, against
+58.9 mW in release 1.2.1; the two staging macros 13.72 mW against 16.9 mW.
+Pair 0 is enabled most, since the bench's workload decodes its first blocks
+into it. Both figures rest on the macros' typical view and are estimates.
+
 Hit latency
 ===========
 

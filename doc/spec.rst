@@ -505,6 +505,14 @@ its ports exactly as with a free macro clock. The macro Liberty charges
 1.345 pJ of clock-pin energy at every edge, enabled or not, which was 32 mW
 of the workload's power before the gates (run r14).
 
+The gate's delay puts each macro's clock edge after those of the registers
+around it: at SS the macros' clock arrives 35 to 43 ps after the registers'
+mean (sign-off run s07), where from release 1.1 to 1.2.1 it came one buffer
+before it. The store's read paths, which launch at the macro, keep 360 ps
+or more at 0.833 ns. The write paths into the macros, which capture there,
+gain that time for setup and lose it for hold against the macros' 50 ps:
+the hold repair buffers them, and the worst keeps 10.2 ps at FF.
+
 The macro Liberty is typical only and the same at all corners. It gives a
 clock-to-output time of 218 ps on ``rd_out`` and a setup and hold time of
 50 ps on all inputs, so timing that rests on these figures is an estimate.
@@ -921,7 +929,8 @@ The static IR drop is at most 3% of the supply on each of ``VDD`` and
 ``VSS`` (21 mV at 0.7 V), measured from the M8 and M9 pins. The analysis
 uses the workload activity for the logic and the specified 4 mW per
 ``fakeram_256x128`` and 5 mW per ``fakeram7_64x256``, added to the macros'
-placeholder Liberty power, so it sees about 7 and 8 mW per macro. The block
+placeholder Liberty power, so it saw about 7 and 8 mW per macro before the
+macro clocks were gated, and about 5 to 6 and 7 mW since (run s07). The block
 is one level, so the full 3% is its share. The drop in the chip's grid above
 the pins is budgeted by the chip.
 

@@ -403,25 +403,33 @@ stay twelve. The changes, each with its reason:
      - ``doc/interface.rst`` now gives the outcome there (a miss), so the
        bench checks it exactly. This only tightens a check.
 
-The sign-off mutant check and coverage passed on the RTL of commit 609040e (s06, at 0.833 ns).
+The sign-off mutant check and coverage passed on the RTL of commit 31d5453,
+the gated RTL of release 1.3, in s07 and again in the release run of 1.3,
+with the same results; release 1.2.1's figures (RTL of commit 609040e, s06)
+are beside them.
 
-.. list-table:: Mutants and coverage, RTL of commit 609040e
+.. list-table:: Mutants and coverage, RTL of commit 31d5453
    :header-rows: 1
-   :widths: 40 35 25
+   :widths: 30 30 25 15
 
    * - Measure
-     - Result
+     - Release 1.3
+     - Release 1.2.1
      - Bar
    * - Mutants, all
+     - 29 of 30 caught (96.7%), 2 more proved equivalent, 1 set aside
      - 29 of 30 caught (96.7%), 2 more proved equivalent
      - 85%
    * - Mutants, control
+     - 17 of 20 caught (85%), 4 more proved equivalent
      - 18 of 20 caught (90%), 4 more proved equivalent
      - 70%
    * - Line coverage
+     - 803 of 803 (100%)
      - 787 of 787 (100%)
      - 90%
    * - Branch coverage
+     - 244 of 246 (99.2%)
      - 252 of 254 (99.2%)
      - 90%
 
@@ -429,7 +437,10 @@ The two branches not covered are in ``rtl/pbd_beat_planner.sv`` (lines 213
 and 214). They place lanes in a third plane segment of a beat, which occurs
 only when ``LANES`` is not 8.
 
-Three mutants survive, and no legal traffic can show any of them.
+Four mutants survive, and no legal traffic can show any of them. The control
+draw fell from 90% to 85% because it now holds mutant 98 of the gated
+prediction stage; the bench is locked at release 1.2.1's and is not changed,
+and ``tb/pending`` lists mutant 98 with the reason below.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -445,6 +456,13 @@ Three mutants survive, and no legal traffic can show any of them.
        read, whose staging credit returns in that cycle. The next access to
        that word is the legal write of the line 128 positions later, so no
        port can see the difference.
+   * - ``rtl/pbd_predict.sv`` line 103, ``row_q[123]`` stuck at 1 (stage 6,
+       lane 1, row bit 0), new in release 1.3
+     - With ``LANES`` = 8 a beat starts at row 0 (``ALIGNED`` in
+       ``pbd_beat_planner``), so lane 1 carries row 1 in every valid beat.
+       The stage's tags are now gated and load only with a valid beat, so
+       the bit is 1 whenever it is read, and the mutant changes no value
+       that is read.
    * - ``rtl/pbd_fetcher.sv`` line 151, bit 5 of ``data_remaining - 1``
        stuck at 0
      - ``data_remaining`` is loaded with at most 32 data lines, since a block

@@ -153,9 +153,38 @@ first column.
      - .
      - .
      - .
+   * - :doc:`r14_power_cause`
+     - e8b3120 (layout of s06)
+     - power only: the workload's power of s06 by unit, macro and register, and the idle power
+       of the same layout (own run); no layout change
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
+   * - :doc:`signoff_s07`
+     - b1922e2 (RTL of 31d5453, clock tree of 0344e52)
+     - final database, sign-off s07 and the release run of 1.3
+     - +24.3 (s07)
+     - 0
+     - +27.8 SS, +9.9 FF
+     - 6 gcell edges, 1 track each
+     - 0
+     - 14,959
+     - 82,894 placed
 
 Sign-off runs have records of their own: :doc:`signoff_s01`, :doc:`signoff_s02`,
-:doc:`signoff_s03`, :doc:`signoff_s04`, :doc:`signoff_s05` and :doc:`signoff_s06`. s06 is the
+:doc:`signoff_s03`, :doc:`signoff_s04`, :doc:`signoff_s05`, :doc:`signoff_s06` and
+:doc:`signoff_s07`. s07 is the recorded sign-off of release 1.3 (commit b1922e2), the macro and
+register clock gates of review R24 to R26: 94.071 mW in the workload at TT against 1.2.1's
+120.5 mW, setup +24.3 ps at SS, hold +9.9 ps at FF. It ended ``SIGNOFF FAIL`` on the faults check
+alone, since the withdrawn-macro fault's patch no longer applied to the gated store; the redrawn
+patch (commit 9f38ecc) passed 5 of 5 in a faults-only run. The release run of 1.3 (commit
+a734bec, :doc:`release_1.3`) rebuilt everything from a fresh clone, gave s07's layout bit for bit
+and ended ``SIGNOFF PASS pbd: 30 passed`` with the lock, the record of s07, the goals (with
+``power_mw`` at most 100) and the faults compared. s06 is the
 recorded sign-off of release 1.2.1 (commit f77205c), with the bench, gate simulation, coverage,
 mutants and power at the grade's 0.833 ns on the mended bench of run r13: ``SIGNOFF PASS pbd: 29
 passed``, on the layout of s05 bit for bit. The release run of 1.2.1 (commit e8b3120,
@@ -182,13 +211,16 @@ and gave the same verdict and figures.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 609040e, the RTL of run r07. The outline that 46%
+The RTL was frozen at commit 609040e, the RTL of run r07, until release 1.3 changed it at
+commit 31d5453 for the clock gates that run r14 justified (review R24 to R26); that is the RTL
+of release 1.3. The outline that 46%
 utilization at the floorplan gave, frozen since commit adeb861, is a core of 294.84 x 196.56 um
 inside a die of 301.32 x 200.88 um, 60,529 um2, both 3:2. A later RTL change needs a reason
 from a report, a review or a failing test.
 
-``runs/signoff.csv`` holds the figures that sign-off run s06 recorded; ``make signoff
-SIGNOFF_FLAGS=--record`` writes it. Those of s05, which the release run of 1.2 compared, are in
+``runs/signoff.csv`` holds the figures that sign-off run s07 recorded; ``make signoff
+SIGNOFF_FLAGS=--record`` writes it. Those of s06, which the release run of 1.2.1 compared, are in
+the file at commit e8b3120. Those of s05, which the release run of 1.2 compared, are in
 the file at commit 422596e. Those of s04, which the release run of 1.1 compared,
 are in the file at commit db1780d. The figures of s02, which s03 and the release
 run of 1.0 compared and found equal, are in the file at commit 1c1f0c1.
