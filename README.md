@@ -10,108 +10,119 @@ withdrawn 256x256 shape) and two `fakeram7_64x256` for the staging buffer. The G
 
 ![pbd floorplan](doc/images/pbd_floorplan.png)
 
-The floorplan of the final layout of releases 1.2 and 1.2.1 (sign-off runs s05 and s06, one DEF), drawn from it by
-`make picture-floorplan` (a larger copy, `doc/images/pbd_floorplan_large.png`, by
-`make picture-floorplan-large`): the staging macros on the north edge, the four store pairs b0 to
-b3 on the south edge with the vertex pins between pairs 1 and 2, the pin edges by port group, and
-the 25 reserved M7 bands as blue stripes. Routing is left out.
+The floorplan of the final layout of release 1.3 (sign-off run s07 and the release run of 1.3,
+one DEF), drawn from it by `make picture-floorplan` (a larger copy,
+`doc/images/pbd_floorplan_large.png`, by `make picture-floorplan-large`): the staging macros on
+the north edge, the four store pairs b0 to b3 on the south edge with the vertex pins between
+pairs 1 and 2, the pin edges by port group, and the 25 reserved M7 bands as blue stripes. Routing
+is left out. `doc/images/pbd_gates_s07.png` (`make picture-gates`) marks the 322 clock gates, one
+beside each macro's clock pin.
 
 ## Targets and results
 
-Measured on the final layout of commit f77205c by the recorded sign-off run s06 (`make signoff`
-with `--record`) and the project's own checks that the same target runs after it; the layout is
-bit for bit that of release 1.2 (s05). The release run of 1.2.1 (below) rebuilt everything from a
-fresh clone of commit e8b3120 and compared its figures with that record. The bench, gate
-simulation, coverage, mutants and power workload run at the grade's 0.833 ns. Slack is the worst over both modes; setup is judged at SS 0.63 V 100 C and hold
-at SS, TT and FF, with extracted parasitics, 5% OCV and the specification's uncertainties. The
-committed constraints are the 1.20 GHz grade's; a check at the specification's 0.943 ns has at
-least the grade's slack (`doc/integration.rst`, section Speed grade). Paths into the SRAM macros,
-and the macros' share of power and IR drop, rest on typical-only views and are estimates.
+Measured by the release run of 1.3: a fresh clone of commit a734bec, `make`, `make handoff` and
+`make signoff SIGNOFF_FLAGS=--release` with 8 threads, which ended `SIGNOFF PASS` and compared
+every recorded figure with sign-off run s07 (equal, on the same final DEF, sha256 3d926f93...),
+and the project's own checks that the same target runs after it. The bench, gate simulation,
+coverage, mutants and power workload run at the grade's 0.833 ns. Slack is the worst over both
+modes; setup is judged at SS 0.63 V 100 C and hold at SS, TT and FF, with extracted parasitics, 5%
+OCV and the specification's uncertainties. The committed constraints are the 1.20 GHz grade's; a
+check at the specification's 0.943 ns has at least the grade's slack (`doc/integration.rst`,
+section Speed grade). Paths into the SRAM macros, and the macros' share of power and IR drop, rest
+on typical-only views and are estimates.
 
-| Target | Specification | Measured (s06) |
+| Target | Specification | Measured (release 1.3) |
 |---|---|---|
-| Core clock `clk` | 1.06 GHz (0.943 ns) at SS; grade 1.20 GHz (0.833 ns) | setup slack +38.9 ps at 0.833 ns; worst path `vx_ready` to `u_store.u_queue.count[1]`, the vertex port's input class (run r12) |
-| Hold, every corner | slack at least 0 | +10.2 ps (worst, FF; +18.2 at TT, +30.9 at SS) |
-| Fabric clock `hclk` | 400 MHz, asynchronous | setup slack +829.0 ps at SS |
-| Scan shift | 100 MHz on both clocks | setup slack +439.0 ps (a crossing under its 833 ps bound) |
+| Power in the bench's workload (since 1.3) | at most 100 mW at TT and 0.833 ns (`power_mw`, a goal) | 94.07 mW (macros 55.68, of it 42.0 specified); 1.2.1: 120.49 mW |
+| Core clock `clk` | 1.06 GHz (0.943 ns) at SS; grade 1.20 GHz (0.833 ns) | setup slack +24.3 ps at 0.833 ns; worst path `vx_ready` to `u_store.u_queue.vx_data`, the vertex port's input class |
+| Hold, every corner | slack at least 0 | +9.9 ps (worst, FF; +17.4 at TT, +27.8 at SS) |
+| Fabric clock `hclk` | 400 MHz, asynchronous | setup slack +814.5 ps at SS |
+| Scan shift | 100 MHz on both clocks | setup slack +522.3 ps (a crossing under its 833 ps bound); all 36 chains shift with the new gates |
 | Port budgets | L2 425 ps, tiler 375 ps, vertex 470 ps, AHB 1.0 ns | met (constrained, sdc and slack checks) |
 | Pin edges | L2 north, tiler west, vertex south, AHB east | as specified (floorplan check) |
-| Outline | fixed at RTL freeze: die 60,525 to 60,535 um2 | die 301.32 x 200.88 um (60,529 um2, 3:2), 46.02% of the core at the floorplan (floorplan check) |
+| Outline | fixed at RTL freeze: die 60,525 to 60,535 um2 | die 301.32 x 200.88 um (60,529 um2, 3:2), 45.48% of the core at the floorplan (floorplan check) |
 | Signal layers | M1 to M7, M8 and M9 power only | M2 to M7 (routing check) |
 | M7 reservation | a third of the tracks | 25 bands, 1,575 of 4,708 tracks (33.5%), open in the abstract |
-| Static IR drop | 3% each rail, at the grade's power | 2.07% (worst rail) |
+| Static IR drop | 3% each rail, at the grade's power | 2.12% (worst rail, `VSS`) |
 | Vt mix | SLVT at most 25% of cells | 0.0% |
-| Fetch hit latency | at most 6 cycles | 5 cycles (bench, every run, at 0.833 ns; every run at 17 periods from 0.80 to 0.943 ns, `make bench-periods`) |
+| Fetch hit latency | at most 6 cycles | 5 cycles (bench, every run, at 0.833 ns; every run at 17 periods from 0.80 to 0.943 ns, `make bench-periods`, in CI) |
 | Decode rate | 1.0 vertex per cycle | 1.000 (bench workload at 0.833 ns) |
 | Fetch rate | 1.0 vertex per cycle | 1.000 (bench workload at 0.833 ns) |
 | Withdrawn macro | none in any netlist | none (own check, and a planted fault that it catches) |
-| Size | about 50,000 cells (estimate), 100,000 ceiling | 72,770 after synthesis, 82,897 placed |
-| Scan-path hold buffers (since 1.1) | at most 1,600 feeding only scan inputs | 277 |
-| Placed cells (since 1.1) | at most 88,000 | 82,897 |
-| Global routing (since 1.2) | no worse than 1.1's 9 edges one track over; detailed routing clean | 8 edges one track over, 0 router violations |
+| Size | about 50,000 cells (estimate), 100,000 ceiling | 69,789 after synthesis, 82,894 placed |
+| Scan-path hold buffers (since 1.1) | at most 1,600 feeding only scan inputs | 290 |
+| Placed cells (since 1.1) | at most 88,000 | 82,894 |
+| Global routing (since 1.2) | no worse than 1.1's 9 edges one track over; detailed routing clean | 6 edges one track over, 0 router violations |
 | DRC, LVS | no class of error beyond a stock block's | 0 judged violations, LVS passed |
 | Coverage | 90% line and branch | 100% line, 99.2% branch |
+| Mutants | sign-off's bars (85%, control 70%) | 96.7%, control 85% (1.2.1: 90%; one new survivor that no read can see, listed in `tb/pending`) |
 | Hand-off constraints | equal to sign-off | 54 of 54 slacks within 2 ps (largest 0.047 ps) |
 
-Other figures of s06, equal to those of s05: power 120.5 mW in the bench's workload at TT and 0.833 ns (macros 75.9 mW,
-the rest 44.6 mW), leakage 1.374 mW at TT (standard cells 0.085 mW), clk insertion delay 268 ps
-at SS with 28.1 ps of skew (port skew 15.5 ps), 14,940 um2 of standard cells and 14,348 um2 of
-macros, 2,501 hold buffers, 74.8 mm of scan chain (Manhattan, `make scan-figures`), 789 mm of
-routed wire, mutants 96.7% (control 90%). `runs/signoff_s05.rst` sets each against 1.1, and
-`runs/signoff_s06.rst` gives s06's check lines.
+Other figures of the release run: 309.5 nJ for the workload's 3,290 ns (1.2.1: 396.4 nJ), idle
+power with both clocks running and no work 55.5 mW (1.2.1: 100.5 mW; the project's own run,
+`make power-idle`, not a sign-off figure), leakage 1.380 mW at TT, `clk` insertion delay 295 ps
+at SS with 30.8 ps of skew (port skew 21.3 ps), 14,959 um2 of standard cells and 14,348 um2 of
+macros, 5,074 hold buffers, 18,304 of 23,069 flops behind a clock gate, 809 mm of routed wire.
+`runs/signoff_s07.rst` sets each against release 1.2.1 and explains the changes, and
+`runs/release_1.3.rst` gives the release run's check lines.
 
 ## What is closed and what is open
 
-Signed off: sign-off run s06 ended `SIGNOFF PASS pbd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record` (the record was written, not compared), with
-the locked limits (lock), the goals and the five planted faults compared and passed, and every
-own check that `make signoff` runs after it passed. The release run of 1.2.1 is described below.
+Signed off: the release run of 1.3 ended `SIGNOFF PASS pbd: 30 passed; not applicable: frozen,
+antenna, rebuilt, levels`, with the lock (the limits, and `tb/` equal to release 1.2.1's with its
+one pending row), the record of s07, the goals (among them `power_mw` at most 100) and the five
+planted faults compared and passed, and every own check that `make signoff` runs after it passed.
+No sign-off item is pending (`signoff/pending` does not exist).
 
 Closed:
 - The whole block at full size: every unit, `LANES` = 8, the ten macros, 36 scan chains.
+- Power at the grade (release 1.3): 94.07 mW in the bench's workload at TT and 0.833 ns, from
+  120.49 mW, under the target of 100 mW, which `signoff/pbd.toml` now holds as a goal. Run r14
+  took 1.2.1's figure apart first (`make power-cause`, `make power-idle`): the ten macro clock
+  pins drew 32.3 mW whether or not the macro was enabled. The macro clocks are gated in their
+  wrappers on `ce_in`, and 25 wide registers on their loads (review R24 to R26); the macro clock
+  pins now draw 12.1 mW, and the registers' units 6.5 mW less. No port behaviour and no cycle
+  changed: the locked bench passes, hit latency 5 cycles.
 - The grade verified at its own clock (release 1.2.1): sign-off's bench, gate simulation,
   coverage, mutants and power workload run at 0.833 ns, and every bench run passes at each core
-  period from 0.80 to 0.943 ns (`make bench-periods`, 204 of 204, in CI). The bench miss of 1.2
-  (`redecode,redecode_stalled` not reaching its own case at 0.82 to 0.84 ns) is closed by sign-off
-  run s06 and run r13: the case is now reached by construction, and `make bench-periods-1.2`
-  still fails on 1.2's bench, as it must. The register crossings are exercised over the whole
-  phase range at every period (run r13).
+  period from 0.80 to 0.943 ns (`make bench-periods`, 204 of 204, in CI).
 - The claim window (review finding R22): `doc/interface.rst` gives the outcome of a fetch that
   meets a later claim of its slot or address 33 edges or fewer before that block's decode-done (a
-  miss), and the bench checks it exactly, where 1.2's accepted either at two edges.
-- The 1.20 GHz speed grade (release 1.2): setup +38.9 ps at 0.833 ns at SS, with every other bar
-  of 1.1 held. Run r12 timed 1.1's layout at 0.833 ns (-24.5 ps, 9 ends) and traced each class;
-  synthesis built for the grade's period closed them all, with no change to the RTL, the
-  floorplan or the flow.
+  miss), and the bench checks it exactly.
+- The 1.20 GHz speed grade (release 1.2), held in 1.3 with +24.3 ps at SS.
 - The flow from synthesis through scan, clock trees, routing, an ECO stage and GDS, rebuilt
   by `make` in a few minutes with 8 threads, and the hand-off set (`make handoff`), with one
   self-contained SDC for each mode and corner and a check of it against sign-off.
-- RTL freeze at commit 609040e, with the outline frozen since commit adeb861
-  (core 294.84 x 196.56 um, die 301.32 x 200.88 um, 60,529 um2). See `runs/runs.rst`.
-- The cases of the plan's two reviews, R1 to R18, the three findings on 1.1, R19 to R21, and
-  the two on 1.2's bench, R22 and R23, in `doc/design_review.rst`, each with the run in which it
-  last passed or was settled.
+- The outline, frozen since commit adeb861 (core 294.84 x 196.56 um, die 301.32 x 200.88 um,
+  60,529 um2). The RTL, frozen at commit 609040e, changed once since, at 31d5453, for the clock
+  gates that r14 justified. See `runs/runs.rst`.
+- The cases of the plan's two reviews, R1 to R18, the findings on 1.1, R19 to R21, on 1.2's
+  bench, R22 and R23, and on 1.2.1's power, R24 to R27, in `doc/design_review.rst`, each with the
+  run in which it last passed or was settled.
 - The size against `LANES` (run r08): 66,005, 73,699 and 85,496 cells at 6, 8 and 10 lanes, with
   decode rates 0.727, 1.000 and 1.000. No legal value comes within 10% of the estimate.
-- Release 1.1's area recovery (runs r10 and r11), held in 1.2: 277 hold buffers on scan paths and
-  82,897 placed cells, both under their targets.
+- Release 1.1's area recovery (runs r10 and r11), held in 1.3: 290 hold buffers on scan paths and
+  82,894 placed cells, both under their targets.
 
 Open:
-- The grade's margin is the vertex port: `vx_ready` into the vertex queue keeps +38.9 ps, with its
-  470 ps budget, its fan-out into the queue's load enable and count, hold buffers of up to 82 ps in
-  series on 9 of its 45 ends within 60 ps, and 31 ps of derates on the port's clock reference. A
-  registered ready with a skid entry would take the fan-out off the input; it was not needed for
-  0.833 ns and was not built (run r12).
-- Global routing ends 8 gcell edges one track over the derated capacity, beside macro b1_hi, so
-  1.0's bar of four edges stays missed (1.1: 9); detailed routing closes them with no violation.
-  The edges lie where the bank buses cross b1_hi on M6, which is full there in every layout
-  (run r09).
-- Power rises with the clock: 120.5 mW at 0.833 ns against 111.6 mW at 0.943 ns, the same energy a
-  cycle outside the macros. No power recovery was attempted.
-- The hold buffers on data inputs (1,811 on D pins and 157 before other logic) stay; run r10
-  traces them to flops whose clock paths part high in the tree, input ports and the macros' 50 ps
-  hold time.
-- The cell count after synthesis is about 1.5 times the plan's estimate of 50,000 (runs r02 and r08); the
-  specification carries the measured figure, and nothing was padded or cut.
+- The hold buffers doubled with the gates, 2,501 to 5,074 (3,958 on data, 520 into macros), 0.72 mW
+  in the workload: paths between gated and free branches of the clock tree part high in it, and
+  the macros' clock now comes 35 to 43 ps after the registers' mean behind their gates (review
+  R27). Every bar holds; a tree that parts gated and free branches lower was not tried.
+- The grade's margin is the vertex port: `vx_ready` into the vertex queue keeps +24.3 ps (1.2.1:
+  +38.9 ps). The port budgets count from the registers' mean clock arrival, which the deeper
+  gated branches raised by 27 ps, while the queue's output register, whose load depends on
+  `vx_ready` and is not gated, stayed on a shorter branch (`runs/signoff_s07.rst`). A registered
+  ready with a skid entry would take the fan-out off the input; it was not built (run r12).
+- The control mutants fell from 90% to 85%: mutant 98 of the gated prediction stage
+  (`row_q[123]` stuck at 1) survives the locked bench, since with eight lanes the bit is 1 in
+  every beat that is read. It is listed in `tb/pending`; the bench is not changed.
+- The specified macro power, 42 mW of the 94.07, is added by sign-off whatever the macros do, so
+  it stays; the workload figure's margin to 100 mW is 5.9 mW.
+- Global routing ends 6 gcell edges one track over the derated capacity (1.0's bar of four edges
+  stays missed; 1.1: 9); detailed routing closes them with no violation (run r09).
+- The cell count after synthesis is about 1.4 times the plan's estimate of 50,000 (runs r02 and
+  r08); the specification carries the measured figure, and nothing was padded or cut.
 - The SRAM macros have typical views only, so the slack on their paths, their power and their
   share of the IR drop are estimates.
 - The DRC deck judges windows drawn at random, not the whole die.
@@ -120,6 +131,58 @@ Open:
   `hclk` in the bench runs 0.2% slower than 2.5 ns on average, so that its edges drift against
   `clk`; no run uses exactly 2.5 ns.
 - Flat timing of four copies with a chip has not been run.
+
+## Release 1.3
+
+Release 1.3 is commit a734bec. It recovers the workload's power at the 1.20 GHz grade, cause
+first, with every bar of 1.2.1 held and the bench of 1.2.1 locked:
+
+- Run r14 (`runs/r14_power_cause.rst`, `make power-cause`, which fails as it must on a report
+  without a clock figure) took s06's 120.5 mW apart by unit, macro and register: the macros drew
+  75.9 mW, 42 of it the specified power, and 32.3 mW of the rest at their clock pins at every
+  edge, while the store's pairs were enabled in 25 to 60% of the cycles and each staging macro in
+  51%. The project's own idle run on the same layout (`make power-idle`, seen to fail on a bad
+  report) gave 100.5 mW with both clocks running and no work.
+- The RTL (commit 31d5453) gates each macro's clock in its wrapper on `ce_in` through
+  `pbd_clock_gate`, opened by `scan_en`; a macro holds `rd_out` while not enabled, so no port
+  sees a change. 25 more gates sit on registers that load only with a valid beat or a claim
+  (vertex queue entries, tag addresses, bank output registers, the unpacker's window and lanes,
+  the prediction's tags and early stages); registers fed from a port budget, `vx_ready` or the
+  running-base loop stay on the free clock (review R24 to R26, `doc/spec.rst`, Clock gates).
+- The clock-tree step sizes each macro gate to `ICGx4` and places it at the macro's clock pin
+  (commit 0344e52); the store's read paths keep 360 ps or more at SS (`doc/rebank.rst`).
+- `signoff/pbd.toml` holds the goal `power_mw` at most 100.
+
+Against 1.2.1:
+
+| Figure | 1.2.1 (s06, release run) | 1.3 (s07, release run) |
+|---|---|---|
+| Power in the workload at TT, 0.833 ns | 120.49 mW | 94.07 mW |
+| of it macros (specified 42 mW), their clock pins | 75.91 mW, 32.29 mW | 55.68 mW, 12.06 mW |
+| Idle power, own run | 100.5 mW | 55.5 mW |
+| Setup at SS, hold at FF | +38.9 ps, +10.2 ps | +24.3 ps, +9.9 ps |
+| `clk` insertion at SS, skew | 268 ps, 28.1 ps | 295 ps, 30.8 ps |
+| Cells after synthesis, placed | 72,770, 82,897 | 69,789, 82,894 |
+| Hold buffers, of them on scan paths | 2,501, 277 | 5,074, 290 |
+| Flops behind a clock gate | 11,875 of 23,069 | 18,304 of 23,069 |
+| Global route, edges one track over | 8 | 6 |
+| Static IR drop, worst rail | 2.07% | 2.12% |
+| Mutants, control | 96.7%, 90% | 96.7%, 85% |
+
+s07 (`runs/signoff_s07.rst`), the recorded run at commit b1922e2, ended `SIGNOFF FAIL` on the
+faults check alone, since the withdrawn-macro fault's patch no longer applied to the gated store;
+commit 9f38ecc redrew it and a faults-only run passed 5 of 5. From a fresh clone of a734bec with an
+empty build folder, `make`, `make handoff` and `make signoff SIGNOFF_FLAGS=--release` ran in 73
+minutes with 8 threads and ended `SIGNOFF PASS pbd: 30 passed; not applicable: frozen, antenna,
+rebuilt, levels`, with the lock, the record of s07, the goals and the five planted faults compared
+and passed. Its final DEF is bit for bit that of s07 (sha256 3d926f93...), and every recorded
+figure equal. Every own check passed, the hand-off constraint check matched all 54 sign-off slacks
+within 2 ps (largest 0.047 ps), and its bad input failed as it must. The commands, times and every
+check line are in `runs/release_1.3.rst`. Commits after a734bec add the idle power tool, the gate
+pictures and the records and documents that name the release; they change no RTL, constraint or
+layout step.
+Release 1.2.1 still builds from its own commit: a fresh clone of e8b3120 rebuilt by `make
+THREADS=8` during this work gave s06's final DEF bit for bit (sha256 592c01c3...).
 
 ## Release 1.2.1
 
@@ -260,6 +323,9 @@ result from committed files into `build/` (best made a link to a folder under `/
 | `make picture-floorplan picture-floorplan-large` | the README's floorplan pictures under `doc/images` |
 | `make timing-excerpt cell-breakdown store-read-wires` | the worst paths of a sign-off run split into cell and wire, the placed cells by origin, the store read wires |
 | `make grade-cause SIGNOFF_DIR=...` | every setup end of a sign-off run within `GRADE_MARGIN` ps at SS, taken apart and grouped (run r12) |
+| `make power-cause SIGNOFF_DIR=...` | a sign-off run's workload power by unit, macro and register, with macro enable and register load shares from the workload run (run r14); `power-cause-bad` is its bad case |
+| `make power-idle SIGNOFF_DIR=...` | the power of a routed layout with both clocks running and no work, from a simulation of its netlist and the timer's power report at TT (run r14); not a sign-off figure; `power-idle-bad` is its bad case |
+| `make picture-gates` | the floorplan picture with every clock gate marked (`doc/images/pbd_gates_s06.png` and `pbd_gates_s07.png`) |
 | `make bench-periods` | every bench run at each core period from 0.80 to 0.943 ns (`BENCH_PERIODS`), built as sign-off builds it; fails on any failing run |
 | `make bench-periods-1.2 bench-trace` | release 1.2's bench over the same periods, which must fail; both benches with the trace monitor, the phases of the crossings and 60 seeds of the stalled re-decode (run r13) |
 | `make bench-grade` | every bench run at the grade's 0.833 ns (`BENCH_PERIOD`) in the four-state simulator |
@@ -277,7 +343,8 @@ function checks (lock, design, bench, mutants and coverage) at `design.json`'s 0
 run at each core period from 0.80 to 0.943 ns (`make bench-periods`, which includes 0.833 and
 0.943 ns), the flow through placement, the equivalence
 of the placed netlist, the early sign-off checks on the placed DEF, and the floorplan and scan-chain
-check (which builds the final layout), and ends with a line `N passed, N failed`.
+check (which builds the final layout), the bad cases of `make power-cause` and `make power-idle`,
+and ends with a line `N passed, N failed`.
 
 ## Tools
 
@@ -285,7 +352,9 @@ The project needs the machine's `signoff` command, which is its sign-off: only `
 is signed off. Synthesis, place and route, simulation and equivalence run on the tools named in
 `tools/README.rst`, which also holds every command line that names them. Verilator builds the
 bench for sign-off and for `make bench-periods`, OpenROAD draws the routed layout picture, and the
-klayout Python module draws the floorplan pictures.
+klayout Python module draws the floorplan pictures. `make power-idle` simulates the routed netlist in
+Verilator with cell models that Yosys writes from the kit's Liberty, and takes the power from
+OpenSTA (`sta`).
 
 ## Documents
 
@@ -297,4 +366,4 @@ klayout Python module draws the floorplan pictures.
 | `doc/verification.rst` | the reference model, the bench runs, the own checks and the mutant results |
 | `runs/runs.rst` | the table of runs and a record of each run that decided something |
 | `doc/rebank.rst`, `doc/integration.rst` | the rebank note and the integration notes |
-| `runs/signoff.csv` | the figures of the last recorded sign-off run (s06), written by `make signoff SIGNOFF_FLAGS=--record` |
+| `runs/signoff.csv` | the figures of the last recorded sign-off run (s07), written by `make signoff SIGNOFF_FLAGS=--record` |
