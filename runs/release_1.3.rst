@@ -200,7 +200,7 @@ The sign-off's check lines and verdict, as printed (times left out)::
     PASS shift FF setup path delay: sign-off 687.300 ps, hand-off 687.334 ps, difference +0.034 ps (tolerance 2 ps)
 
 The lock compared the limits and the testbench (``tb/`` equal to release
-1.2.1's) and found the pending row on its list; the record compared all 18
+1.2.1's) and found the pending row on its list; the record compared all 16
 figures with s07's ``runs/signoff.csv`` and found each equal (power
 94.071 mW, setup +24.262 ps, hold +9.915 ps); the goals passed 6 of 6, among
 them ``power_mw`` 94.071 at most 100; the five planted faults were each
