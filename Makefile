@@ -49,6 +49,10 @@ $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/synth/$(DESIGN).v flow/floorplan.tcl 
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/floorplan/$(DESIGN).odb flow/place.tcl
 	$(call run_layout,place)
 
+# spare clusters, listed from the floorplan
+$(BUILD)/spares/spares.txt: $(BUILD)/floorplan/$(DESIGN).odb flow/spares.tcl flow/spare_cells.tcl flow/spares.txt
+	$(call run_layout,spares)
+
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/place/$(DESIGN).odb flow/cts.tcl flow/scan_restitch.tcl
 	$(call run_layout,cts)
 
@@ -606,3 +610,6 @@ power-cause-bad:
 	  --vcd /dev/null --flop-liberty /dev/null --out $(CHECKS_DIR)/power_cause_bad > $(CHECKS_DIR)/power_cause_bad.txt 2>&1
 	cat $(CHECKS_DIR)/power_cause_bad.txt
 	grep -q "has no figure clock_power_mw" $(CHECKS_DIR)/power_cause_bad.txt
+
+# spare plan figures (run r15)
+include scripts/spare_plan.mk
