@@ -46,7 +46,7 @@ finish: $(BUILD)/final/$(DESIGN).odb
 $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/synth/$(DESIGN).v flow/floorplan.tcl $(FUNC_SDC)
 	$(call run_layout,floorplan)
 
-$(BUILD)/place/$(DESIGN).odb: $(BUILD)/floorplan/$(DESIGN).odb flow/place.tcl
+$(BUILD)/place/$(DESIGN).odb: $(BUILD)/floorplan/$(DESIGN).odb flow/place.tcl $(BUILD)/spares/spares.txt flow/spare_cells.tcl flow/spares.txt
 	$(call run_layout,place)
 
 # spare clusters, listed from the floorplan
@@ -208,6 +208,7 @@ picture-floorplan: $(FLOORPLAN_PICTURE).png
 picture-floorplan-large: $(FLOORPLAN_PICTURE)_large.png
 
 $(FLOORPLAN_PICTURE).png: $(BUILD)/final/$(DESIGN).odb flow/floorplan_picture.py
+	PICTURE_MARK_INSTANCE='spare_*_tielo0' PICTURE_MARK_LABEL='spare clusters' \
 	$(PYTHON_EXE) flow/floorplan_picture.py $(BUILD)/final/$(DESIGN).def 640 $@
 
 $(FLOORPLAN_PICTURE)_large.png: $(BUILD)/final/$(DESIGN).odb flow/floorplan_picture.py
@@ -244,11 +245,11 @@ check-floorplan-bad: $(KIT_STAMP)
 	done
 
 .PHONY: checks check-vt check-vt-bad check-macros check-macros-bad check-latency check-latency-bad \
-  check-scan check-scan-bad check-xreset check-xreset-bad
+  check-scan check-scan-bad check-xreset check-xreset-bad check-spares check-spares-bad
 
 # project checks: Vt mix, macro set, hit latency, scan shift and control outputs after reset
 CHECKS_DIR := $(BUILD)/checks
-CHECKS := check-vt check-macros check-latency check-scan check-xreset
+CHECKS := check-vt check-macros check-latency check-scan check-xreset check-spares
 
 checks:
 	status=0; for check in $(CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
@@ -260,6 +261,18 @@ for item in $(2); do \
   grep -q "^FAIL $$item:" $(1) || { echo "$@: no failure of $$item"; exit 1; }; \
 done
 endef
+
+# spare cells of the final layout against their list: count by type, place, no logic connected
+check-spares:
+	python3 scripts/check_spares.py --def $(FINAL).def --list $(BUILD)/spares/spares.txt --plan flow/spares.txt
+
+check-spares-bad:
+	mkdir -p $(CHECKS_DIR)/spares_bad
+	python3 tests/cases/spares_bad/make_case.py $(CHECKS_DIR)/spares_bad
+	! python3 scripts/check_spares.py --def $(CHECKS_DIR)/spares_bad/pbd.def \
+	  --list $(CHECKS_DIR)/spares_bad/spares_list.txt --plan $(CHECKS_DIR)/spares_bad/spares.txt \
+	  > $(CHECKS_DIR)/spares_bad.txt
+	$(call expect_failures,$(CHECKS_DIR)/spares_bad.txt,"count by type" "place" "no logic connected")
 
 # Vt mix of the final netlist once it exists, else of the placed one
 VT_NETLIST ?= $(firstword $(wildcard $(FINAL).v) $(BUILD)/place/$(DESIGN).v)

@@ -117,6 +117,11 @@ foreach pair $macro_clocks {
     [expr {$nearest / double($dbu)}] [$parent_buffer getName]]
 }
 
+# With the tree built, the spare flops are held as the other spares are.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+
 # port budgets follow the tree
 set ::clock_tree_built 1
 source $::env(FUNC_SDC)

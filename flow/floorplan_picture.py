@@ -10,9 +10,10 @@ if len(sys.argv) != 4:
     sys.exit("usage: floorplan_picture.py LAYOUT.def WIDTH OUT.png")
 def_file, width, png_file = sys.argv[1], int(sys.argv[2]), sys.argv[3]
 # PICTURE_MARK, a pattern of cell names such as ICG*, draws each such cell as a square mark over the
-# rest, named in the legend by PICTURE_MARK_LABEL
+# rest, named in the legend by PICTURE_MARK_LABEL; PICTURE_MARK_INSTANCE does the same by instance name
 mark_pattern = os.environ.get("PICTURE_MARK", "")
-mark_label = os.environ.get("PICTURE_MARK_LABEL", mark_pattern)
+mark_instance = os.environ.get("PICTURE_MARK_INSTANCE", "")
+mark_label = os.environ.get("PICTURE_MARK_LABEL", mark_pattern or mark_instance)
 
 # cell sizes and classes
 masters = {}
@@ -132,7 +133,8 @@ for name, master, x, y, orient in components:
         size_x, size_y = size_y, size_x
     box = db.DBox(x / dbu, y / dbu, x / dbu + size_x, y / dbu + size_y)
     cell_class = masters[master]["class"]
-    if mark_pattern and fnmatch.fnmatchcase(master, mark_pattern):
+    if (mark_pattern and fnmatch.fnmatchcase(master, mark_pattern)) or \
+            (mark_instance and fnmatch.fnmatchcase(name, mark_instance)):
         marks.append(box.center())
     if cell_class == "BLOCK":
         found = re.search(r"u_(store_b[0-3]_(?:lo|hi)|stage_(?:even|odd))\b", name)
@@ -218,8 +220,8 @@ for group, prefix in groups.items():
     label("pin_labels_" + group, prefix, x, y, halign, valign)
 
 # marked cells, each a square of three pixels' side or more
-if mark_pattern and not marks:
-    sys.exit(f"{def_file}: no cell matches {mark_pattern}")
+if (mark_pattern or mark_instance) and not marks:
+    sys.exit(f"{def_file}: no cell matches {mark_pattern or mark_instance}")
 mark_half = max(1.5, 1.5 * pixel * max(1, round(width / 640)))
 for center in marks:
     shapes("marks").insert(db.DBox(center.x - mark_half, center.y - mark_half,

@@ -36,6 +36,11 @@ source $flow_dir/scan_stitch.tcl
 # A buffer at every signal port keeps the outside load and drive off the logic behind it.
 buffer_ports -inputs -outputs
 
+# The spare clusters go in before the logic is legalized, so that the logic moves around them.
+source $flow_dir/spare_cells.tcl
+set spare_clusters [place_spares [read_spare_plan $flow_dir/spares.txt] [file dirname $::env(STAGE_DIR)]/spares/spares.txt]
+puts "spares: $spare_clusters clusters placed"
+
 # electrical repair and legal placement
 estimate_parasitics -placement
 repair_design

@@ -430,14 +430,14 @@ for {set i 0} {$i <= $core_chains} {incr i} {
   $output_pin($i) connect $previous
 }
 
-# buffers of the old chains, now without loads
+# buffers of the old chains, now without loads (the spares are dont_touch and stay)
 set removed 0
 set found 1
 while {$found} {
   set found 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [llength [signal_inputs $inst]] != 1} continue
+    if {[$master isBlock] || [$inst isDoNotTouch] || [llength [signal_inputs $inst]] != 1} continue
     set output [$inst getFirstOutput]
     if {$output == "NULL" || ![regexp {^(BUF|INV|HB)} [$master getName]]} continue
     set net [$output getNet]
