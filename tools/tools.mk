@@ -45,3 +45,12 @@ four_state_simulation = $(SIM) sim --threads $(THREADS) --build-threads $(THREAD
 
 # the same with several tops, as where a second top holds defparams
 simulation_with_tops = $(SIM) sim --threads $(THREADS) --build-threads $(THREADS) --seed 1 $(addprefix --top ,$(1)) $(2)
+
+# a layout script outside the stage chain: $(1) the script, $(2) the input database, $(3) the folder, $(4)
+# more environment
+define run_layout_script
+mkdir -p $(3)
+DESIGN=$(DESIGN) THREADS=$(THREADS) STAGE_INPUT=$(2) STAGE_DIR=$(3) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) $(4) \
+$(PNR) -exit -no_splash -threads $(THREADS) -log $(3)/$(basename $(notdir $(1))).log $(1) > /dev/null \
+  || { tail -n 40 $(3)/$(basename $(notdir $(1))).log; exit 1; }
+endef
