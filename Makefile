@@ -624,5 +624,38 @@ power-cause-bad:
 	cat $(CHECKS_DIR)/power_cause_bad.txt
 	grep -q "has no figure clock_power_mw" $(CHECKS_DIR)/power_cause_bad.txt
 
+# metal-only changes on the final layout: make eco-metal CHANGE=tests/eco/NAME
+include tests/eco/eco.mk
+.PHONY: eco-metal eco-edit eco-derive-bad
+
+ECO_FINAL = $(ECO_DIR)/final/$(DESIGN)
+eco_derive = python3 scripts/eco_derive.py --netlist $(ECO_SPARE_NETLIST) --top $(basename $(notdir $(ECO_MODULES))) \
+  --cut $(CHANGE)/cut.txt --spares $(FINAL)_spares.csv --def $(FINAL).def --name $(ECO_NAME)
+
+# The committed edit has to be the one derived from the change's own synthesis and the final layout.
+eco-edit: $(ECO_SPARE_NETLIST) $(FINAL).odb
+	$(eco_derive) --out $(CHANGE)/edit.txt
+
+eco-metal: $(ECO_SPARE_NETLIST) $(FINAL).odb $(ECO_SYNTH)
+	$(eco_derive) --out $(ECO_DIR)/edit.txt
+	diff $(CHANGE)/edit.txt $(ECO_DIR)/edit.txt \
+	  || { echo "eco-metal: $(CHANGE)/edit.txt is not the derived edit; make eco-edit renews it"; exit 1; }
+	$(call run_layout_script,flow/eco_metal.tcl,$(FINAL).odb,$(ECO_DIR)/final, \
+	  ECO_NAME=$(ECO_NAME) ECO_CUT=$(CHANGE)/cut.txt ECO_EDIT=$(CHANGE)/edit.txt)
+	$(PYTHON_EXE) flow/gds.py $(ECO_FINAL).def $(ECO_FINAL).gds > $(ECO_DIR)/final/gds.log 2>&1 \
+	  || { tail -n 20 $(ECO_DIR)/final/gds.log; exit 1; }
+	grep -h "^eco:\|^eco_metal" $(ECO_DIR)/final/eco_metal.log
+
+# a change that needs one spare more of a type than the layout holds has to stop the derivation
+eco-derive-bad: $(FINAL).odb
+	mkdir -p $(CHECKS_DIR)/eco_derive_bad
+	python3 tests/cases/eco_derive_bad/make_case.py $(CHECKS_DIR)/eco_derive_bad \
+	  $$(grep -c ',XOR2x1_ASAP7_75t_L,' $(FINAL)_spares.csv)
+	! python3 scripts/eco_derive.py --netlist $(CHECKS_DIR)/eco_derive_bad/patch.v --top pbd_bad_change \
+	  --cut $(CHECKS_DIR)/eco_derive_bad/cut.txt --spares $(FINAL)_spares.csv --def $(FINAL).def --name bad \
+	  --out $(CHECKS_DIR)/eco_derive_bad/edit.txt 2> $(CHECKS_DIR)/eco_derive_bad.txt
+	cat $(CHECKS_DIR)/eco_derive_bad.txt
+	grep -q "no free spare XOR2x1_ASAP7_75t_L" $(CHECKS_DIR)/eco_derive_bad.txt
+
 # spare plan figures (run r15)
 include scripts/spare_plan.mk
