@@ -209,7 +209,17 @@ if {[llength $changed] || [llength [$block getInsts]] != [dict size $before]} {
   error "eco: cells differ from the start: [lrange $changed 0 4]"
 }
 
+proc wire_length {nets} {
+  set length 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { incr length [$wire getLength] }
+  }
+  return [expr {$length / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
 # Only the touched nets lose their wires; the router draws them again and keeps the rest.
+set wire_before [wire_length [dict values $touched]]
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -221,6 +231,7 @@ detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
 if {![file exists $stage_dir/drc.rpt]} { error "detailed routing wrote no violation report" }
 set violations [count_markers $stage_dir/drc.rpt]
 puts "eco: detailed route violations $violations"
+puts [format "eco: wire of the touched nets %.1f um before, %.1f um after" $wire_before [wire_length [dict values $touched]]]
 
 global_connect
 write_db $stage_dir/$design.odb
