@@ -597,7 +597,12 @@ def check_scan(report, placed, cells, flow):
 
     flops = [name for name, c in components.items() if c["master"].startswith("SDFH")]
     plain = [name for name, c in components.items() if re.match(r"(DFF|DHL|DLL)", c["master"])]
-    report.item("scan flops", not plain and len(flops) > 0, f"{len(flops)} scan flops, {len(plain)} registers without scan")
+    # unused spare flops, their data input on their cluster's tie net, are no registers of the logic
+    spares = [name for name in plain
+              if name.startswith("spare_") and re.match(r"spare_\d+_tie_low$", pin_of.get((name, "D"), ""))]
+    plain = [name for name in plain if name not in spares]
+    report.item("scan flops", not plain and len(flops) > 0,
+                f"{len(flops)} scan flops, {len(plain)} registers without scan, {len(spares)} unused spare flops apart")
 
     domain = {flop: clock_root(pin_of[(flop, "CLK")]) if (flop, "CLK") in pin_of else "" for flop in flops}
 
