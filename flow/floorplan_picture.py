@@ -231,7 +231,7 @@ for center in marks:
 legend = [("bands", f"reserved M7 ({len(bands)})"), ("cells", "standard cells"),
           ("pins_other", "clock, reset, scan")]
 if marks:
-    legend = [legend[1], ("marks", f"{mark_label} ({len(marks)})"), legend[2]]
+    legend = [legend[0], ("marks", f"{mark_label} ({len(marks)})"), legend[1]]
 key = 0.9 * char_height
 spacing = 2.5 * char_width
 legend_width = sum(key + (len(text) + 0.5) * char_width for _, text in legend) + (len(legend) - 1) * spacing
