@@ -40,6 +40,11 @@ release 1.3 was built from a fresh clone in the release run
    * - ``pbd.v``
      - Netlist, without fill, decap and tap cells.
      - ``make finish``
+   * - ``pbd_spares.csv``
+     - The spare cells (release 1.4 on): instance, cell, place, the net that
+       ties its inputs and the clock net of a spare flop. ``doc/eco.rst``
+       says how a metal-only change uses them.
+     - ``make finish`` (``flow/final.tcl``)
    * - ``pbd_ss.spef``, ``pbd_tt.spef``, ``pbd_ff.spef``
      - Parasitics, extracted as sign-off extracts them. The kit has one set
        of extraction rules, so the three files hold the same values.

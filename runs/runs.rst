@@ -174,10 +174,42 @@ first column.
      - 0
      - 14,959
      - 82,894 placed
+   * - :doc:`r15_spare_plan`
+     - 928b9af (layout of s07)
+     - plan only: the spare clusters priced on release 1.3's layout, no layout change
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
+   * - :doc:`signoff_s08`
+     - 789b654 (spare cells in the layout)
+     - final database, sign-off s08
+     - +24.9 (s08)
+     - 0
+     - +31.6 SS, +10.3 FF
+     - 8 gcell edges, 1 track each
+     - 0
+     - 15,016
+     - 84,322 placed (1,649 spares)
+   * - :doc:`r16_eco_rehearsal`
+     - 0a471d2 (layout of s08)
+     - a metal-only change on s08's final database, with its own sign-off configuration
+     - see the record
+     - .
+     - .
+     - .
+     - 0
+     - .
+     - no cell added, moved or resized
 
 Sign-off runs have records of their own: :doc:`signoff_s01`, :doc:`signoff_s02`,
-:doc:`signoff_s03`, :doc:`signoff_s04`, :doc:`signoff_s05`, :doc:`signoff_s06` and
-:doc:`signoff_s07`. s07 is the recorded sign-off of release 1.3 (commit b1922e2), the macro and
+:doc:`signoff_s03`, :doc:`signoff_s04`, :doc:`signoff_s05`, :doc:`signoff_s06`,
+:doc:`signoff_s07` and :doc:`signoff_s08`. s08 is the recorded sign-off of release 1.4 (commit
+789b654), the spare cells of run r15: ``SIGNOFF PASS pbd: 29 passed``, setup +24.9 ps at SS, hold
++10.3 ps at FF, 94.013 mW, 84,322 placed cells of which 1,649 spares. s07 is the recorded sign-off of release 1.3 (commit b1922e2), the macro and
 register clock gates of review R24 to R26: 94.071 mW in the workload at TT against 1.2.1's
 120.5 mW, setup +24.3 ps at SS, hold +9.9 ps at FF. It ended ``SIGNOFF FAIL`` on the faults check
 alone, since the withdrawn-macro fault's patch no longer applied to the gated store; the redrawn
@@ -218,8 +250,9 @@ utilization at the floorplan gave, frozen since commit adeb861, is a core of 294
 inside a die of 301.32 x 200.88 um, 60,529 um2, both 3:2. A later RTL change needs a reason
 from a report, a review or a failing test.
 
-``runs/signoff.csv`` holds the figures that sign-off run s07 recorded; ``make signoff
-SIGNOFF_FLAGS=--record`` writes it. Those of s06, which the release run of 1.2.1 compared, are in
+``runs/signoff.csv`` holds the figures that sign-off run s08 recorded; ``make signoff
+SIGNOFF_FLAGS=--record`` writes it. Those of s07, which the release run of 1.3 compared, are in
+the file at commit a734bec. Those of s06, which the release run of 1.2.1 compared, are in
 the file at commit e8b3120. Those of s05, which the release run of 1.2 compared, are in
 the file at commit 422596e. Those of s04, which the release run of 1.1 compared,
 are in the file at commit db1780d. The figures of s02, which s03 and the release

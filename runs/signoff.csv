@@ -2,16 +2,16 @@ name,figure,value
 pbd,bench_decode_vertices_per_cycle,1
 pbd,bench_fetch_vertices_per_cycle,1
 pbd,bench_hit_latency_cycles,5
-pbd,cell_area_um2,14958.5
+pbd,cell_area_um2,15016
 pbd,core_area_um2,57953.8
 pbd,die_area_um2,60529.2
 pbd,excepted_endpoints,552
 pbd,exceptions,14
-pbd,hold_slack_ns,0.009915
+pbd,hold_slack_ns,0.010316
 pbd,max_delays_ns,0.833
 pbd,period_ns,0.833
-pbd,power_mw,94.0709
-pbd,setup_slack_ns,0.024262
+pbd,power_mw,94.0133
+pbd,setup_slack_ns,0.024871
 pbd,synth_cells,69789
 pbd,timed_endpoints,96796
-pbd,wire_length_um,808873
+pbd,wire_length_um,806612
