@@ -626,7 +626,7 @@ power-cause-bad:
 
 # metal-only changes on the final layout: make eco-metal CHANGE=tests/eco/NAME
 include tests/eco/eco.mk
-.PHONY: eco-metal eco-edit eco-derive-bad
+.PHONY: eco-metal eco-edit eco-derive-bad eco-paths
 
 ECO_FINAL = $(ECO_DIR)/final/$(DESIGN)
 eco_derive = python3 scripts/eco_derive.py --netlist $(ECO_SPARE_NETLIST) --top $(basename $(notdir $(ECO_MODULES))) \
@@ -645,6 +645,18 @@ eco-metal: $(ECO_SPARE_NETLIST) $(FINAL).odb $(ECO_SYNTH)
 	$(PYTHON_EXE) flow/gds.py $(ECO_FINAL).def $(ECO_FINAL).gds > $(ECO_DIR)/final/gds.log 2>&1 \
 	  || { tail -n 20 $(ECO_DIR)/final/gds.log; exit 1; }
 	grep -h "^eco:\|^eco_metal" $(ECO_DIR)/final/eco_metal.log
+
+# worst paths through a change's spares on its own sign-off run, at SS and FF, in the functional mode
+ECO_SIGNOFF_DIR ?= build/signoff/pbd-$(ECO_NAME)
+
+eco-paths: $(KIT_STAMP)
+	test -f $(ECO_SIGNOFF_DIR)/layout/final.odb || { echo "eco-paths: no final layout in $(ECO_SIGNOFF_DIR)"; exit 1; }
+	for corner in SS FF; do \
+	  SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) PATHS_CORNER=$$corner PATHS_SDC=$(FUNC_SDC) PATHS_EDIT=$(CHANGE)/edit.txt \
+	  openroad -exit -no_init -no_splash -threads 1 scripts/eco_paths.tcl > $(ECO_DIR)/paths_$$corner.txt 2>&1 \
+	    || { tail -n 20 $(ECO_DIR)/paths_$$corner.txt; exit 1; }; \
+	  grep -h "^==\|^Startpoint\|^Endpoint\|slack (" $(ECO_DIR)/paths_$$corner.txt; \
+	done
 
 # a change that needs one spare more of a type than the layout holds has to stop the derivation
 eco-derive-bad: $(FINAL).odb

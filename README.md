@@ -317,7 +317,7 @@ result from committed files into `build/` (best made a link to a folder under `/
 |---|---|
 | `make kit` | run-time copy of the ASAP7 platform under `build/kit`, without the withdrawn 256x256 views |
 | `make synth` | synthesized netlist, `build/pbd/synth/pbd.v` |
-| `make floorplan place` | floorplan, power grid, M7 reservation, scan swap and first stitch, placement |
+| `make floorplan place` | floorplan, power grid, M7 reservation, scan swap and first stitch, the spare list (`build/pbd/spares/spares.txt`), placement with the spare clusters |
 | `make cts route eco finish` | clock trees, the scan chains stitched again along them, routing, the ECO stage and the final database |
 | `make picture picture-final` | the placed and the final routed layout pictures under `build/pbd/picture` |
 | `make picture-floorplan picture-floorplan-large` | the README's floorplan pictures under `doc/images` |
@@ -334,7 +334,9 @@ result from committed files into `build/` (best made a link to a folder under `/
 | `make handoff` | GDS, LEF abstract, Liberty by corner, netlist, SPEF, and SDC by mode and corner under `build/pbd/final` |
 | `make check-handoff-sdc` | the hand-off netlist, SPEF and SDC in a fresh timing session against the sign-off slacks |
 | `make equiv-synth equiv-place` | equivalence of the synthesized and placed netlists with the RTL |
-| `make checks` | the project's own checks: Vt mix, macro shapes, hit latency, scan shift, four-state reset |
+| `make checks` | the project's own checks: Vt mix, macro shapes, hit latency, scan shift, four-state reset, spare cells (`check-spares`; `check-spares-bad` is its bad case) |
+| `make spare-plan-figures SPARE_BASE=...` | the spare plan priced on a final layout without spares (run r15); `spare-plan-bad` is its bad case |
+| `make eco-metal CHANGE=tests/eco/NAME` | a metal-only change on the final layout, into `build/eco/NAME/final` (`doc/eco.rst`); with `eco-rtl`, `eco-test-unpatched`, `eco-test-rtl`, `eco-test-netlist`, `eco-spare-synth`, `eco-edit`, `eco-paths`, `eco-bench` and the bad case `eco-derive-bad` |
 | `make check-floorplan` | the placed design against the floorplan targets, the final one against the scan targets |
 | `make signoff` | the whole sign-off of the final layout |
 
@@ -343,8 +345,8 @@ function checks (lock, design, bench, mutants and coverage) at `design.json`'s 0
 run at each core period from 0.80 to 0.943 ns (`make bench-periods`, which includes 0.833 and
 0.943 ns), the flow through placement, the equivalence
 of the placed netlist, the early sign-off checks on the placed DEF, and the floorplan and scan-chain
-check (which builds the final layout), the bad cases of `make power-cause` and `make power-idle`,
-and ends with a line `N passed, N failed`.
+check (which builds the final layout), the bad cases of `make power-cause`, `make power-idle` and
+`make check-spares`, and ends with a line `N passed, N failed`.
 
 ## Tools
 
@@ -366,4 +368,5 @@ OpenSTA (`sta`).
 | `doc/verification.rst` | the reference model, the bench runs, the own checks and the mutant results |
 | `runs/runs.rst` | the table of runs and a record of each run that decided something |
 | `doc/rebank.rst`, `doc/integration.rst` | the rebank note and the integration notes |
-| `runs/signoff.csv` | the figures of the last recorded sign-off run (s07), written by `make signoff SIGNOFF_FLAGS=--record` |
+| `doc/eco.rst` | metal-only changes: the spare cells, what they can take, and the steps of a change |
+| `runs/signoff.csv` | the figures of the last recorded sign-off run (s08), written by `make signoff SIGNOFF_FLAGS=--record` |
