@@ -525,8 +525,40 @@ if the check fails there on every item named.
      - A floorplan and placement with the wrong utilization, outline,
        macro orientations and pin sides, supply shapes in an M7 band, and
        broken scan flops and chains.
+   * - ``check-spares``
+     - The final layout's spare cells against the spare list: the count of
+       each type, each spare fixed at its listed place and orientation, data
+       inputs on their cluster's tie net, flop clocks on clock nets, and
+       outputs open. The floorplan check keeps unused spare flops apart from
+       the registers that must be scan flops.
+     - A generated layout with a spare missing, one moved, one not in the
+       list, and spares wired to logic.
+   * - ``spare-plan-figures``
+     - The spare plan against a final layout without spares (run r15): every
+       cell of the plan in the libraries, every master classed, the list as
+       planned, the bar on placed cells, clusters on legal sites and clear of
+       macros, and every cell within the stated distance of a cluster.
+     - A plan with a cell that the kit lacks and a distance below what the
+       grid gives.
+   * - ``eco-derive-bad``
+     - The derivation of a metal-only change's edit stops on a change that
+       needs more spares of a type than the layout holds.
+     - A generated change of 98 ``XOR2`` against 97 spares.
    * - ``check-abstract``
      - The hand-off LEF obstructs M7 outside the reserved bands of the final
        layout and leaves the bands open. Runs at hand-off.
      - An abstract that closes a band, and one that leaves a strip outside
        the bands open.
+
+Metal-only changes
+==================
+
+A change kept out of the released RTL under ``tests/eco`` carries its own
+directed test. ``make eco-test-unpatched`` passes only if the test fails on
+``rtl/``, ``make eco-test-rtl`` runs it on the patched copy and ``make
+eco-test-netlist`` on a gate netlist, with cell models from the kit's
+Liberty. The rehearsal ``tests/eco/l2_bubble`` fails on ``rtl/`` (a run of
+388 transfers with no idle cycle) and passes on its patched copy and on its
+routed netlist (run r16). The locked bench fails its run ``wide`` on that
+change, as the change lowers the decode rate; the rows under
+``pbd-l2_bubble`` in ``tb/pending`` say so.

@@ -27,7 +27,7 @@ net) apart from that count; the same script then gives ``PASS scan flops:
 23069 scan flops, 0 registers without scan, 194 unused spare flops apart`` on
 this layout. ``make check-spares`` passed (1,649 spare cells in 97 clusters,
 each fixed where listed, no logic connected), and the hand-off constraint
-check passed 58 of 58 items within 2 ps.
+check matched all 54 sign-off slacks within 2 ps.
 
 Figures against s07
 -------------------

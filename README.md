@@ -7,120 +7,139 @@ decode commands and fetch requests, compressed lines come back from L2 on a 256-
 block is specified at 1.06 GHz and signed off as a 1.20 GHz speed grade in ASAP7, flat, with ten
 SRAM macros: eight `fakeram_256x128` as four bank pairs of the decoded-block store (in place of the
 withdrawn 256x256 shape) and two `fakeram7_64x256` for the staging buffer. The GPU has four copies.
+Since release 1.4 the layout holds 1,649 spare cells, so that a late fix can be made in the metal
+layers alone (`doc/eco.rst`).
 
 ![pbd floorplan](doc/images/pbd_floorplan.png)
 
-The floorplan of the final layout of release 1.3 (sign-off run s07 and the release run of 1.3,
+The floorplan of the final layout of release 1.4 (sign-off run s08 and the release run of 1.4,
 one DEF), drawn from it by `make picture-floorplan` (a larger copy,
 `doc/images/pbd_floorplan_large.png`, by `make picture-floorplan-large`): the staging macros on
 the north edge, the four store pairs b0 to b3 on the south edge with the vertex pins between
-pairs 1 and 2, the pin edges by port group, and the 25 reserved M7 bands as blue stripes. Routing
-is left out. `doc/images/pbd_gates_s07.png` (`make picture-gates`) marks the 322 clock gates, one
-beside each macro's clock pin.
+pairs 1 and 2, the pin edges by port group, the 25 reserved M7 bands as blue stripes, and the 97
+spare-cell clusters as red squares. Routing is left out. `doc/images/pbd_gates_s07.png` (`make
+picture-gates`) marks the 322 clock gates of release 1.3, one beside each macro's clock pin.
 
 ## Targets and results
 
-Measured by the release run of 1.3: a fresh clone of commit a734bec, `make`, `make handoff` and
+Measured by the release run of 1.4: a fresh clone of commit b530554, `make`, `make handoff` and
 `make signoff SIGNOFF_FLAGS=--release` with 8 threads, which ended `SIGNOFF PASS` and compared
-every recorded figure with sign-off run s07 (equal, on the same final DEF, sha256 3d926f93...),
-and the project's own checks that the same target runs after it. The bench, gate simulation,
-coverage, mutants and power workload run at the grade's 0.833 ns. Slack is the worst over both
-modes; setup is judged at SS 0.63 V 100 C and hold at SS, TT and FF, with extracted parasitics, 5%
-OCV and the specification's uncertainties. The committed constraints are the 1.20 GHz grade's; a
-check at the specification's 0.943 ns has at least the grade's slack (`doc/integration.rst`,
-section Speed grade). Paths into the SRAM macros, and the macros' share of power and IR drop, rest
-on typical-only views and are estimates.
+every recorded figure with sign-off run s08 (equal, on the same final DEF, sha256 b9714ed7...),
+and the project's own checks that
+the same target runs after it. The bench, gate simulation, coverage, mutants and power workload run
+at the grade's 0.833 ns. Slack is the worst over both modes; setup is judged at SS 0.63 V 100 C and
+hold at SS, TT and FF, with extracted parasitics, 5% OCV and the specification's uncertainties. The
+committed constraints are the 1.20 GHz grade's; a check at the specification's 0.943 ns has at
+least the grade's slack (`doc/integration.rst`, section Speed grade). Paths into the SRAM macros,
+and the macros' share of power and IR drop, rest on typical-only views and are estimates.
 
-| Target | Specification | Measured (release 1.3) |
+| Target | Specification | Measured (release 1.4) |
 |---|---|---|
-| Power in the bench's workload (since 1.3) | at most 100 mW at TT and 0.833 ns (`power_mw`, a goal) | 94.07 mW (macros 55.68, of it 42.0 specified); 1.2.1: 120.49 mW |
-| Core clock `clk` | 1.06 GHz (0.943 ns) at SS; grade 1.20 GHz (0.833 ns) | setup slack +24.3 ps at 0.833 ns; worst path `vx_ready` to `u_store.u_queue.vx_data`, the vertex port's input class |
-| Hold, every corner | slack at least 0 | +9.9 ps (worst, FF; +17.4 at TT, +27.8 at SS) |
-| Fabric clock `hclk` | 400 MHz, asynchronous | setup slack +814.5 ps at SS |
-| Scan shift | 100 MHz on both clocks | setup slack +522.3 ps (a crossing under its 833 ps bound); all 36 chains shift with the new gates |
+| Power in the bench's workload (since 1.3) | at most 100 mW at TT and 0.833 ns (`power_mw`, a goal) | 94.01 mW (macros 55.68, of it 42.0 specified); 1.3: 94.07 mW |
+| Core clock `clk` | 1.06 GHz (0.943 ns) at SS; grade 1.20 GHz (0.833 ns) | setup slack +24.9 ps at 0.833 ns (1.3: +24.3); worst path `vx_ready` to `u_store.u_queue.vx_data`, the vertex port's input class |
+| Hold, every corner | slack at least 0 | +10.3 ps (worst, FF; +17.8 at TT, +31.6 at SS) |
+| Fabric clock `hclk` | 400 MHz, asynchronous | setup slack +804.1 ps at SS |
+| Scan shift | 100 MHz on both clocks | setup slack +520.5 ps; all 36 chains shift (own shift simulation) |
 | Port budgets | L2 425 ps, tiler 375 ps, vertex 470 ps, AHB 1.0 ns | met (constrained, sdc and slack checks) |
 | Pin edges | L2 north, tiler west, vertex south, AHB east | as specified (floorplan check) |
 | Outline | fixed at RTL freeze: die 60,525 to 60,535 um2 | die 301.32 x 200.88 um (60,529 um2, 3:2), 45.48% of the core at the floorplan (floorplan check) |
 | Signal layers | M1 to M7, M8 and M9 power only | M2 to M7 (routing check) |
 | M7 reservation | a third of the tracks | 25 bands, 1,575 of 4,708 tracks (33.5%), open in the abstract |
-| Static IR drop | 3% each rail, at the grade's power | 2.12% (worst rail, `VSS`) |
+| Static IR drop | 3% each rail, at the grade's power | 1.84% (worst rail) |
 | Vt mix | SLVT at most 25% of cells | 0.0% |
 | Fetch hit latency | at most 6 cycles | 5 cycles (bench, every run, at 0.833 ns; every run at 17 periods from 0.80 to 0.943 ns, `make bench-periods`, in CI) |
 | Decode rate | 1.0 vertex per cycle | 1.000 (bench workload at 0.833 ns) |
 | Fetch rate | 1.0 vertex per cycle | 1.000 (bench workload at 0.833 ns) |
 | Withdrawn macro | none in any netlist | none (own check, and a planted fault that it catches) |
-| Size | about 50,000 cells (estimate), 100,000 ceiling | 69,789 after synthesis, 82,894 placed |
-| Scan-path hold buffers (since 1.1) | at most 1,600 feeding only scan inputs | 290 |
-| Placed cells (since 1.1) | at most 88,000 | 82,894 |
-| Global routing (since 1.2) | no worse than 1.1's 9 edges one track over; detailed routing clean | 6 edges one track over, 0 router violations |
+| Size | about 50,000 cells (estimate), 100,000 ceiling | 69,789 after synthesis, 84,322 placed |
+| Scan-path hold buffers (since 1.1) | at most 1,600 feeding only scan inputs | 288 |
+| Placed cells (since 1.1) | at most 88,000, spares included | 84,322, of them 1,649 spares |
+| Global routing (since 1.2) | no worse than 1.1's 9 edges one track over; detailed routing clean | 8 edges one track over, 0 router violations |
 | DRC, LVS | no class of error beyond a stock block's | 0 judged violations, LVS passed |
 | Coverage | 90% line and branch | 100% line, 99.2% branch |
-| Mutants | sign-off's bars (85%, control 70%) | 96.7%, control 85% (1.2.1: 90%; one new survivor that no read can see, listed in `tb/pending`) |
-| Hand-off constraints | equal to sign-off | 54 of 54 slacks within 2 ps (largest 0.047 ps) |
+| Mutants | sign-off's bars (85%, control 70%) | 96.7%, control 85% (as 1.3; the survivors are 1.3's, mutant 98 listed in `tb/pending`) |
+| Hand-off constraints | equal to sign-off | 54 of 54 slacks within 2 ps (largest 0.05 ps) |
+| Spare cells (since 1.4) | a metal-only path for a late fix | 97 clusters of 17 cells, every cell within 31 um of one (run r15); a rehearsal change made in metal alone passed `[frozen]` (run r16) |
 
-Other figures of the release run: 309.5 nJ for the workload's 3,290 ns (1.2.1: 396.4 nJ), idle
-power with both clocks running and no work 55.5 mW (1.2.1: 100.5 mW; the project's own run,
-`make power-idle`, not a sign-off figure), leakage 1.380 mW at TT, `clk` insertion delay 295 ps
-at SS with 30.8 ps of skew (port skew 21.3 ps), 14,959 um2 of standard cells and 14,348 um2 of
-macros, 5,074 hold buffers, 18,304 of 23,069 flops behind a clock gate, 809 mm of routed wire.
-`runs/signoff_s07.rst` sets each against release 1.2.1 and explains the changes, and
-`runs/release_1.3.rst` gives the release run's check lines.
+Other figures of s08: 309.3 nJ for the workload's 3,290 ns, leakage 1.380 mW at TT, `clk`
+insertion delay 318 ps at SS with 33.6 ps of skew (port skew 23.0 ps; 1.3: 295, 30.8 and 21.3 ps,
+the tree now reaching the 194 spare flops), 15,016 um2 of standard cells and 14,348 um2 of macros,
+5,130 hold buffers, 807 mm of routed wire. `runs/signoff_s08.rst` sets each against release 1.3,
+and `runs/release_1.4.rst` gives the release run's check lines.
 
 ## What is closed and what is open
 
-Signed off: the release run of 1.3 ended `SIGNOFF PASS pbd: 30 passed; not applicable: frozen,
-antenna, rebuilt, levels`, with the lock (the limits, and `tb/` equal to release 1.2.1's with its
-one pending row), the record of s07, the goals (among them `power_mw` at most 100) and the five
-planted faults compared and passed, and every own check that `make signoff` runs after it passed.
-No sign-off item is pending (`signoff/pending` does not exist).
+Signed off: the release run of 1.4 ended `SIGNOFF PASS pbd: 30 passed; not applicable: frozen,
+antenna, rebuilt, levels`, with the lock (the limits, and `tb/`
+equal to release 1.2.1's; its pending rows are mutant 98 and five rows of the rehearsal's own
+configuration, none of them for `pbd`), the record of s08, the goals (among them `power_mw` at most
+100) and the five planted faults compared and passed, and every own check that `make signoff` runs
+after it passed. No sign-off item of `pbd` is pending.
 
 Closed:
-- The whole block at full size: every unit, `LANES` = 8, the ten macros, 36 scan chains.
-- Power at the grade (release 1.3): 94.07 mW in the bench's workload at TT and 0.833 ns, from
-  120.49 mW, under the target of 100 mW, which `signoff/pbd.toml` now holds as a goal. Run r14
-  took 1.2.1's figure apart first (`make power-cause`, `make power-idle`): the ten macro clock
-  pins drew 32.3 mW whether or not the macro was enabled. The macro clocks are gated in their
-  wrappers on `ce_in`, and 25 wide registers on their loads (review R24 to R26); the macro clock
-  pins now draw 12.1 mW, and the registers' units 6.5 mW less. No port behaviour and no cycle
-  changed: the locked bench passes, hit latency 5 cycles.
+- Spare cells and a metal-only ECO path (release 1.4). Run r15 (`runs/r15_spare_plan.rst`,
+  `make spare-plan-figures`, with a bad case) priced the plan on release 1.3's layout before any
+  layout change: the logic classes that 1.3 uses, a cluster of 17 cells (ties, inverters, a
+  buffer, NAND, NOR, AND, OR, AO21, OA21, AO22, AOI21, OAI21, XOR and two flops), 97 clusters on a
+  21.6 um grid, 1,649 spares (1.95% of the placed cells), 188 um2 and 1.8 uW at TT, and every cell
+  within 31 um of a cluster, where a spare costs about 83 ps at SS. The placement stage puts them
+  in after the first global placement, fixed, with gates and ties dont-touch and the spare flops
+  on the free clock; `make check-spares` compares the final layout with the list, the hand-off set
+  gains `pbd_spares.csv`, and the floorplan picture marks the clusters.
+- `make eco-metal CHANGE=tests/eco/NAME` rewires spares of the final layout as a change's edit
+  says, derived from the change's own synthesis on the spare types, and reroutes only the touched
+  nets (`doc/eco.rst`). The rehearsal `tests/eco/l2_bubble` (one idle L2 request cycle after eight
+  transfers, 4 flops and 11 gates on 15 spares in 6 clusters, 8.7 to 39.5 um from the logic it
+  joins) ran through it and its own sign-off configuration (`runs/r16_eco_rehearsal.rst`): `[frozen]` passed with no cell added,
+  removed, resized or moved and 23 nets rerouted, and equivalence with the patched RTL, timing at
+  every corner (setup +1.0 ps at SS on `l2_req_ready` through the new gate, hold +29.6 ps at FF),
+  electrical, routing, DRC and LVS passed (run r16). The rehearsal is not released.
+- Power at the grade (release 1.3): 94.01 mW in the bench's workload at TT and 0.833 ns, from
+  1.2.1's 120.49 mW, with the macro clocks gated in their wrappers and 25 wide registers gated on
+  their loads (review R24 to R26; run r14 took 1.2.1's figure apart first).
 - The grade verified at its own clock (release 1.2.1): sign-off's bench, gate simulation,
   coverage, mutants and power workload run at 0.833 ns, and every bench run passes at each core
   period from 0.80 to 0.943 ns (`make bench-periods`, 204 of 204, in CI).
 - The claim window (review finding R22): `doc/interface.rst` gives the outcome of a fetch that
   meets a later claim of its slot or address 33 edges or fewer before that block's decode-done (a
   miss), and the bench checks it exactly.
-- The 1.20 GHz speed grade (release 1.2), held in 1.3 with +24.3 ps at SS.
-- The flow from synthesis through scan, clock trees, routing, an ECO stage and GDS, rebuilt
-  by `make` in a few minutes with 8 threads, and the hand-off set (`make handoff`), with one
-  self-contained SDC for each mode and corner and a check of it against sign-off.
+- The 1.20 GHz speed grade (release 1.2), held in 1.4 with +24.9 ps at SS.
+- The flow from synthesis through scan, spares, clock trees, routing, an ECO stage and GDS,
+  rebuilt by `make` in a few minutes with 8 threads, and the hand-off set (`make handoff`), with
+  one self-contained SDC for each mode and corner and a check of it against sign-off.
 - The outline, frozen since commit adeb861 (core 294.84 x 196.56 um, die 301.32 x 200.88 um,
   60,529 um2). The RTL, frozen at commit 609040e, changed once since, at 31d5453, for the clock
-  gates that r14 justified. See `runs/runs.rst`.
+  gates that r14 justified; release 1.4 keeps 1.3's RTL. See `runs/runs.rst`.
 - The cases of the plan's two reviews, R1 to R18, the findings on 1.1, R19 to R21, on 1.2's
   bench, R22 and R23, and on 1.2.1's power, R24 to R27, in `doc/design_review.rst`, each with the
   run in which it last passed or was settled.
 - The size against `LANES` (run r08): 66,005, 73,699 and 85,496 cells at 6, 8 and 10 lanes, with
   decode rates 0.727, 1.000 and 1.000. No legal value comes within 10% of the estimate.
-- Release 1.1's area recovery (runs r10 and r11), held in 1.3: 290 hold buffers on scan paths and
-  82,894 placed cells, both under their targets.
+- Release 1.1's area recovery (runs r10 and r11), held in 1.4: 288 hold buffers on scan paths and
+  84,322 placed cells with the spares, both under their targets.
 
 Open:
-- The hold buffers doubled with the gates, 2,501 to 5,074 (3,958 on data, 520 into macros), 0.72 mW
-  in the workload: paths between gated and free branches of the clock tree part high in it, and
-  the macros' clock now comes 35 to 43 ps after the registers' mean behind their gates (review
-  R27). Every bar holds; a tree that parts gated and free branches lower was not tried.
-- The grade's margin is the vertex port: `vx_ready` into the vertex queue keeps +24.3 ps (1.2.1:
-  +38.9 ps). The port budgets count from the registers' mean clock arrival, which the deeper
-  gated branches raised by 27 ps, while the queue's output register, whose load depends on
-  `vx_ready` and is not gated, stayed on a shorter branch (`runs/signoff_s07.rst`). A registered
-  ready with a skid entry would take the fan-out off the input; it was not built (run r12).
-- The control mutants fell from 90% to 85%: mutant 98 of the gated prediction stage
-  (`row_q[123]` stuck at 1) survives the locked bench, since with eight lanes the bit is 1 in
-  every beat that is read. It is listed in `tb/pending`; the bench is not changed.
-- The specified macro power, 42 mW of the 94.07, is added by sign-off whatever the macros do, so
-  it stays; the workload figure's margin to 100 mW is 5.9 mW.
-- Global routing ends 6 gcell edges one track over the derated capacity (1.0's bar of four edges
-  stays missed; 1.1: 9); detailed routing closes them with no violation (run r09).
+- The rehearsal's sign-off configuration is not signed off, by design: the idle L2 cycle lowers
+  the decode rate of 33-line blocks to 0.871 and the workload's to 0.895 vertices a cycle, so the
+  locked bench's run `wide`, the gate runs of it and the decode-rate goal fail, and with them
+  coverage and mutants cannot run on the patched RTL; these are its rows in `tb/pending`. Its
+  setup margin at SS is 1.0 ps: a change on a tighter input path would not close in metal alone
+  (r16 says what a plan for port fixes would add). Its used spare flops are on no scan chain.
+- The spare plan's coverage distance is 31 um, not the grid's 21.6 um: the outer grid points
+  stand more than half a pitch inside the core's edges, so port buffers along the west and east
+  edges lie up to 30.2 um from a cluster (r15). Spare flops exist on `clk` only, and there are no
+  spare clock gates or adders (`doc/eco.rst`).
+- The spare flops are sinks of `clk`, which raised its insertion delay at SS from 295 to 318 ps
+  and the global route's edges one track over from 6 to 8 (bar 9).
+- The hold buffers doubled with 1.3's clock gates, 2,501 to 5,130 now (review R27). Every bar
+  holds; a tree that parts gated and free branches lower was not tried.
+- The grade's margin is the vertex port: `vx_ready` into the vertex queue keeps +24.9 ps. A
+  registered ready with a skid entry would take the fan-out off the input; it was not built (run
+  r12).
+- The control mutants stay at 85%: mutant 98 of the gated prediction stage survives the locked
+  bench, since with eight lanes the bit is 1 in every beat that is read (`tb/pending`).
+- The specified macro power, 42 mW of the 94.01, is added by sign-off whatever the macros do, so
+  it stays; the workload figure's margin to 100 mW is 6.0 mW.
 - The cell count after synthesis is about 1.4 times the plan's estimate of 50,000 (runs r02 and
   r08); the specification carries the measured figure, and nothing was padded or cut.
 - The SRAM macros have typical views only, so the slack on their paths, their power and their
@@ -131,6 +150,44 @@ Open:
   `hclk` in the bench runs 0.2% slower than 2.5 ns on average, so that its edges drift against
   `clk`; no run uses exactly 2.5 ns.
 - Flat timing of four copies with a chip has not been run.
+
+## Release 1.4
+
+Release 1.4 is commit b530554. It adds spare cells to the layout of release 1.3 and a metal-only
+ECO path, with 1.3's RTL, constraints and locked bench, and every bar of 1.3 held:
+
+- Run r15 planned the spares on 1.3's layout before any layout change (commit 1a9f8f2); the
+  placement stage places them (commit 789b654), `make check-spares` and the floorplan check judge
+  the final layout, and the hand-off set lists them.
+- `make eco-metal` and `doc/eco.rst` give the metal-only path, and run r16 rehearsed it on a change
+  that is kept out of the released RTL (`tests/eco/l2_bubble`, `signoff/eco_l2_bubble.toml`).
+
+Against 1.3:
+
+| Figure | 1.3 (s07, release run) | 1.4 (s08, release run) |
+|---|---|---|
+| Power in the workload at TT, 0.833 ns | 94.07 mW | 94.01 mW |
+| Setup at SS, hold at FF | +24.3 ps, +9.9 ps | +24.9 ps, +10.3 ps |
+| `clk` insertion at SS, skew | 295 ps, 30.8 ps | 318 ps, 33.6 ps |
+| Cells after synthesis, placed (spares) | 69,789, 82,894 | 69,789, 84,322 (1,649) |
+| Hold buffers, of them on scan paths | 5,074, 290 | 5,130, 288 |
+| Global route, edges one track over | 6 | 8 |
+| Static IR drop, worst rail | 2.12% | 1.84% |
+| Mutants, control | 96.7%, 85% | 96.7%, 85% |
+
+s08 (`runs/signoff_s08.rst`), the recorded run at commit 789b654, ended `SIGNOFF PASS pbd: 29
+passed`; of the own checks after it, the floorplan check counted the 194 unused spare flops as
+registers without scan, and commit 10ecfe4 keeps them apart. From a fresh clone of b530554 with an
+empty build folder, `make`, `make handoff` and `make signoff SIGNOFF_FLAGS=--release` ran in 72
+minutes with 8 threads and ended `SIGNOFF PASS pbd: 30 passed; not applicable: frozen, antenna,
+rebuilt, levels`, with the lock, the record of s08, the goals and the five planted faults compared
+and passed. Its final DEF is bit for bit that of s08 (sha256 b9714ed7...), and every recorded
+figure equal. Every own check passed, among them the spare check, and the hand-off constraint
+check matched all 54 sign-off slacks within 2 ps (largest 0.05 ps); its bad input failed as it
+must. The commands, times and every check line are in `runs/release_1.4.rst`. Commits after
+b530554 add the rehearsal's path report and pending rows, and the records and documents that name
+the release; they change no RTL, constraint or layout step. The rehearsal (run r16) is not part of
+the release: the released RTL is 1.3's.
 
 ## Release 1.3
 
