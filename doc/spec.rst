@@ -822,6 +822,20 @@ Pins stand at least two tracks apart, and buses keep their bit order. The
 287 north pins take about 28 um of the 36 um channel, and the 259 south pins
 about 25 um of the gap.
 
+
+Spare cells
+-----------
+
+From release 1.4 the rows hold 97 clusters of spare cells, one on each point
+of a 21.6 um grid that finds a free row segment within 8.64 um and lies
+5.4 um or more inside the core's edges (``flow/spares.txt``). A cluster is a
+low and a high tie cell, two ``INVx2``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``,
+``AND2x2``, ``OR2x2``, ``AO21x1``, ``OA21x2``, ``AO22x1``, ``AOI21x1``,
+``OAI21x1``, ``XOR2x1`` and two ``DFFHQNx1``, all LVT, in one row. Every
+input but a flop's clock is tied low, and the flops are sinks of ``clk`` and
+on no scan chain. Every cell of the layout lies within 31 um of a cluster.
+Run r15 derives the plan, and ``doc/eco.rst`` gives its use.
+
 Timing budgets
 ==============
 
