@@ -169,7 +169,9 @@ fi
 # the placed netlist's tap cells, which have no pins, may go.
 python3 - in/netlist.v <<'PY'
 import json, re, sys
-pinless = len(re.findall(r"^\s*\w+\s+\S+\s*\(\s*\)\s*;", open(sys.argv[1]).read(), re.M))
+# an unconnected tie cell, such as a spare, stays in the proof as a constant and is not dropped
+pinless = len([cell for cell in re.findall(r"^\s*(\w+)\s+\S+\s*\(\s*\)\s*;", open(sys.argv[1]).read(), re.M)
+               if not cell.startswith("TIE")])
 dropped = json.load(open("report.json"))["counted"]["instances_dropped"]
 if dropped != [0, pinless]:
     sys.exit(f"eqcheck: {dropped[0]} cells of the reference and {dropped[1]} of the netlist were dropped, "
