@@ -133,7 +133,21 @@ locked bench's run ``wide`` and the workload's goal check, and its netlists
 fail the same run. They are listed in ``tb/pending`` under
 ``pbd-l2_bubble``. Coverage and mutants failed because that run fails on
 the patched RTL, so neither could be measured, and the record check failed
-because ``runs/signoff.csv`` has no row for this configuration.
+because ``runs/signoff.csv`` had no row for this configuration.
+
+Commit 2ad050e lists coverage and mutants too under ``pbd-l2_bubble`` in
+``tb/pending``, with that reason. The configuration then ran once more, with
+``--record`` (``-j 2 --out build/signoff/pbd-l2_bubble-rec``, 86 minutes,
+beside the release run of 1.4), on the same files::
+
+    SIGNOFF OPEN pbd-l2_bubble (not signed off): 24 passed; open: bench, coverage, mutants,
+      gatesim, goals; not applicable: antenna, rebuilt, levels, faults, record
+
+Every check that does not run the bench passed again with the same figures
+(setup +0.955 ps at SS, hold +10.316 ps at FF, 92.877 mW), and the record
+check wrote the configuration's 16 figures to ``runs/signoff.csv`` under its
+own name; the rows of ``pbd`` are unchanged. Only the items that the change
+must move stay open.
 
 The frozen figures:
 

@@ -93,7 +93,9 @@ Closed:
   joins) ran through it and its own sign-off configuration (`runs/r16_eco_rehearsal.rst`): `[frozen]` passed with no cell added,
   removed, resized or moved and 23 nets rerouted, and equivalence with the patched RTL, timing at
   every corner (setup +1.0 ps at SS on `l2_req_ready` through the new gate, hold +29.6 ps at FF),
-  electrical, routing, DRC and LVS passed (run r16). The rehearsal is not released.
+  electrical, routing, DRC and LVS passed (run r16); its recorded run ended `SIGNOFF OPEN
+  pbd-l2_bubble`, open only on the bench items that the change must move. The rehearsal is not
+  released.
 - Power at the grade (release 1.3): 94.01 mW in the bench's workload at TT and 0.833 ns, from
   1.2.1's 120.49 mW, with the macro clocks gated in their wrappers and 25 wide registers gated on
   their loads (review R24 to R26; run r14 took 1.2.1's figure apart first).
