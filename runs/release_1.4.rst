@@ -283,7 +283,12 @@ release 1.3):
      - 100% lines, 99.2% branches; 96.7% (85%), the survivors of 1.3
      - 90%, 90%; 85% (70%)
 
-``make bench-periods`` runs in CI on every landing (204 of 204 at release
-1.3; the RTL and bench have not changed since). The rehearsal of the
+The test command ``bash .ci/run``, on a clean clone with an empty ``HOME``,
+first failed its placed-netlist equivalence step at commit 85a2037: the
+proof passed, but the project's wrapper counted the 97 unconnected spare
+high ties among the cells that the checker may drop, and the checker keeps
+them. Commit 26504bb leaves tie cells out of that count (its bad case still
+fails as it must), and the same command at that commit passed 10 of 10 steps
+in 619 s, ``make bench-periods`` among them with 204 of 204 runs. The rehearsal of the
 metal-only path is recorded in ``runs/r16_eco_rehearsal.rst``; it is not part
 of the release.

@@ -187,8 +187,10 @@ and passed. Its final DEF is bit for bit that of s08 (sha256 b9714ed7...), and e
 figure equal. Every own check passed, among them the spare check, and the hand-off constraint
 check matched all 54 sign-off slacks within 2 ps (largest 0.05 ps); its bad input failed as it
 must. The commands, times and every check line are in `runs/release_1.4.rst`. Commits after
-b530554 add the rehearsal's path report and pending rows, and the records and documents that name
-the release; they change no RTL, constraint or layout step. The rehearsal (run r16) is not part of
+b530554 add the rehearsal's path report and pending rows, the records and documents that name the
+release, and a mend of the equivalence wrapper's count of droppable cells, which had counted the
+spares' unconnected high ties and so failed CI's placed-netlist equivalence (commit 26504bb; CI
+then passed 10 of 10 steps in 619 s); they change no RTL, constraint or layout step. The rehearsal (run r16) is not part of
 the release: the released RTL is 1.3's.
 
 ## Release 1.3
