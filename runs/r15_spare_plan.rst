@@ -191,7 +191,10 @@ and an adder bit is built from ``XOR2`` and ``AO21``.
 Clock and ties
 --------------
 
-The spare flops are plain ``DFFHQNx1``, on no scan chain. They are sinks of
+The spare flops are plain ``DFFHQNx1``, on no scan chain, so that the
+chains, their lengths and the hand-off's scan figures stay those of the
+logic, and an unused spare needs no pattern. A flop that a change uses is
+then untested unless the change also rewires a chain (``doc/eco.rst``). They are sinks of
 the free core clock ``clk`` from the tree: their clock pins join ``clk``
 before the tree is built, and they are placed fixed but not dont-touch, so
 that the tree builder takes them as sinks. The 97 clusters add 194 sinks to

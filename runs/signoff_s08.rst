@@ -100,6 +100,10 @@ its cause was not looked into.
 Excerpts
 --------
 
+The floorplan pictures ``doc/images/pbd_floorplan.png`` and
+``pbd_floorplan_large.png`` are drawn from this final layout, with each
+spare cluster marked.
+
 From ``make timing-excerpt`` on this run (times in ps)::
 
     Start point   End point                                     Slack  Launch clock  Input delay  Cell   Wire
