@@ -234,5 +234,6 @@ Not checked
 
 - The used spare flops are on no scan chain, so their faults are not
   tested; the scan check of the change was not run.
-- The change's own four-state reset check and idle power were not run.
+- The change's idle power was not run. Its four-state reset check ran on
+  the patched RTL only (``change.rst``), not on the routed netlist.
 - The sign-off DRC deck judges windows drawn at random, as for the release.
