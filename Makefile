@@ -456,6 +456,35 @@ hold-cause: $(KIT_STAMP)
 	test $$status -eq 0 || { tail -n 20 $(HOLD_CAUSE_DIR)/*_FF.log; exit 1; }
 	python3 scripts/hold_cause.py $(HOLD_CAUSE_DIR)
 
+.PHONY: hold-tree hold-tree-bad
+
+# Run r17: the hold paths of a sign-off run by where their launch and capture clock paths part in
+# the tree, with the clock gates, the macro clocks and the planned tree's estimate. Three sessions,
+# two at a time: FF in both modes, then SS in the functional mode.
+HOLD_TREE_DIR := $(BUILD)/hold_tree
+hold_tree_session = SIGNOFF_DIR=$(SIGNOFF_DIR) CAUSE_DIR=$(HOLD_TREE_DIR)/$(2) CAUSE_MODE=$(1) CAUSE_CORNER=$(2) \
+  CAUSE_SDC=constraints/$(DESIGN)_$(1).sdc openroad -exit -no_init -no_splash -threads 4 scripts/hold_tree.tcl \
+  > $(HOLD_TREE_DIR)/$(1)_$(2).log 2>&1
+
+hold-tree: $(KIT_STAMP)
+	rm -rf $(HOLD_TREE_DIR)
+	mkdir -p $(HOLD_TREE_DIR)/FF $(HOLD_TREE_DIR)/SS
+	test -f $(SIGNOFF_DIR)/layout/final.odb || { echo "hold-tree: no final layout in $(SIGNOFF_DIR)"; exit 1; }
+	status=0; \
+	$(call hold_tree_session,shift,FF) & shift=$$!; \
+	$(call hold_tree_session,func,FF) || status=1; \
+	$(call hold_tree_session,func,SS) || status=1; \
+	wait $$shift || status=1; \
+	test $$status -eq 0 || { tail -n 20 $(HOLD_TREE_DIR)/*.log; exit 1; }
+	python3 scripts/hold_tree.py $(HOLD_TREE_DIR)
+
+# a hold buffer whose capture register hangs from no net of the clock tree has to stop the figures
+hold-tree-bad:
+	mkdir -p $(CHECKS_DIR)
+	! python3 scripts/hold_tree.py tests/cases/hold_tree_bad > $(CHECKS_DIR)/hold_tree_bad.txt 2>&1
+	cat $(CHECKS_DIR)/hold_tree_bad.txt
+	grep -q "cannot be traced" $(CHECKS_DIR)/hold_tree_bad.txt
+
 .PHONY: grade-cause grade-cause-bad
 
 # every setup end of a sign-off run's layout within GRADE_MARGIN ps under the committed functional

@@ -204,6 +204,16 @@ first column.
      - 0
      - .
      - no cell added, moved or resized
+   * - :doc:`r17_hold_cause`
+     - after 1f67d11 (layout of s08)
+     - timing of the layout of s08 at FF and SS by clock-tree level, no flow change
+     - .
+     - .
+     - +10.3 FF (s08)
+     - .
+     - .
+     - .
+     - .
 
 Sign-off runs have records of their own: :doc:`signoff_s01`, :doc:`signoff_s02`,
 :doc:`signoff_s03`, :doc:`signoff_s04`, :doc:`signoff_s05`, :doc:`signoff_s06`,
