@@ -53,7 +53,7 @@ $(BUILD)/place/$(DESIGN).odb: $(BUILD)/floorplan/$(DESIGN).odb flow/place.tcl $(
 $(BUILD)/spares/spares.txt: $(BUILD)/floorplan/$(DESIGN).odb flow/spares.tcl flow/spare_cells.tcl flow/spares.txt
 	$(call run_layout,spares)
 
-$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/place/$(DESIGN).odb flow/cts.tcl flow/scan_restitch.tcl
+$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/place/$(DESIGN).odb flow/cts.tcl flow/clock_balance.tcl flow/scan_restitch.tcl
 	$(call run_layout,cts)
 
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/cts/$(DESIGN).odb flow/route.tcl
@@ -84,7 +84,7 @@ clean:
 # clock tree, routing, ECO round and hand-off views
 include tools/views.mk
 PYTHON_EXE ?= python3
-LAYOUT_SETTINGS := flow/timing.tcl flow/routing.tcl
+LAYOUT_SETTINGS := flow/timing.tcl flow/routing.tcl tools/hold_repair.tcl
 FINAL := $(BUILD)/final/$(DESIGN)
 
 .PHONY: eco handoff check-abstract check-abstract-bad check-handoff-sdc check-handoff-sdc-bad

@@ -38,15 +38,20 @@ foreach inst [$block getInsts] {
 }
 puts "macro clock pins taken off the tree: [llength $macro_clocks]"
 
+# An ICGx1 drives the root buffer of its gate's subtree slowly.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+foreach inst [$block getInsts] {
+  if {[string match ICGx1_* [[$inst getMaster] getName]]} { $inst swapMaster $gate_master }
+}
+
 # build the trees
 set_cts_config -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -root_buf BUFx24_ASAP7_75t_L
 source [file dirname $flow_dir]/tools/clock_tree.tcl
 
-# Each macro gets a buffer of its own, driven from the net that feeds the parent of the nearest leaf
-# buffer, so that it is clocked one buffer ahead of the registers around it. That takes about 25 ps at
-# FF off the macros' 50 ps hold time on their write paths, which have over 400 ps of setup to spare,
-# and gives it to their read paths. Hung on a leaf net directly, a pair of macros slowed that leaf's
+# Each macro goes back on the tree at the net that feeds the parent of the nearest leaf buffer, with
+# a buffer of its own where it has no gate. The balancing below then moves its gate to the net that
+# clocks it ahead of the registers. Hung on a leaf net directly, a pair of macros slowed that leaf's
 # registers by about 50 ps.
 set leaves {}
 foreach pair $macro_clocks {
@@ -116,6 +121,10 @@ foreach pair $macro_clocks {
   puts [format "%s clock beside %s, %.1f um away, driven as its parent %s" [$macro getName] [$leaf_buffer getName] \
     [expr {$nearest / double($dbu)}] [$parent_buffer getName]]
 }
+
+# gates and macro gates hung again by timing, macros 20 ps ahead of the registers
+set macro_clock_lead 20
+source $flow_dir/clock_balance.tcl
 
 # With the tree built, the spare flops are held as the other spares are.
 foreach inst [$block getInsts] {

@@ -13,6 +13,8 @@ set barred_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL SDF* ICG* DFFHQx4*}
 set_dont_use $barred_cells
 unset_dont_use {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
 
+source [file dirname $flow_dir]/tools/hold_repair.tcl
+
 # Setup and hold in functional mode, and hold in shift mode, where scan_en is held high
 proc report_corners {stage} {
   set lines {}
@@ -62,7 +64,7 @@ proc repair_setup {margin} {
 proc repair_hold {margin} {
   foreach scan_en {1 0} {
     set_case_analysis $scan_en [get_ports scan_en]
-    repair_timing -hold -hold_margin $margin
+    repair_hold_ends $margin
     delay_ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1]
   }
 }
