@@ -617,6 +617,53 @@ The prediction's plane totals stay on the free clock, because the running
 bases add them at every edge and an invalid beat's totals are zero. Run r14
 gives what each gate saves in the workload.
 
+Clock tree
+----------
+
+Each clock has one buffered tree from its port, with ``BUFx24`` at the
+root, ``BUFx12``, ``BUFx12f`` and ``BUFx16f`` below it, trunks on M5 and
+above, and at most 64 pins on a leaf. The tree of ``clk`` is built for a
+skew of 25 ps, inside the 41.6 ps (5% of the grade's period) that the
+registers on port paths may lie from the mean arrival.
+
+A clock gate stays where placement puts it, amid its registers. The clock
+tree step sizes every gate to ``ICGx4``, since the gate drives the root
+buffer of its own subtree, and the tree builder gives each gate with more
+than one leaf's worth of registers a subtree of its own. The builder then
+hangs the gate where its own estimate of the subtree's delay says, which in
+release 1.4 was five levels below the port, with three levels of the gate's
+own subtree below it. Its gated registers arrived 5.8 ps before the free
+ones within 30 um at FF, and up to 30.7 ps in the north middle (run r17).
+
+The tree is therefore balanced again after it is built
+(``flow/clock_balance.tcl``). The target is the mean early arrival at FF of
+the registers of ``clk``, gated and free, spare flops left out. Each gate is
+moved to the tree net whose arrival, taken at that net's load nearest the
+gate plus 0.1 ps a micron of stub, lands the mean of the gate's registers on
+the target. Only nets with a load within 30 um of the gate are candidates, so
+that a gate and the free registers near it share the tree down to a net of
+their own region. The moves are made in rounds, the gates that miss most
+first, at most one gate onto a net in a round, and only onto nets with fewer
+than 48 loads, since each new load slows a net's other loads a little. A
+gate within 2 ps of the target stays. The timer's arrivals replace the
+builder's estimate of the gated subtrees' delay.
+
+A macro's gate stands at the macro's clock pin and drives it alone. It is
+balanced like the other gates, against a target 20 ps ahead of the mean at
+FF (about 30 ps at SS), and from nets within 60 um. The lead takes part of
+the macro inputs' 50 ps hold time off their write paths, whose setup has
+over 300 ps to spare, and gives it to the read paths behind the 218 ps
+clock-to-output.
+
+The spare flops are sinks of the free tree, like the registers near them,
+so that a flop taken into a change is clocked as they are. They are left out
+of the target's mean and of the scan chains.
+
+Hold is repaired after the tree on the placement's wires to a margin of
+10 ps, after global routing to 3 ps, and after detailed routing to 5 ps, in
+shift and then in functional mode. Only ends under the margin are repaired.
+Paths from the input ports keep 15 ps.
+
 Resets
 ======
 
@@ -952,8 +999,8 @@ Vt mix
 ======
 
 Synthesis and placement map the logic to LVT cells, and the clock gates are
-the RVT ``ICGx1``. A macro's gate is sized to ``ICGx4`` by the clock-tree
-step, which places it at the macro's clock pin. SLVT cells are used only by the timing repair after the
+the RVT ``ICGx1``. The clock-tree step sizes every gate to the RVT
+``ICGx4`` and places a macro's gate at the macro's clock pin. SLVT cells are used only by the timing repair after the
 clock tree, and they are at most 25% of the standard cells, counted without
 tap, fill and end cells. LVT is unrestricted.
 
