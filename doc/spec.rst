@@ -660,9 +660,11 @@ so that a flop taken into a change is clocked as they are. They are left out
 of the target's mean and of the scan chains.
 
 Hold is repaired after the tree on the placement's wires to a margin of
-10 ps, after global routing to 3 ps, and after detailed routing to 5 ps, in
-shift and then in functional mode. Only ends under the margin are repaired.
-Paths from the input ports keep 15 ps.
+10 ps, after global routing to 3 ps, and after detailed routing to 10 ps,
+in shift and then in functional mode. Only ends under the margin are
+repaired. Paths from the input ports keep 15 ps. The last margin is kept for
+a top's flat timing, which can read hold inside the block a few ps worse
+than the block alone.
 
 Resets
 ======

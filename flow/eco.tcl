@@ -14,10 +14,12 @@ read_spef -corner ss $routed_parasitics
 read_spef -corner ff $routed_parasitics
 report_corners routed
 
-# The round keeps 5 ps of hold in hand, and 15 ps on paths from the input ports.
+# The round keeps 10 ps of hold in hand, and 15 ps on paths from the input ports. A top's flat timing
+# can read hold inside a block a few ps worse than the block alone, and the block's own repairs
+# pad only ends under their margin.
 set block [ord::get_db_block]
 set setup_margin 0
-set hold_margin 5
+set hold_margin 10
 set input_hold_margin 15
 if {[worst_slack -max] >= $setup_margin && [worst_hold] >= $hold_margin
     && [worst_hold -from [all_inputs]] >= $input_hold_margin} {
