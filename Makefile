@@ -655,7 +655,7 @@ power-cause-bad:
 
 # metal-only changes on the final layout: make eco-metal CHANGE=tests/eco/NAME
 include tests/eco/eco.mk
-.PHONY: eco-metal eco-edit eco-derive-bad eco-paths
+.PHONY: eco-metal eco-edit eco-derive-bad eco-change-paths eco-paths eco-paths-check eco-paths-check-bad
 
 ECO_FINAL = $(ECO_DIR)/final/$(DESIGN)
 eco_derive = python3 scripts/eco_derive.py --netlist $(ECO_SPARE_NETLIST) --top $(basename $(notdir $(ECO_MODULES))) \
@@ -673,19 +673,65 @@ eco-metal: $(ECO_SPARE_NETLIST) $(FINAL).odb $(ECO_SYNTH)
 	  ECO_NAME=$(ECO_NAME) ECO_CUT=$(CHANGE)/cut.txt ECO_EDIT=$(CHANGE)/edit.txt)
 	$(PYTHON_EXE) flow/gds.py $(ECO_FINAL).def $(ECO_FINAL).gds > $(ECO_DIR)/final/gds.log 2>&1 \
 	  || { tail -n 20 $(ECO_DIR)/final/gds.log; exit 1; }
-	grep -h "^eco:\|^eco_metal" $(ECO_DIR)/final/eco_metal.log
+	grep -h "^eco:" $(ECO_DIR)/final/eco_metal.log
+	$(MAKE) --no-print-directory eco-change-paths
 
-# worst paths through a change's spares on its own sign-off run, at SS and FF, in the functional mode
+# Paths through a change and the block's worst paths, timed as sign-off times them: parasitics
+# extracted from the DEF as sign-off extracts them, the timer's Liberty copies, one corner a session.
+# The router's own extraction and timer put the rehearsal's port path 11.4 ps below sign-off
+# (doc/eco.rst).
+ECO_CORNERS := SS FF
+ECO_TIMER_LIBS = $(filter $(TIMER_LIB_DIR)/%,$(foreach corner,$(ECO_CORNERS),$(call timer_libs,$(corner))))
+lower_case = $(shell echo $(1) | tr A-Z a-z)
+
+# $(1) corner, $(2) layout, $(3) parasitics, $(4) output, $(5) libraries, $(6) folder of edited copies
+eco_paths_session = PATHS_CORNER=$(1) PATHS_LAYOUT=$(2) PATHS_SPEF=$(3) PATHS_LIBS="$(5)" PATHS_COPIES=$(6) \
+  PATHS_SDC=$(FUNC_SDC) PATHS_EDIT=$(CHANGE)/edit.txt \
+  openroad -exit -no_init -no_splash -threads 4 scripts/eco_paths.tcl > $(4) 2>&1 || { tail -n 20 $(4); exit 1; }
+
+eco-change-paths: $(KIT_STAMP) $(ECO_TIMER_LIBS)
+	$(eco_change_given)
+	test -f $(ECO_FINAL).def || { echo "eco-change-paths: no layout $(ECO_FINAL).def"; exit 1; }
+	rm -f $(ECO_DIR)/final/change_paths.rpt $(ECO_DIR)/final/paths_*.txt
+	DESIGN=$(DESIGN) STAGE_DIR=$(ECO_DIR)/final CORNERS="$(call lower_case,$(ECO_CORNERS))" \
+	openroad -exit -no_init -no_splash -threads 4 flow/spef.tcl > $(ECO_DIR)/final/spef.log 2>&1 \
+	  || { tail -n 20 $(ECO_DIR)/final/spef.log; exit 1; }
+	status=0; \
+	$(foreach corner,$(ECO_CORNERS),( $(call eco_paths_session,$(corner),$(ECO_FINAL).def,$(ECO_FINAL)_$(call lower_case,$(corner)).spef,$(ECO_DIR)/final/paths_$(corner).txt,$(call timer_libs,$(corner))) ) & pids="$$pids $$!";) \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	test $$status -eq 0
+	cat $(foreach corner,$(ECO_CORNERS),$(ECO_DIR)/final/paths_$(corner).txt) > $(ECO_DIR)/final/change_paths.rpt
+	grep -h "^==\|^Startpoint\|^Endpoint\|slack (\|^PATH\|^WORST" $(ECO_DIR)/final/change_paths.rpt
+
+# the same on a change's own sign-off run, with that run's layout, parasitics and edited Liberty
 ECO_SIGNOFF_DIR ?= build/signoff/pbd-$(ECO_NAME)
 
 eco-paths: $(KIT_STAMP)
+	$(eco_change_given)
 	test -f $(ECO_SIGNOFF_DIR)/layout/final.odb || { echo "eco-paths: no final layout in $(ECO_SIGNOFF_DIR)"; exit 1; }
-	for corner in SS FF; do \
-	  SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) PATHS_CORNER=$$corner PATHS_SDC=$(FUNC_SDC) PATHS_EDIT=$(CHANGE)/edit.txt \
-	  openroad -exit -no_init -no_splash -threads 1 scripts/eco_paths.tcl > $(ECO_DIR)/paths_$$corner.txt 2>&1 \
-	    || { tail -n 20 $(ECO_DIR)/paths_$$corner.txt; exit 1; }; \
-	  grep -h "^==\|^Startpoint\|^Endpoint\|slack (" $(ECO_DIR)/paths_$$corner.txt; \
-	done
+	mkdir -p $(ECO_DIR)
+	$(foreach corner,$(ECO_CORNERS),$(call eco_paths_session,$(corner),$(ECO_SIGNOFF_DIR)/layout/final.odb,$(ECO_SIGNOFF_DIR)/parasitics/$(corner).spef,$(ECO_DIR)/paths_$(corner).txt,$(LIBS_$(corner)),$(ECO_SIGNOFF_DIR)/liberty); )
+	grep -h "^==\|^Startpoint\|^Endpoint\|slack (\|^PATH\|^WORST" $(foreach corner,$(ECO_CORNERS),$(ECO_DIR)/paths_$(corner).txt)
+
+# The stage's paths and worst slacks have to agree with the change's sign-off run within 2 ps. Run
+# eco-change-paths and eco-paths first.
+eco_paths_check = python3 scripts/check_eco_paths.py --tolerance 2 --corners $(ECO_CORNERS)
+
+eco-paths-check:
+	$(eco_paths_check) --stage $(ECO_DIR)/final/change_paths.rpt --layout $(ECO_FINAL).def \
+	  --signoff $(ECO_SIGNOFF_DIR)/report.json --signoff-paths $(foreach corner,$(ECO_CORNERS),$(ECO_DIR)/paths_$(corner).txt)
+
+# r16's stage figures from the router's extraction and timer, against its sign-off run, on another layout
+ECO_PATHS_BAD := tests/cases/eco_paths_bad
+
+eco-paths-check-bad:
+	mkdir -p $(CHECKS_DIR)
+	! $(eco_paths_check) --stage $(ECO_PATHS_BAD)/change_paths.rpt --layout $(ECO_PATHS_BAD)/layout.def \
+	  --signoff $(ECO_PATHS_BAD)/report.json --signoff-paths $(ECO_PATHS_BAD)/paths_SS.txt $(ECO_PATHS_BAD)/paths_FF.txt \
+	  > $(CHECKS_DIR)/eco_paths_bad.txt
+	$(call expect_failures,$(CHECKS_DIR)/eco_paths_bad.txt,"layout" "SS setup worst" "SS setup through the change" \
+	  "SS hold through the change" "FF setup through the change")
+	grep -q "^PASS FF hold worst:" $(CHECKS_DIR)/eco_paths_bad.txt
 
 # a change that needs one spare more of a type than the layout holds has to stop the derivation
 eco-derive-bad: $(FINAL).odb

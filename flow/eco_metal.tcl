@@ -238,23 +238,4 @@ write_db $stage_dir/$design.odb
 write_def $stage_dir/$design.def
 write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $stage_dir/$design.v
 
-# paths through the change at both corners
-extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
-write_spef $stage_dir/$design.spef
-read_spef -corner ss $stage_dir/$design.spef
-read_spef -corner ff $stage_dir/$design.spef
-report_corners eco_metal
-set change_pins {}
-dict for {spare inst} $used {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend change_pins [get_pins $spare/[[$iterm getMTerm] getName]] }
-  }
-}
-set stream [open $stage_dir/change_paths.rpt w]
-foreach {corner delay} {ss max ff min ss min ff max} {
-  tee -quiet -variable paths [list report_checks -corner $corner -path_delay $delay -through $change_pins \
-    -group_path_count 3 -fields {slew cap fanout} -digits 1]
-  puts $stream "== $corner $delay ==\n$paths"
-}
-close $stream
 if {$violations > 0} { error "$violations violations are left after detailed routing" }

@@ -1,23 +1,37 @@
-# worst setup and hold paths through the cells of a metal-only change, on a sign-off run's layout and
-# parasitics, one corner a session
-set signoff_dir $::env(SIGNOFF_DIR)
+# worst setup and hold paths through the cells of a metal-only change at one corner, timed as sign-off
+# times them: a layout, its extracted parasitics and the functional constraints in a session of its own
 set corner $::env(PATHS_CORNER)
+set layout $::env(PATHS_LAYOUT)
+set spef $::env(PATHS_SPEF)
+foreach path [list $layout $spef $::env(PATHS_SDC) $::env(PATHS_EDIT)] {
+  if {![file isfile $path]} { error "eco paths: no file $path" }
+}
 
-# libraries, with sign-off's edited copies in place of the kit's files of the same name
+# libraries, with edited copies in place of the files of the same name where a folder of them is given
 suppress_message STA 1212
 set copies {}
-if {[file isdirectory $signoff_dir/liberty]} {
-  foreach copy [exec find $signoff_dir/liberty -type f] { dict set copies [file tail $copy] $copy }
+if {[info exists ::env(PATHS_COPIES)] && $::env(PATHS_COPIES) ne ""} {
+  if {![file isdirectory $::env(PATHS_COPIES)]} { error "eco paths: no folder $::env(PATHS_COPIES)" }
+  foreach copy [exec find $::env(PATHS_COPIES) -type f] { dict set copies [file tail $copy] $copy }
 }
-foreach library $::env(LIBS_$corner) {
+foreach library $::env(PATHS_LIBS) {
   set name [file tail $library]
   if {[dict exists $copies $name]} { set library [dict get $copies $name] }
   read_liberty $library
 }
 
-# layout, parasitics and constraints, applied as sign-off applies them
-read_db $signoff_dir/layout/final.odb
-set spef $signoff_dir/parasitics/$corner.spef
+# layout
+if {[file extension $layout] eq ".odb"} {
+  read_db $layout
+} else {
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] { read_lef $lef }
+  read_def $layout
+}
+
+# The parasitics go in before the constraints, because the port budgets pick their reference register
+# from the clock arrivals that the constraints see. They are read again after, since the timer keeps
+# the reduced nets that the constraints' arrival queries built.
 read_spef $spef
 set ::clock_tree_built 1
 source $::env(PATHS_SDC)
@@ -39,8 +53,21 @@ foreach line [split [read $stream] "\n"] {
 close $stream
 if {![llength $pins]} { error "eco paths: no spare of the edit in the layout" }
 
-foreach delay {max min} {
-  puts "== $corner [expr {$delay eq "max" ? "setup" : "hold"}] through the change =="
+foreach {delay side} {max setup min hold} {
+  puts "== $corner $side through the change =="
   report_checks -path_delay $delay -through $pins -group_path_count 3 -endpoint_path_count 1 \
     -fields {slew cap fanout} -digits 1
+  puts "== $corner $side worst of the block =="
+  report_checks -path_delay $delay -group_path_count 1 -fields {slew cap fanout} -digits 1
+}
+
+# figures for the comparison with sign-off, in ps
+foreach {delay side} {max setup min hold} {
+  set ends [find_timing_paths -path_delay $delay -through $pins -group_path_count 3 -endpoint_path_count 1]
+  if {![llength $ends]} { error "eco paths: no $side path through the change" }
+  foreach end $ends {
+    puts [format "PATH %s %s %.3f %s %s" $corner $side [get_property $end slack] \
+      [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+  }
+  puts [format "WORST %s %s %.3f" $corner $side [worst_slack -$delay]]
 }
