@@ -2,32 +2,32 @@ name,figure,value
 pbd,bench_decode_vertices_per_cycle,1
 pbd,bench_fetch_vertices_per_cycle,1
 pbd,bench_hit_latency_cycles,5
-pbd,cell_area_um2,15016
+pbd,cell_area_um2,14772.5
 pbd,core_area_um2,57953.8
 pbd,die_area_um2,60529.2
 pbd,excepted_endpoints,552
 pbd,exceptions,14
-pbd,hold_slack_ns,0.010316
+pbd,hold_slack_ns,0.008009
 pbd,max_delays_ns,0.833
 pbd,period_ns,0.833
-pbd,power_mw,94.0133
-pbd,setup_slack_ns,0.024871
+pbd,power_mw,93.9934
+pbd,setup_slack_ns,0.042231
 pbd,synth_cells,69789
 pbd,timed_endpoints,96796
-pbd,wire_length_um,806612
+pbd,wire_length_um,803533
 pbd-l2_bubble,bench_decode_vertices_per_cycle,0.895
 pbd-l2_bubble,bench_fetch_vertices_per_cycle,1
 pbd-l2_bubble,bench_hit_latency_cycles,5
-pbd-l2_bubble,cell_area_um2,15016
+pbd-l2_bubble,cell_area_um2,14772.5
 pbd-l2_bubble,core_area_um2,57953.8
 pbd-l2_bubble,die_area_um2,60529.2
 pbd-l2_bubble,excepted_endpoints,552
 pbd-l2_bubble,exceptions,14
-pbd-l2_bubble,hold_slack_ns,0.010316
+pbd-l2_bubble,hold_slack_ns,0.008009
 pbd-l2_bubble,max_delays_ns,0.833
 pbd-l2_bubble,period_ns,0.833
-pbd-l2_bubble,power_mw,92.8766
-pbd-l2_bubble,setup_slack_ns,0.000955
+pbd-l2_bubble,power_mw,92.8725
+pbd-l2_bubble,setup_slack_ns,0.019478
 pbd-l2_bubble,synth_cells,69835
 pbd-l2_bubble,timed_endpoints,96804
-pbd-l2_bubble,wire_length_um,807277
+pbd-l2_bubble,wire_length_um,804179

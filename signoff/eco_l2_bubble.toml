@@ -7,7 +7,7 @@ synth = "build/eco/l2_bubble/synth/pbd.v"
 def = "build/eco/l2_bubble/final/pbd.def"
 gds = "build/eco/l2_bubble/final/pbd.gds"
 
-# the rehearsal change is made in metal and via layers alone on release 1.4's final layout
+# the rehearsal change is made in metal and via layers alone on the release's final layout
 [frozen]
 start = "build/pbd/final/pbd.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports"]
