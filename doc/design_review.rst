@@ -473,3 +473,152 @@ for it in one step. Each row gives the reason from r14.
        macro gates placed one level up, might cut them; neither was tried.
      - Hold in sign-off's slack and corners checks of s07 and of the
        release run of 1.3.
+
+Review of the clock-tree plan for release 1.5
+=============================================
+
+The clock tree of release 1.5 (``doc/spec.rst``, Clock tree) was reviewed by
+working concrete paths through it on the layout built with it, whose final
+DEF has sha256 2b007b81a6b3a61e... (before sign-off run s09). Each path was
+timed in a session of the open timer of its own, one corner and one mode at
+a time, with the final DEF, the corner's sign-off extract, the functional or
+shift constraints read after the extract and before it again, and the
+sequential libraries as sign-off edits them. The rows give where the launch
+and capture clock paths part (levels counted from the registers up, and from
+the port down), the early and late clock arrivals, what the 5% derates cost
+below the parting point, the reconvergence credit and the slack, in ps. The
+layout has 1,810 hold buffers (``hold*`` instances), against 5,130 in
+release 1.4 and the 1,500 to 2,400 that run r17 estimated for this tree. The review script is not part of
+the flow; rows that name the tree record r18 or s09 are to be covered there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R28
+     - A change takes spare flop ``spare_65_dff1`` and feeds it from the
+       gated register ``u_front.u_unpacker.u_planner.staged_data_lines[2]``
+       7.0 um away. Their clocks part at ``clknet_1_0__f_clk``, level 2 from
+       the port and five levels up. At FF the launch arrives at 167.4 (early)
+       and the capture at 209.8 (late), the derates cost 12.5 below the
+       parting and the credit is 8.4, so with 33.4 of data the hold slack is
+       -20.0, and at SS -16.4. From the free register
+       ``u_planner.segment[1]``, 3.9 um away, it is -3.0 at FF. The plan says a spare flop is clocked as the registers
+       near it are, but the spare flops are left out of the balancing, and
+       the tree builder hangs them where it likes: against the gated
+       registers within 30 um, the 168 spare flops that have some lie from
+       -13.8 to +9.1 (midpoint arrivals at FF, median -0.3). A metal-only
+       change cannot add a hold buffer, and the clusters hold one
+       ``BUFx2`` and two ``INVx2``.
+     - Serious
+     - Open in release 1.5. Even from the free register beside it the
+       spare flop misses by 3.0 ps, so a change that feeds a spare flop
+       straight from a register is to put a spare ``BUFx2`` or the two
+       ``INVx2`` of a cluster in the path. The change stage reports the
+       worst hold at FF and SS through the spares that an edit uses
+       (``make eco-change-paths``, commit 030d57b), so such a miss shows
+       before the change's sign-off. Hanging the spare flops on the leaf of
+       the free registers nearest them was not done. The pair here is the
+       worst of the spare flops against gated registers within 10 um.
+     - Review timing only: the connection was made in memory on the final
+       layout, with no wire extracted on the new pins. s09 does not cover it,
+       since no spare is connected.
+   * - R29
+     - The plan hangs each gate on a net near it so that a gate and the free
+       registers near it share the tree down to a net of their own region.
+       On the layout the gates' clock pins stand on nets 3 to 6 levels from
+       the port (1, 22, 209 and 90 gates on levels 3 to 6), since the gate
+       and its own subtree take two or three levels, while the registers'
+       leaves are on levels 7 and 8. A free register and a gated one 1.5 um
+       apart (``u_back.u_transpose.read_group[1]`` into
+       ``u_back.u_transpose.wr_vertex[4]``) part at ``clknet_2_0__f_clk``,
+       level 3 and five levels up. At FF the launch is at 174.1 (early) and
+       the capture at 201.2 (late). The derates cost 9.5 below the parting,
+       the credit is 12.5, and 40.1 of data keeps +11.0 of hold
+       with no hold buffer (at SS a cost of 15.5 and +36.1). Setup keeps
+       +662.2 at SS.
+     - Moderate
+     - The plan is to say what the balancing achieves: it lands gated and
+       free registers on one mean, and does not lower the parting. Hold is
+       met, and the buffer count fell by more than half. Lowering the parting
+       would take gates hung from a net one level above the free leaves with
+       their subtrees built for it, which was not tried.
+     - Review timing (FF, SS); hold of s09; r18 should count the paths by
+       parting level as r17 did.
+   * - R30
+     - The balancing keeps a gate within 2 ps of the target, but stops after
+       six rounds: in the clock-tree stage the sixth round still moved 21
+       gates, 117 of the 322 were 2 ps or more off and the worst 9.5, on
+       placement parasitics. On the final layout at FF, 178 gates miss the
+       mean early arrival by 2 ps or more, 58 by 5, and 4 by 10 or more, the
+       worst ``u_back.u_transpose.g_buffer[3].g_row[3].g_plane[6]`` by +15.0.
+       At SS, against the SS mean, 248 miss by 2 ps or more, 175 by 5 and 63
+       by 10. 23 tree nets carry a gate among their other loads.
+     - Moderate
+     - The specification is to give the tolerance as the result (the worst
+       gate at FF and at SS on the final layout), not as the rule that ends a
+       round. The balancing could run until no gate moves, and check the
+       routed arrivals once more after detailed routing.
+     - r18 (the gates off by 5 ps or more at FF and SS on the final layout)
+       and review timing.
+   * - R31
+     - The macros' lead is planned at 20 ps at FF and about 30 ps at SS. On
+       the final layout the macro clock pins arrive 16.1 (``u_store_b0_hi``)
+       to 25.6 (``u_store_b2_lo``) ahead of the registers' mean early arrival
+       at FF, and 17.7 to 33.4 ahead at SS, or 21.1 to 39.0 by the midpoint
+       arrivals that the port budgets use. The write paths keep their hold
+       without buffers: at FF the worst store data input
+       (``u_store.write_data[194]`` into ``u_store_b0_hi`` ``wd_in[66]``,
+       56.7 um) parts at level 2, six levels up, pays 11.6 in derates and
+       keeps +15.8, the worst store address input +39.1, and the worst
+       staging data input (``u_front.u_staging.buffer_data[41]`` into
+       ``u_stage_even``) +13.6. At SS they keep +77.0, +132.5 and +68.6 of
+       hold and 437 to 556 of setup. The worst store read path
+       (``u_store_b3_lo`` ``rd_out[120]`` into ``u_store.pair_data[376]``,
+       121.7 um) keeps +391.9 of setup at SS. The
+       section Memories of the specification still says that the macro clock
+       comes 35 to 43 ps after the registers' mean (s07), which the plan
+       reverses.
+     - Minor
+     - The Memories section is to give the lead as built, from s09. The
+       spread of about 16 ps between the pairs at SS needs no change, since
+       every write and read path above keeps its margin without a buffer.
+     - Review timing (FF, SS); s09 for the lead at every corner.
+   * - R32
+     - Scan shift through two gates: ``word[17]`` of transpose buffer 1, row
+       3, plane 4 shifts into ``word[31]`` of row 0, plane 4, 19.1 um away,
+       each behind its own gate. Both gates' test enables reach the
+       ``scan_en`` port through the ``scan_en`` buffer tree. The clocks part
+       at ``clknet_3_3__f_clk``, level 4 and three levels up, the launch at
+       172.9 and the capture at 205.4 at FF, a derate cost of 7.3 and a
+       credit of 16.2. With 40.2 of data and no hold buffer the step keeps
+       +9.4 at FF and +35.4 at SS. It is the worst of the shift steps that
+       start or end behind a gate. In the same session the worst hold of
+       the functional mode at FF is +8.0 (``u_back.u_transpose.wr_data[7]``
+       into ``u_store.accept_data[7]``), where the change stage read 10.1 in
+       its two-corner session and so kept it.
+     - Minor
+     - The 10 ps that the change stage keeps in hand is to be read in a
+       session of one corner, as sign-off times it. ``scan_en`` itself is
+       never timed, since each mode holds it by case analysis. Left free in
+       the shift constraints, it keeps +172.4 of hold at the gates' test
+       enables and +64.0 at the flops' scan enables at FF, so no change is
+       needed there.
+     - s09 (hold in shift and in the functional mode at FF); review timing.
+   * - R33
+     - The specification gives 41.6 ps (5% of the grade's period) as the
+       offset that registers on port paths may have from the mean arrival,
+       and the clock-tree step's comment gives 30 ps as sign-off's figure.
+       Sign-off's rule for this kit reads "5% or 30". The 628 registers on
+       port paths lie within -9.0 and +7.6 of the mean at FF and within
+       -19.8 and +6.2 at SS (``u_store.u_queue`` data registers the
+       earliest), so both bars hold today.
+     - Minor
+     - The specification is to state the bar as sign-off applies it, once,
+       and the tree step's comment to refer to it.
+     - The port-skew item of the clocks check in s09; review timing.

@@ -505,13 +505,14 @@ its ports exactly as with a free macro clock. The macro Liberty charges
 1.345 pJ of clock-pin energy at every edge, enabled or not, which was 32 mW
 of the workload's power before the gates (run r14).
 
-The gate's delay puts each macro's clock edge after those of the registers
-around it: at SS the macros' clock arrives 35 to 43 ps after the registers'
-mean (sign-off run s07), where from release 1.1 to 1.2.1 it came one buffer
-before it. The store's read paths, which launch at the macro, keep 360 ps
-or more at 0.833 ns. The write paths into the macros, which capture there,
-gain that time for setup and lose it for hold against the macros' 50 ps:
-the hold repair buffers them, and the worst keeps 10.2 ps at FF.
+In release 1.3 the gate's delay put each macro's clock edge 35 to 43 ps
+after the registers' mean at SS (sign-off run s07), and the hold repair
+buffered the write paths into the macros against their 50 ps hold time.
+From release 1.5 the clock-tree step hangs each macro's gate so that the
+macro's clock comes about 20 ps ahead of the registers' mean at FF (Clock
+tree). On the layout of s09 the lead is 16.1 to 25.6 ps at FF and 17.7 to
+33.4 ps at SS, three hold buffers feed macro inputs (325 in release 1.4), and the
+store's read path from ``b3_lo`` keeps 391.9 ps of setup at SS.
 
 The macro Liberty is typical only and the same at all corners. It gives a
 clock-to-output time of 218 ps on ``rd_out`` and a setup and hold time of
@@ -623,8 +624,8 @@ Clock tree
 Each clock has one buffered tree from its port, with ``BUFx24`` at the
 root, ``BUFx12``, ``BUFx12f`` and ``BUFx16f`` below it, trunks on M5 and
 above, and at most 64 pins on a leaf. The tree of ``clk`` is built for a
-skew of 25 ps, inside the 41.6 ps (5% of the grade's period) that the
-registers on port paths may lie from the mean arrival.
+skew of 25 ps. Sign-off holds the registers on port paths within 41.6 ps
+(5% of the grade's period) of the mean arrival at every corner.
 
 A clock gate stays where placement puts it, amid its registers. The clock
 tree step sizes every gate to ``ICGx4``, since the gate drives the root
@@ -641,12 +642,18 @@ the registers of ``clk``, gated and free, spare flops left out. Each gate is
 moved to the tree net whose arrival, taken at that net's load nearest the
 gate plus 0.1 ps a micron of stub, lands the mean of the gate's registers on
 the target. Only nets with a load within 30 um of the gate are candidates, so
-that a gate and the free registers near it share the tree down to a net of
-their own region. The moves are made in rounds, the gates that miss most
+that a gate hangs from the tree of its own region. The gate and its own
+subtree take two or three levels, so its clock pin stands three to six
+levels below the port while the free registers' leaves are seven and eight
+below it, and a gated register and a free one beside it still part three to
+five levels up (review R29). The moves are made in rounds, the gates that miss most
 first, at most one gate onto a net in a round, and only onto nets with fewer
 than 48 loads, since each new load slows a net's other loads a little. A
-gate within 2 ps of the target stays. The timer's arrivals replace the
-builder's estimate of the gated subtrees' delay.
+gate within 2 ps of the target stays, and the rounds end after six. The
+timer's arrivals replace the builder's estimate of the gated subtrees'
+delay. On the final layout of s09, against the mean at FF, 178 of the 322
+gates land 2 ps or more off, 58 of them 5 ps or more and 4 of them 10 ps or
+more, the worst 15.0 ps (review R30).
 
 A macro's gate stands at the macro's clock pin and drives it alone. It is
 balanced like the other gates, against a target 20 ps ahead of the mean at
