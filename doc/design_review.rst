@@ -467,12 +467,17 @@ for it in one step. Each row gives the reason from r14.
        after the registers' mean at SS, which adds to the hold need at the
        macro inputs.
      - Minor
-     - None in release 1.3: every bar holds (82,894 placed cells of at most
-       88,000, 290 scan hold buffers of at most 1,600, hold +9.9 ps at FF).
-       Open: a clock tree that parts gated and free branches lower, or
-       macro gates placed one level up, might cut them; neither was tried.
-     - Hold in sign-off's slack and corners checks of s07 and of the
-       release run of 1.3.
+     - Settled in release 1.5. Run r17 found on s08's layout that the
+       gated registers arrived 5.8 ps before the free ones near them at FF
+       (up to 30.7 ps), that the derates below the parting cost the median
+       buffered path 10.7 ps, and that the macros' clock stood within 12 ps
+       of its writers (the 35 to 43 ps here were s07's). The clock-tree
+       step now hangs every gate again by timing, macros 20 ps ahead, and
+       the repairs pad only ends under their margin (run r18): 1,810 hold
+       buffers, 3 of them into macros and 192 on scan paths. The parting
+       stays five or more levels up on most buffered paths (R29).
+     - s09 (``make hold-cause`` and ``make hold-tree`` on its folder), the
+       release run of 1.5; r17 and r18.
 
 Review of the clock-tree plan for release 1.5
 =============================================

@@ -214,10 +214,43 @@ first column.
      - .
      - .
      - .
+   * - :doc:`r18_clock_tree`
+     - f18d956 and 3b17d5f (from s08's placement)
+     - trees tried to the ECO stage: gates hung again by timing, hold repaired at ends under the margin
+     - +45.6 (ECO stage)
+     - 0
+     - +10.1 FF (ECO stage)
+     - .
+     - .
+     - .
+     - 1,810 hold buffers (5,130 in 1.4)
+   * - :doc:`signoff_s09`
+     - 3b17d5f (the tree of r18)
+     - final database, sign-off s09
+     - +42.2 (s09)
+     - 0
+     - +25.3 SS, +8.0 FF
+     - 12 gcell edges, 1 track each
+     - 0
+     - 14,772
+     - 80,111 placed (1,649 spares)
+   * - :doc:`r19_eco_rehearsal_1_5`
+     - 030d57b (layout of s09)
+     - r16's metal-only change again, on s09's final database
+     - +19.5 (its own sign-off)
+     - 0
+     - +8.0 FF
+     - .
+     - 0
+     - .
+     - no cell added, moved or resized
 
 Sign-off runs have records of their own: :doc:`signoff_s01`, :doc:`signoff_s02`,
 :doc:`signoff_s03`, :doc:`signoff_s04`, :doc:`signoff_s05`, :doc:`signoff_s06`,
-:doc:`signoff_s07` and :doc:`signoff_s08`. s08 is the recorded sign-off of release 1.4 (commit
+:doc:`signoff_s07`, :doc:`signoff_s08` and :doc:`signoff_s09`. s09 is the recorded sign-off of
+release 1.5 (commit 3b17d5f), the clock tree of run r18: ``SIGNOFF PASS pbd: 28 passed`` (the lock
+not applicable in its folder), setup +42.2 ps at SS, hold +8.0 ps at FF, 93.993 mW, 80,111 placed
+cells with 1,810 hold buffers. s08 is the recorded sign-off of release 1.4 (commit
 789b654), the spare cells of run r15: ``SIGNOFF PASS pbd: 29 passed``, setup +24.9 ps at SS, hold
 +10.3 ps at FF, 94.013 mW, 84,322 placed cells of which 1,649 spares. s07 is the recorded sign-off of release 1.3 (commit b1922e2), the macro and
 register clock gates of review R24 to R26: 94.071 mW in the workload at TT against 1.2.1's
@@ -260,7 +293,9 @@ utilization at the floorplan gave, frozen since commit adeb861, is a core of 294
 inside a die of 301.32 x 200.88 um, 60,529 um2, both 3:2. A later RTL change needs a reason
 from a report, a review or a failing test.
 
-``runs/signoff.csv`` holds the figures that sign-off run s08 recorded; ``make signoff
+``runs/signoff.csv`` holds the figures that sign-off run s09 recorded, and those of the rehearsal's
+run of r19 under ``pbd-l2_bubble``; those of s08, which the release run of 1.4 compared, are in the
+file at commit b530554; ``make signoff
 SIGNOFF_FLAGS=--record`` writes it. Those of s07, which the release run of 1.3 compared, are in
 the file at commit a734bec. Those of s06, which the release run of 1.2.1 compared, are in
 the file at commit e8b3120. Those of s05, which the release run of 1.2 compared, are in
