@@ -250,7 +250,9 @@ Sign-off runs have records of their own: :doc:`signoff_s01`, :doc:`signoff_s02`,
 :doc:`signoff_s07`, :doc:`signoff_s08` and :doc:`signoff_s09`. s09 is the recorded sign-off of
 release 1.5 (commit 3b17d5f), the clock tree of run r18: ``SIGNOFF PASS pbd: 28 passed`` (the lock
 not applicable in its folder), setup +42.2 ps at SS, hold +8.0 ps at FF, 93.993 mW, 80,111 placed
-cells with 1,810 hold buffers. s08 is the recorded sign-off of release 1.4 (commit
+cells with 1,810 hold buffers. The release run of 1.5 (commit 6ca876f, :doc:`release_1.5`) rebuilt
+everything from a fresh clone, gave s09's layout bit for bit and ended ``SIGNOFF PASS pbd: 30
+passed`` with the lock, the record of s09, the goals and the faults compared. s08 is the recorded sign-off of release 1.4 (commit
 789b654), the spare cells of run r15: ``SIGNOFF PASS pbd: 29 passed``, setup +24.9 ps at SS, hold
 +10.3 ps at FF, 94.013 mW, 84,322 placed cells of which 1,649 spares. s07 is the recorded sign-off of release 1.3 (commit b1922e2), the macro and
 register clock gates of review R24 to R26: 94.071 mW in the workload at TT against 1.2.1's

@@ -8,75 +8,92 @@ block is specified at 1.06 GHz and signed off as a 1.20 GHz speed grade in ASAP7
 SRAM macros: eight `fakeram_256x128` as four bank pairs of the decoded-block store (in place of the
 withdrawn 256x256 shape) and two `fakeram7_64x256` for the staging buffer. The GPU has four copies.
 Since release 1.4 the layout holds 1,649 spare cells, so that a late fix can be made in the metal
-layers alone (`doc/eco.rst`).
+layers alone (`doc/eco.rst`). Release 1.5 rebuilt the clock tree around the 322 clock gates and
+took the hold buffers from 5,130 to 1,810.
 
 ![pbd floorplan](doc/images/pbd_floorplan.png)
 
-The floorplan of the final layout of release 1.4 (sign-off run s08 and the release run of 1.4,
-one DEF), drawn from it by `make picture-floorplan` (a larger copy,
+The floorplan of the final layout of release 1.5 (sign-off run s09, final DEF sha256
+2b007b81...), drawn from it by `make picture-floorplan` (a larger copy,
 `doc/images/pbd_floorplan_large.png`, by `make picture-floorplan-large`): the staging macros on
 the north edge, the four store pairs b0 to b3 on the south edge with the vertex pins between
 pairs 1 and 2, the pin edges by port group, the 25 reserved M7 bands as blue stripes, and the 97
-spare-cell clusters as red squares. Routing is left out. `doc/images/pbd_gates_s07.png` (`make
-picture-gates`) marks the 322 clock gates of release 1.3, one beside each macro's clock pin.
+spare-cell clusters as red squares. Routing is left out. `doc/images/pbd_gates_s09.png` (`make
+picture-gates`) marks the 322 clock gates of that layout, one beside each macro's clock pin.
 
 ## Targets and results
 
-Measured by the release run of 1.4: a fresh clone of commit b530554, `make`, `make handoff` and
+Measured by the release run of 1.5: a fresh clone of commit 6ca876f, `make`, `make handoff` and
 `make signoff SIGNOFF_FLAGS=--release` with 8 threads, which ended `SIGNOFF PASS` and compared
-every recorded figure with sign-off run s08 (equal, on the same final DEF, sha256 b9714ed7...),
-and the project's own checks that
-the same target runs after it. The bench, gate simulation, coverage, mutants and power workload run
+every recorded figure with sign-off run s09 (equal, on the same final DEF, sha256 2b007b81...),
+and the project's own checks that the same target runs after it. The bench, gate simulation, coverage, mutants and power workload run
 at the grade's 0.833 ns. Slack is the worst over both modes; setup is judged at SS 0.63 V 100 C and
 hold at SS, TT and FF, with extracted parasitics, 5% OCV and the specification's uncertainties. The
 committed constraints are the 1.20 GHz grade's; a check at the specification's 0.943 ns has at
 least the grade's slack (`doc/integration.rst`, section Speed grade). Paths into the SRAM macros,
 and the macros' share of power and IR drop, rest on typical-only views and are estimates.
 
-| Target | Specification | Measured (release 1.4) |
+| Target | Specification | Measured (release 1.5) |
 |---|---|---|
-| Power in the bench's workload (since 1.3) | at most 100 mW at TT and 0.833 ns (`power_mw`, a goal) | 94.01 mW (macros 55.68, of it 42.0 specified); 1.3: 94.07 mW |
-| Core clock `clk` | 1.06 GHz (0.943 ns) at SS; grade 1.20 GHz (0.833 ns) | setup slack +24.9 ps at 0.833 ns (1.3: +24.3); worst path `vx_ready` to `u_store.u_queue.vx_data`, the vertex port's input class |
-| Hold, every corner | slack at least 0 | +10.3 ps (worst, FF; +17.8 at TT, +31.6 at SS) |
-| Fabric clock `hclk` | 400 MHz, asynchronous | setup slack +804.1 ps at SS |
-| Scan shift | 100 MHz on both clocks | setup slack +520.5 ps; all 36 chains shift (own shift simulation) |
+| Power in the bench's workload (since 1.3) | at most 100 mW at TT and 0.833 ns (`power_mw`, a goal) | 93.99 mW (macros 55.68, of it 42.0 specified); 1.4: 94.01 mW |
+| Core clock `clk` | 1.06 GHz (0.943 ns) at SS; grade 1.20 GHz (0.833 ns) | setup slack +42.2 ps at 0.833 ns (1.4: +24.9); worst path `vx_ready` to `u_store.u_queue.count[2]`, the vertex port's input class |
+| Hold, every corner | slack at least 0 | +8.0 ps (worst, FF; +15.6 at TT, +25.3 at SS) |
+| Fabric clock `hclk` | 400 MHz, asynchronous | setup slack +809.7 ps at SS |
+| Scan shift | 100 MHz on both clocks | setup slack +551.3 ps; all 36 chains shift (own shift simulation) |
 | Port budgets | L2 425 ps, tiler 375 ps, vertex 470 ps, AHB 1.0 ns | met (constrained, sdc and slack checks) |
 | Pin edges | L2 north, tiler west, vertex south, AHB east | as specified (floorplan check) |
 | Outline | fixed at RTL freeze: die 60,525 to 60,535 um2 | die 301.32 x 200.88 um (60,529 um2, 3:2), 45.48% of the core at the floorplan (floorplan check) |
 | Signal layers | M1 to M7, M8 and M9 power only | M2 to M7 (routing check) |
 | M7 reservation | a third of the tracks | 25 bands, 1,575 of 4,708 tracks (33.5%), open in the abstract |
-| Static IR drop | 3% each rail, at the grade's power | 1.84% (worst rail) |
+| Static IR drop | 3% each rail, at the grade's power | 1.76% (worst rail) |
 | Vt mix | SLVT at most 25% of cells | 0.0% |
 | Fetch hit latency | at most 6 cycles | 5 cycles (bench, every run, at 0.833 ns; every run at 17 periods from 0.80 to 0.943 ns, `make bench-periods`, in CI) |
 | Decode rate | 1.0 vertex per cycle | 1.000 (bench workload at 0.833 ns) |
 | Fetch rate | 1.0 vertex per cycle | 1.000 (bench workload at 0.833 ns) |
 | Withdrawn macro | none in any netlist | none (own check, and a planted fault that it catches) |
-| Size | about 50,000 cells (estimate), 100,000 ceiling | 69,789 after synthesis, 84,322 placed |
-| Scan-path hold buffers (since 1.1) | at most 1,600 feeding only scan inputs | 288 |
-| Placed cells (since 1.1) | at most 88,000, spares included | 84,322, of them 1,649 spares |
-| Global routing (since 1.2) | no worse than 1.1's 9 edges one track over; detailed routing clean | 8 edges one track over, 0 router violations |
+| Size | about 50,000 cells (estimate), 100,000 ceiling | 69,789 after synthesis, 80,111 placed |
+| Scan-path hold buffers (since 1.1) | at most 1,600 feeding only scan inputs | 192 |
+| Placed cells (since 1.1) | at most 88,000, spares included; 1.5: at most 1.4's 84,322 | 80,111, of them 1,649 spares |
+| Global routing (since 1.2) | no worse than 1.1's 9 edges one track over; detailed routing clean | **12 edges one track over (missed)**, 0 router violations |
 | DRC, LVS | no class of error beyond a stock block's | 0 judged violations, LVS passed |
 | Coverage | 90% line and branch | 100% line, 99.2% branch |
 | Mutants | sign-off's bars (85%, control 70%) | 96.7%, control 85% (as 1.3; the survivors are 1.3's, mutant 98 listed in `tb/pending`) |
-| Hand-off constraints | equal to sign-off | 54 of 54 slacks within 2 ps (largest 0.05 ps) |
-| Spare cells (since 1.4) | a metal-only path for a late fix | 97 clusters of 17 cells, every cell within 31 um of one (run r15); a rehearsal change made in metal alone passed `[frozen]` (run r16) |
+| Hand-off constraints | equal to sign-off | 54 of 54 slacks within 2 ps (largest 0.049 ps) |
+| Spare cells (since 1.4) | a metal-only path for a late fix | 97 clusters of 17 cells, every cell within 31 um of one (run r15); a rehearsal change made in metal alone passed `[frozen]` (runs r16 and r19) |
+| Hold buffers (1.5) | at most 3,000 (1.2.1 had 2,501) | 1,810 (1.4: 5,130) |
+| `clk` insertion at SS (1.5) | at most 1.4's 318 ps, skew and port skew given | 299.5 ps, skew 49.5 ps, port skew 19.8 ps (limit 41.6) |
 
-Other figures of s08: 309.3 nJ for the workload's 3,290 ns, leakage 1.380 mW at TT, `clk`
-insertion delay 318 ps at SS with 33.6 ps of skew (port skew 23.0 ps; 1.3: 295, 30.8 and 21.3 ps,
-the tree now reaching the 194 spare flops), 15,016 um2 of standard cells and 14,348 um2 of macros,
-5,130 hold buffers, 807 mm of routed wire. `runs/signoff_s08.rst` sets each against release 1.3,
-and `runs/release_1.4.rst` gives the release run's check lines.
+Other figures of s09: 309.2 nJ for the workload's 3,290 ns, leakage 1.378 mW at TT, clock power
+8.84 mW, 14,772 um2 of standard cells and 14,348 um2 of macros, 1,533 clock-tree cells, 804 mm of
+routed wire. `runs/signoff_s09.rst` sets each against release 1.4, and `runs/release_1.5.rst`
+gives the release run's check lines.
 
 ## What is closed and what is open
 
-Signed off: the release run of 1.4 ended `SIGNOFF PASS pbd: 30 passed; not applicable: frozen,
+Signed off: the release run of 1.5 ended `SIGNOFF PASS pbd: 30 passed; not applicable: frozen,
 antenna, rebuilt, levels`, with the lock (the limits, and `tb/`
 equal to release 1.2.1's; its pending rows are mutant 98 and five rows of the rehearsal's own
-configuration, none of them for `pbd`), the record of s08, the goals (among them `power_mw` at most
+configuration, none of them for `pbd`), the record of s09, the goals (among them `power_mw` at most
 100) and the five planted faults compared and passed, and every own check that `make signoff` runs
 after it passed. No sign-off item of `pbd` is pending.
 
 Closed:
+- The clock tree of release 1.5. Run r17 (`runs/r17_hold_cause.rst`, `make hold-tree`, with a bad
+  case) placed every hold path of 1.4's layout in the tree before any flow change: the gated
+  registers arrived 5.8 ps before the free ones near them at FF (up to 30.7 ps), and the derates
+  below the parting cost the median buffered path 10.7 ps. The clock-tree step now sizes every gate
+  to `ICGx4`, and after the tree hangs each gate again on the net within 30 um whose arrival lands
+  its registers at the mean at FF, macro gates 20 ps ahead (`flow/clock_balance.tcl`,
+  `doc/spec.rst`, Clock tree); the repairs pad only ends under their margin, and the ECO round
+  keeps 10 ps. Run r18 gives the trees tried on the way. s09 has 1,810 hold buffers (1.4: 5,130),
+  3 of them into macros and 192 on scan paths, 80,111 placed cells, 93.99 mW, insertion 299.5 ps
+  at SS, and setup +42.2 ps. Review R28 to R33 worked the plan through concrete paths.
+- The change stage times its paths as sign-off does (`make eco-change-paths`, checked by `make
+  eco-paths-check`, with a bad case): r16's 11 ps between the stage and sign-off came from the
+  router's timer (6.5 ps), its extraction (2.2 ps) and the port budgets' reference register
+  (2.6 ps), `doc/eco.rst`. On 1.5's layout the rehearsal ran again (run r19): `[frozen]` with no
+  cell added, removed, resized or moved, setup +19.5 ps at SS through the change, and the stage
+  and sign-off equal to 0.000 ps on all 25 items.
 - Spare cells and a metal-only ECO path (release 1.4). Run r15 (`runs/r15_spare_plan.rst`,
   `make spare-plan-figures`, with a bad case) priced the plan on release 1.3's layout before any
   layout change: the logic classes that 1.3 uses, a cluster of 17 cells (ties, inverters, a
@@ -94,8 +111,9 @@ Closed:
   removed, resized or moved and 23 nets rerouted, and equivalence with the patched RTL, timing at
   every corner (setup +1.0 ps at SS on `l2_req_ready` through the new gate, hold +29.6 ps at FF),
   electrical, routing, DRC and LVS passed (run r16); its recorded run ended `SIGNOFF OPEN
-  pbd-l2_bubble`, open only on the bench items that the change must move. The rehearsal is not
-  released.
+  pbd-l2_bubble`, open only on the bench items that the change must move. On 1.5's layout (run
+  r19) it takes 15 spares in 6 clusters, 14.5 to 45.6 um away, and keeps +19.5 ps at SS. The
+  rehearsal is not released.
 - Power at the grade (release 1.3): 94.01 mW in the bench's workload at TT and 0.833 ns, from
   1.2.1's 120.49 mW, with the macro clocks gated in their wrappers and 25 wide registers gated on
   their loads (review R24 to R26; run r14 took 1.2.1's figure apart first).
@@ -105,42 +123,56 @@ Closed:
 - The claim window (review finding R22): `doc/interface.rst` gives the outcome of a fetch that
   meets a later claim of its slot or address 33 edges or fewer before that block's decode-done (a
   miss), and the bench checks it exactly.
-- The 1.20 GHz speed grade (release 1.2), held in 1.4 with +24.9 ps at SS.
+- The 1.20 GHz speed grade (release 1.2), held in 1.5 with +42.2 ps at SS.
 - The flow from synthesis through scan, spares, clock trees, routing, an ECO stage and GDS,
   rebuilt by `make` in a few minutes with 8 threads, and the hand-off set (`make handoff`), with
   one self-contained SDC for each mode and corner and a check of it against sign-off.
 - The outline, frozen since commit adeb861 (core 294.84 x 196.56 um, die 301.32 x 200.88 um,
   60,529 um2). The RTL, frozen at commit 609040e, changed once since, at 31d5453, for the clock
-  gates that r14 justified; release 1.4 keeps 1.3's RTL. See `runs/runs.rst`.
+  gates that r14 justified; releases 1.4 and 1.5 keep 1.3's RTL. See `runs/runs.rst`.
 - The cases of the plan's two reviews, R1 to R18, the findings on 1.1, R19 to R21, on 1.2's
-  bench, R22 and R23, and on 1.2.1's power, R24 to R27, in `doc/design_review.rst`, each with the
-  run in which it last passed or was settled.
+  bench, R22 and R23, on 1.2.1's power, R24 to R27 (R27 settled by s09), and on 1.5's clock tree,
+  R28 to R33, in `doc/design_review.rst`, each with the run in which it last passed or was settled
+  (R28 to R30 and R32 stay open, below).
 - The size against `LANES` (run r08): 66,005, 73,699 and 85,496 cells at 6, 8 and 10 lanes, with
   decode rates 0.727, 1.000 and 1.000. No legal value comes within 10% of the estimate.
-- Release 1.1's area recovery (runs r10 and r11), held in 1.4: 288 hold buffers on scan paths and
-  84,322 placed cells with the spares, both under their targets.
+- Release 1.1's area recovery (runs r10 and r11), held in 1.5: 192 hold buffers on scan paths and
+  80,111 placed cells with the spares, both under their targets.
 
 Open:
+- Global routing of 1.5 ends 12 edges one track over, above 1.4's 8 and the bar of 9 (missed),
+  all at the east edge of macro `u_store_b1_hi`, where only M6 runs across the macro; among the nets
+  on them are roots of gated subtrees. Detailed routing closes every one (0 router violations, DRC
+  0). No fix was tried (`runs/signoff_s09.rst`).
+- The tree of 1.5 lands gated and free registers on one mean, but does not lower where their
+  clock paths part: 1,068 of the 1,172 buffered paths at FF still part five or more levels up
+  (review R29). At SS the gated registers land a median 8.7 ps after the free ones near them,
+  since the balancing aims at FF; its rounds end after six with 117 gates 2 ps or more off on the
+  placement's wires (R30).
+- Hold at FF is +8.0 ps, 2.3 ps under 1.4's: the ECO round reads its 10 ps with both corners
+  loaded, 2 ps better than sign-off's session of one corner (R32). A top's flat timing can take a
+  few ps more.
+- A change that feeds a spare flop straight from a register misses hold at FF (-20.0 ps in the
+  worst pair, -3.0 from a free register beside it, review R28): such a change needs a spare buffer
+  in the path, which the change stage's report shows; the spare flops were not hung again.
 - The rehearsal's sign-off configuration is not signed off, by design: the idle L2 cycle lowers
   the decode rate of 33-line blocks to 0.871 and the workload's to 0.895 vertices a cycle, so the
   locked bench's run `wide`, the gate runs of it and the decode-rate goal fail, and with them
   coverage and mutants cannot run on the patched RTL; these are its rows in `tb/pending`. Its
-  setup margin at SS is 1.0 ps: a change on a tighter input path would not close in metal alone
-  (r16 says what a plan for port fixes would add). Its used spare flops are on no scan chain.
+  setup margin at SS is 19.5 ps on 1.5's layout (1.0 ps on 1.4's); a change on a tighter input
+  path would not close in metal alone (r16 says what a plan for port fixes would add). Its used
+  spare flops are on no scan chain.
 - The spare plan's coverage distance is 31 um, not the grid's 21.6 um: the outer grid points
   stand more than half a pitch inside the core's edges, so port buffers along the west and east
   edges lie up to 30.2 um from a cluster (r15). Spare flops exist on `clk` only, and there are no
   spare clock gates or adders (`doc/eco.rst`).
-- The spare flops are sinks of `clk`, which raised its insertion delay at SS from 295 to 318 ps
-  and the global route's edges one track over from 6 to 8 (bar 9).
-- The hold buffers doubled with 1.3's clock gates, 2,501 to 5,130 now (review R27). Every bar
-  holds; a tree that parts gated and free branches lower was not tried.
-- The grade's margin is the vertex port: `vx_ready` into the vertex queue keeps +24.9 ps. A
-  registered ready with a skid entry would take the fan-out off the input; it was not built (run
-  r12).
+- The grade's margin is the vertex port: `vx_ready` into the vertex queue keeps +42.2 ps (1.4:
+  +24.9 ps, with a 30.6 ps hold buffer on it that 1.5's repairs no longer put in; the `vx_data`
+  registers hang 19.8 ps before the mean at SS, a leaf of the tree builder's own). A registered
+  ready with a skid entry would take the fan-out off the input; it was not built (run r12).
 - The control mutants stay at 85%: mutant 98 of the gated prediction stage survives the locked
   bench, since with eight lanes the bit is 1 in every beat that is read (`tb/pending`).
-- The specified macro power, 42 mW of the 94.01, is added by sign-off whatever the macros do, so
+- The specified macro power, 42 mW of the 93.99, is added by sign-off whatever the macros do, so
   it stays; the workload figure's margin to 100 mW is 6.0 mW.
 - The cell count after synthesis is about 1.4 times the plan's estimate of 50,000 (runs r02 and
   r08); the specification carries the measured figure, and nothing was padded or cut.
@@ -152,6 +184,48 @@ Open:
   `hclk` in the bench runs 0.2% slower than 2.5 ns on average, so that its edges drift against
   `clk`; no run uses exactly 2.5 ns.
 - Flat timing of four copies with a chip has not been run.
+
+## Release 1.5
+
+Release 1.5 is commit 6ca876f. It rebuilds the clock tree of `clk` around the 322 clock gates and
+recovers the hold buffers that release 1.3's gates brought, with 1.4's RTL, constraints, floorplan,
+spare plan and locked bench:
+
+- Run r17 (commit 76db238) placed 1.4's hold paths in the tree before any flow change.
+- The clock-tree step sizes every gate to `ICGx4` and hangs each gate again by timing after the
+  tree is built (`flow/clock_balance.tcl`, commit f18d956); the hold repairs pad only ends under
+  their margin (`tools/hold_repair.tcl`), and the ECO round keeps 10 ps (commit 3b17d5f). Run r18
+  gives every tree tried on 1.4's placement, with its hold buffers.
+- The change stage's path report agrees with sign-off (commit 030d57b), and the rehearsal ran
+  again on 1.5's layout (run r19).
+
+Against 1.4:
+
+| Figure | 1.4 (s08, release run) | 1.5 (s09, release run) |
+|---|---|---|
+| Hold buffers: D pins, scan only, logic, macro inputs | 5,130: 3,892, 284, 626 (3 more with scan), 325 | 1,810: 1,613, 192, 2, 3 |
+| Buffered paths at FF, parting five or more levels up | 3,053, 2,493 | 1,172, 1,068 |
+| `clk` insertion at SS, skew, port skew | 318.0, 33.6, 23.0 ps | 299.5, 49.5, 19.8 ps |
+| Clock-tree cells; gates | 1,591; `ICGx1`, macro gates `ICGx4` | 1,533; all `ICGx4` |
+| Power in the workload at TT, of it clock | 94.01 mW, 8.38 mW | 93.99 mW, 8.84 mW |
+| Setup at SS; hold at FF, TT, SS | +24.9; +10.3, +17.8, +31.6 ps | +42.2; +8.0, +15.6, +25.3 ps |
+| Placed cells (spares), cell area | 84,322 (1,649), 15,016 um2 | 80,111 (1,649), 14,772 um2 |
+| Wire; global route, edges one track over | 806.6 mm; 8 | 803.5 mm; 12 (bar 9, missed) |
+| Static IR drop; mutants, control | 1.84%; 96.7%, 85% | 1.76%; 96.7%, 85% |
+
+s09 (`runs/signoff_s09.rst`), the recorded run at commit 3b17d5f, ended `SIGNOFF PASS pbd: 28
+passed` (the lock not applicable in the folder of that run), and every own check after it passed.
+From a fresh clone of 6ca876f with an empty build folder, `make`, `make handoff` and `make signoff
+SIGNOFF_FLAGS=--release` ran in 68 minutes with 8 threads and ended `SIGNOFF PASS pbd: 30 passed;
+not applicable: frozen, antenna, rebuilt, levels`, with the lock, the record of s09, the goals and
+the five planted faults compared and passed. Its final DEF is bit for bit that of s09 (sha256
+2b007b81...), and every recorded figure equal. Every own check passed, among them the spare check,
+and the hand-off constraint check matched all 54 sign-off slacks within 2 ps (largest 0.049 ps);
+its bad input failed as it must. The commands, times and every check line are in
+`runs/release_1.5.rst`. One bar of 1.4 is not held: global routing ends 12 edges one track over
+against 9. Commits after 6ca876f add the records and documents that name the release, and two CI
+steps for the new bad cases (CI then passed 12 of 12 steps); they change no RTL, constraint or
+layout step. The rehearsal (run r19) is not part of the release.
 
 ## Release 1.4
 
@@ -386,18 +460,19 @@ result from committed files into `build/` (best made a link to a folder under `/
 | `make grade-cause SIGNOFF_DIR=...` | every setup end of a sign-off run within `GRADE_MARGIN` ps at SS, taken apart and grouped (run r12) |
 | `make power-cause SIGNOFF_DIR=...` | a sign-off run's workload power by unit, macro and register, with macro enable and register load shares from the workload run (run r14); `power-cause-bad` is its bad case |
 | `make power-idle SIGNOFF_DIR=...` | the power of a routed layout with both clocks running and no work, from a simulation of its netlist and the timer's power report at TT (run r14); not a sign-off figure; `power-idle-bad` is its bad case |
-| `make picture-gates` | the floorplan picture with every clock gate marked (`doc/images/pbd_gates_s06.png` and `pbd_gates_s07.png`) |
+| `make picture-gates` | the floorplan picture with every clock gate marked (`doc/images/pbd_gates_s06.png`, `pbd_gates_s07.png` and `pbd_gates_s09.png`) |
 | `make bench-periods` | every bench run at each core period from 0.80 to 0.943 ns (`BENCH_PERIODS`), built as sign-off builds it; fails on any failing run |
 | `make bench-periods-1.2 bench-trace` | release 1.2's bench over the same periods, which must fail; both benches with the trace monitor, the phases of the crossings and 60 seeds of the stalled re-decode (run r13) |
 | `make bench-grade` | every bench run at the grade's 0.833 ns (`BENCH_PERIOD`) in the four-state simulator |
 | `make scan-figures hold-cause` | hold buffers by what they feed and the chain lengths of the final layout; every hold path of a sign-off run at FF (run r10) |
+| `make hold-tree SIGNOFF_DIR=...` | every hold path of a sign-off run placed in the clock tree, at FF in both modes and at SS, with the gates, macro clocks and an estimate for a tree with gates at the local level (run r17); `hold-tree-bad` is its bad case |
 | `make synth-lanes bench-lanes` | synthesis and the workload run at `LANES` 6 and 10 (run r08) |
 | `make handoff` | GDS, LEF abstract, Liberty by corner, netlist, SPEF, and SDC by mode and corner under `build/pbd/final` |
 | `make check-handoff-sdc` | the hand-off netlist, SPEF and SDC in a fresh timing session against the sign-off slacks |
 | `make equiv-synth equiv-place` | equivalence of the synthesized and placed netlists with the RTL |
 | `make checks` | the project's own checks: Vt mix, macro shapes, hit latency, scan shift, four-state reset, spare cells (`check-spares`; `check-spares-bad` is its bad case) |
 | `make spare-plan-figures SPARE_BASE=...` | the spare plan priced on a final layout without spares (run r15); `spare-plan-bad` is its bad case |
-| `make eco-metal CHANGE=tests/eco/NAME` | a metal-only change on the final layout, into `build/eco/NAME/final` (`doc/eco.rst`); with `eco-rtl`, `eco-test-unpatched`, `eco-test-rtl`, `eco-test-netlist`, `eco-spare-synth`, `eco-edit`, `eco-paths`, `eco-bench` and the bad case `eco-derive-bad` |
+| `make eco-metal CHANGE=tests/eco/NAME` | a metal-only change on the final layout, into `build/eco/NAME/final` (`doc/eco.rst`); with `eco-rtl`, `eco-test-unpatched`, `eco-test-rtl`, `eco-test-netlist`, `eco-spare-synth`, `eco-edit`, `eco-change-paths` (the change's paths timed as sign-off times them), `eco-paths`, `eco-paths-check` (the two within 2 ps), `eco-bench` and the bad cases `eco-derive-bad` and `eco-paths-check-bad` |
 | `make check-floorplan` | the placed design against the floorplan targets, the final one against the scan targets |
 | `make signoff` | the whole sign-off of the final layout |
 
@@ -406,8 +481,9 @@ function checks (lock, design, bench, mutants and coverage) at `design.json`'s 0
 run at each core period from 0.80 to 0.943 ns (`make bench-periods`, which includes 0.833 and
 0.943 ns), the flow through placement, the equivalence
 of the placed netlist, the early sign-off checks on the placed DEF, and the floorplan and scan-chain
-check (which builds the final layout), the bad cases of `make power-cause`, `make power-idle` and
-`make check-spares`, and ends with a line `N passed, N failed`.
+check (which builds the final layout), the bad cases of `make power-cause`, `make power-idle`,
+`make check-spares`, `make hold-tree` and `make eco-paths-check`, and ends with a line `N passed, N
+failed`.
 
 ## Tools
 
@@ -430,4 +506,4 @@ OpenSTA (`sta`).
 | `runs/runs.rst` | the table of runs and a record of each run that decided something |
 | `doc/rebank.rst`, `doc/integration.rst` | the rebank note and the integration notes |
 | `doc/eco.rst` | metal-only changes: the spare cells, what they can take, and the steps of a change |
-| `runs/signoff.csv` | the figures of the last recorded sign-off run (s08), written by `make signoff SIGNOFF_FLAGS=--record` |
+| `runs/signoff.csv` | the figures of the last recorded sign-off run (s09) and of the rehearsal's run (r19), written by `make signoff SIGNOFF_FLAGS=--record` |
