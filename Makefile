@@ -485,6 +485,58 @@ hold-tree-bad:
 	cat $(CHECKS_DIR)/hold_tree_bad.txt
 	grep -q "cannot be traced" $(CHECKS_DIR)/hold_tree_bad.txt
 
+.PHONY: congestion-region congestion-probe congestion-region-bad
+
+# Run r20: the global-route edges over capacity beside one store macro, with the layer, capacity and
+# demand of each, and the nets on them by class with where their drivers and loads stand against the
+# macro. CONGESTION_LAYOUTS lists NAME=ROUTED_DATABASE=CONGESTION_REPORT; every layout is measured
+# on the edges of the report of CONGESTION_REFERENCE (by default the first), and each is drawn, in
+# that order, in one picture of the M6 demand around the macro. CONGESTION_BANDS_ONLY=1 leaves the
+# edges out and gives only the M6 demand across the macro by height and the cells of its channel, for
+# a macro to compare with.
+CONGESTION_DIR := $(BUILD)/congestion
+CONGESTION_MACRO ?= u_store.u_store_b1_hi.u_macro
+CONGESTION_LAYOUTS ?= this=$(BUILD)/route/$(DESIGN).odb=$(BUILD)/route/congestion_repaired.rpt
+CONGESTION_PICTURE ?= $(CONGESTION_DIR)/congestion.png
+congestion_field = $(word $(2),$(subst =, ,$(1)))
+CONGESTION_REFERENCE ?= $(call congestion_field,$(firstword $(CONGESTION_LAYOUTS)),1)
+congestion_reference = $(filter $(CONGESTION_REFERENCE)=%,$(CONGESTION_LAYOUTS))
+
+congestion-region: $(KIT_STAMP)
+	rm -rf $(CONGESTION_DIR)
+	for layout in $(CONGESTION_LAYOUTS); do \
+	  set -- $$(echo $$layout | tr = ' '); \
+	  test $$# -eq 3 || { echo "congestion-region: $$layout is not NAME=DATABASE=REPORT"; exit 1; }; \
+	  $(MAKE) --no-print-directory congestion-probe PROBE_NAME=$$1 PROBE_DB=$$2 || exit 1; \
+	done
+	test -n "$(congestion_reference)" || { echo "congestion-region: no layout named $(CONGESTION_REFERENCE)"; exit 1; }
+	python3 scripts/congestion_region.py $(if $(CONGESTION_BANDS_ONLY),--bands-only,--report \
+	  $(call congestion_field,$(congestion_reference),3) --reference $(CONGESTION_REFERENCE)) \
+	  $(foreach l,$(CONGESTION_LAYOUTS),--layout $(call congestion_field,$(l),1)=$(CONGESTION_DIR)/$(call congestion_field,$(l),1) \
+	  --own $(call congestion_field,$(l),1)=$(call congestion_field,$(l),3)) --out $(CONGESTION_DIR) \
+	  | tee $(CONGESTION_DIR)/congestion_region.txt
+	$(PYTHON_EXE) scripts/congestion_picture.py $(CONGESTION_PICTURE) \
+	  $(foreach l,$(CONGESTION_LAYOUTS),$(call congestion_field,$(l),1)=$(CONGESTION_DIR)/$(call congestion_field,$(l),1)=$(call congestion_field,$(l),3))
+
+congestion-probe:
+	test -f $(PROBE_DB) || { echo "congestion-probe: no database $(PROBE_DB)"; exit 1; }
+	$(call run_layout_script,scripts/congestion_region.tcl,$(PROBE_DB),$(CONGESTION_DIR)/$(PROBE_NAME),REGION_MACRO=$(CONGESTION_MACRO) REGION_MARGIN=12)
+
+# Two bad inputs must stop it: a reference report with no edge over capacity beside the macro, and a
+# macro that the layout does not have (on the placed database, which continuous integration builds).
+CONGESTION_BAD := tests/cases/congestion_bad
+congestion-region-bad: $(BUILD)/place/$(DESIGN).odb
+	mkdir -p $(CHECKS_DIR)
+	! python3 scripts/congestion_region.py --report $(CONGESTION_BAD)/far.rpt --layout bad=$(CONGESTION_BAD) \
+	  > $(CHECKS_DIR)/congestion_bad.txt 2>&1
+	cat $(CHECKS_DIR)/congestion_bad.txt
+	grep -q "no edge over capacity in the window" $(CHECKS_DIR)/congestion_bad.txt
+	! $(MAKE) --no-print-directory congestion-probe PROBE_NAME=bad PROBE_DB=$(BUILD)/place/$(DESIGN).odb \
+	  CONGESTION_MACRO=u_store.u_store_b9_hi.u_macro CONGESTION_DIR=$(CHECKS_DIR)/congestion_bad \
+	  > $(CHECKS_DIR)/congestion_bad_macro.txt 2>&1
+	cat $(CHECKS_DIR)/congestion_bad_macro.txt
+	grep -q "no instance u_store.u_store_b9_hi.u_macro" $(CHECKS_DIR)/congestion_bad_macro.txt
+
 .PHONY: grade-cause grade-cause-bad
 
 # every setup end of a sign-off run's layout within GRADE_MARGIN ps under the committed functional
