@@ -46,7 +46,7 @@ finish: $(BUILD)/final/$(DESIGN).odb
 $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/synth/$(DESIGN).v flow/floorplan.tcl $(FUNC_SDC)
 	$(call run_layout,floorplan)
 
-$(BUILD)/place/$(DESIGN).odb: $(BUILD)/floorplan/$(DESIGN).odb flow/place.tcl $(BUILD)/spares/spares.txt flow/spare_cells.tcl flow/spares.txt
+$(BUILD)/place/$(DESIGN).odb: $(BUILD)/floorplan/$(DESIGN).odb flow/place.tcl flow/write_band.tcl $(BUILD)/spares/spares.txt flow/spare_cells.tcl flow/spares.txt
 	$(call run_layout,place)
 
 # spare clusters, listed from the floorplan

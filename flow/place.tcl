@@ -28,6 +28,8 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # weak *xp* sizes, scan flops and clock gates stay out as in the kit's flow.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL *_ASAP7_75t_R SDF* ICG* DFFHQx4*}
 
+source $flow_dir/write_band.tcl
+
 # global placement
 global_placement -timing_driven -routability_driven -density 0.6
 
