@@ -522,8 +522,9 @@ congestion-probe:
 	test -f $(PROBE_DB) || { echo "congestion-probe: no database $(PROBE_DB)"; exit 1; }
 	$(call run_layout_script,scripts/congestion_region.tcl,$(PROBE_DB),$(CONGESTION_DIR)/$(PROBE_NAME),REGION_MACRO=$(CONGESTION_MACRO) REGION_MARGIN=12)
 
-# Two bad inputs must stop it: a reference report with no edge over capacity beside the macro, and a
-# macro that the layout does not have (on the placed database, which continuous integration builds).
+# Three bad inputs must stop it: a reference report with no edge over capacity beside the macro, an
+# edge whose nets the layout's guides do not carry there, and a macro that the layout does not have
+# (on the placed database, which continuous integration builds).
 CONGESTION_BAD := tests/cases/congestion_bad
 congestion-region-bad: $(BUILD)/place/$(DESIGN).odb
 	mkdir -p $(CHECKS_DIR)
@@ -531,6 +532,10 @@ congestion-region-bad: $(BUILD)/place/$(DESIGN).odb
 	  > $(CHECKS_DIR)/congestion_bad.txt 2>&1
 	cat $(CHECKS_DIR)/congestion_bad.txt
 	grep -q "no edge over capacity in the window" $(CHECKS_DIR)/congestion_bad.txt
+	! python3 scripts/congestion_region.py --report $(CONGESTION_BAD)/missing.rpt --layout bad=$(CONGESTION_BAD) \
+	  > $(CHECKS_DIR)/congestion_bad_nets.txt 2>&1
+	cat $(CHECKS_DIR)/congestion_bad_nets.txt
+	grep -q "do not hold the report's nets" $(CHECKS_DIR)/congestion_bad_nets.txt
 	! $(MAKE) --no-print-directory congestion-probe PROBE_NAME=bad PROBE_DB=$(BUILD)/place/$(DESIGN).odb \
 	  CONGESTION_MACRO=u_store.u_store_b9_hi.u_macro CONGESTION_DIR=$(CHECKS_DIR)/congestion_bad \
 	  > $(CHECKS_DIR)/congestion_bad_macro.txt 2>&1

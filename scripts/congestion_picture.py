@@ -1,8 +1,8 @@
 """Run r20: pictures of the global route's M6 demand around one macro, one panel a layout.
 
-Each gcell is coloured by the number of nets whose M6 guide crosses its east edge; over a store macro
-M6 is the only horizontal layer, with 7 tracks a gcell after the router's reserve (5 or fewer in the
-rows of the power straps). The edges that the layout's own congestion report lists are drawn as
+Each gcell is coloured by the number of nets whose M6 guide crosses its east edge. Over a store macro
+M6 is the only horizontal layer, with 7 tracks a gcell after the router's reserve, but 5 or fewer in
+the rows beside the M6 power straps, where a lower count can already be full. The edges that the layout's own congestion report lists are drawn as
 black bars. Reads the tables of scripts/congestion_region.tcl.
 
 usage: congestion_picture.py OUT.png NAME=DIR=REPORT [NAME=DIR=REPORT ...]
@@ -16,8 +16,8 @@ import klayout.lay as lay
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import congestion_region as region  # noqa: E402
 
-# window around the macro, in um: the pair channel on its west, the middle gap on its east
-MARGIN_X = (19.0, 9.0)
+# window around the macro, in um: its pin channel on one side, the gap behind it on the other
+MARGIN_X = (19.0, 20.0)
 Y_RANGE = (0.0, 98.0)
 BINS = [(0, 2, 0xf4f4f4, "0-2"), (3, 4, 0xd6e4f0, "3-4"), (5, 6, 0x8fb3d9, "5-6"),
         (7, 7, 0xf0a030, "7"), (8, 99, 0xd01c1c, "8 or more")]
@@ -41,7 +41,11 @@ def main():
         panels.append((name, layout, edges))
 
     macro_box = [v / 1000 for v in panels[0][1]["window"]["macro_box"]]
-    x0, x1 = macro_box[0] - MARGIN_X[0], macro_box[2] + MARGIN_X[1]
+    pin_margin, back_margin = MARGIN_X
+    if panels[0][1]["window"]["pins"] == "W":
+        x0, x1 = macro_box[0] - pin_margin, macro_box[2] + back_margin
+    else:
+        x0, x1 = macro_box[0] - back_margin, macro_box[2] + pin_margin
     y0, y1 = Y_RANGE
     width_um = x1 - x0
     gap_um = 6.0
@@ -97,17 +101,18 @@ def main():
         shapes("frame").insert(db.Region(db.DBox(x0 + dx, y0, x1 + dx, y1).to_itype(layout.dbu))
                                - db.Region(db.DBox(x0 + dx, y0, x1 + dx, y1).to_itype(layout.dbu)).sized(-100))
 
-    # legend
+    # legend, spread over the panels' width
     total = len(panels) * width_um + (len(panels) - 1) * gap_um
-    x = 0.0
+    step = total / 7.0
+    key = min(2.4, step / 6.0)
     legend_y = y0 - 5.0
-    label("M6 nets:", x, legend_y, "Left")
-    x += 12.0
-    for low, high, color, key in BINS:
-        shapes("bin" + key).insert(db.DBox(x, legend_y - 1.2, x + 2.4, legend_y + 1.2))
-        label(key, x + 3.2, legend_y, "Left")
-        x += 4.0 + 1.7 * len(key) + 2.0
-    shapes("over").insert(db.DBox(x, legend_y - 1.2, x + 0.5, legend_y + 1.2))
+    label("M6 nets:", 0.0, legend_y, "Left")
+    x = step
+    for low, high, color, name in BINS:
+        shapes("bin" + name).insert(db.DBox(x, legend_y - key / 2, x + key, legend_y + key / 2))
+        label(name, x + key + 0.8, legend_y, "Left")
+        x += step
+    shapes("over").insert(db.DBox(x, legend_y - key / 2, x + 0.5, legend_y + key / 2))
     label("edge over", x + 1.4, legend_y, "Left")
 
     area = db.DBox(-2.0, y0 - 9.0, total + 2.0, y1 + 6.0)

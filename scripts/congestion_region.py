@@ -63,9 +63,11 @@ def read_window(path):
                 window["box"] = tuple(int(v) for v in words[1:5])
             elif words[0] == "block":
                 window["blocks"][words[1]] = tuple(int(v) for v in words[2:6])
+            elif words[0] == "pins" and words[1] in ("W", "E"):
+                window["pins"] = words[1]
             else:
                 raise InputError(f"{path}: unparsed line {line.strip()!r}")
-    for key in ("dbu", "macro", "box"):
+    for key in ("dbu", "macro", "box", "pins"):
         if key not in window:
             raise InputError(f"{path}: no {key} line")
     if window["dbu"] != 1000:
@@ -320,10 +322,14 @@ def main():
                 "sides": {cls: dict(v) for cls, v in sides[layout["name"]].items()},
             }
 
-    # the whole east edge: every net on a horizontal layer across the macro's east side, by class
-    east = box[2] // GCELL + 1
-    print(f"\nnets across the gcell boundary at x {east * GCELL / 1000:.2f} um, y {box[1] / 1000:.1f} to "
-          f"{box[3] / 1000:.1f} um, all horizontal layers, by class")
+    # the back edge, away from the pins: every net on a horizontal layer across it, by class
+    if window["pins"] == "W":
+        east = box[2] // GCELL + 1
+    else:
+        east = box[0] // GCELL
+    back = "east" if window["pins"] == "W" else "west"
+    print(f"\nnets across the gcell boundary at x {east * GCELL / 1000:.2f} um on the macro's {back} side, away "
+          f"from its pins, y {box[1] / 1000:.1f} to {box[3] / 1000:.1f} um, all horizontal layers, by class")
     print("\t".join(["class"] + [l["name"] for l in layouts]))
     rows = range(box[1] // GCELL, (box[3] + GCELL - 1) // GCELL)
     whole = {}
@@ -340,7 +346,7 @@ def main():
     for cls in CLASSES:
         print("\t".join([cls] + [str(whole[l["name"]][cls]) for l in layouts]))
     print("\t".join(["total"] + [str(sum(whole[l["name"]].values())) for l in layouts]))
-    result["east_boundary"] = {name: dict(c) for name, c in whole.items()}
+    result["back_boundary"] = {name: dict(c) for name, c in whole.items()}
 
     # where the nets across the east boundary come from: the origin of the driver and of the loads
     # that stand across the macro from it, by instance name
@@ -373,11 +379,11 @@ def main():
             for name in {origin(term) for term in ends}:
                 counter[name] += 1
         origins[layout["name"]] = counter
-    names = sorted(set().union(*origins.values()), key=lambda n: -max(origins[l["name"]][n] for l in layouts))
+    names = sorted(set().union(*origins.values()), key=lambda n: (-max(origins[l["name"]][n] for l in layouts), n))
     print("\t".join(["origin"] + [l["name"] for l in layouts]))
     for name in names[:16]:
         print("\t".join([name] + [str(origins[l["name"]][name]) for l in layouts]))
-    result["east_boundary_origins"] = {name: dict(c) for name, c in origins.items()}
+    result["back_boundary_origins"] = {name: dict(c) for name, c in origins.items()}
 
     # M6 demand across the middle of the macro, by height band
     middle = (box[0] + box[2]) // 2 // GCELL
@@ -401,7 +407,9 @@ def main():
     result["middle_bands"] = bands
 
     # the cells in the channel on the macro's west side, by origin and height
-    print("\nstandard cells in the channel west of the macro, below its top, by origin and 10 um band")
+    side_name = "west" if window["pins"] == "W" else "east"
+    print(f"\nstandard cells in the channel on the macro's pin side ({side_name}), below its top, by origin and "
+          "10 um band")
     channel_rows = {}
     for layout in layouts:
         path = os.path.join(layout["folder"], "channel.tsv")

@@ -42,15 +42,34 @@ proc term_text {iterm} {
   return "[$inst getName]/[[$iterm getMTerm] getName]:[[$inst getMaster] getName]:$x:$y"
 }
 
-# the channel on the macro's west side, up to the next macro, below the macro's top: every standard
-# cell there (taps and fill aside)
-set west_edge 0
+# the side of the macro's signal pins, and the channel on that side up to the next macro, below the
+# macro's top: every standard cell there (taps and fill aside)
+set pin_x 0.0
+set pin_count 0
+foreach iterm [$macro getITerms] {
+  if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+  set pb [$iterm getBBox]
+  set pin_x [expr {$pin_x + ([$pb xMin] + [$pb xMax]) / 2.0}]
+  incr pin_count
+}
+if {$pin_count == 0} { error "congestion region: $::env(REGION_MACRO) has no connected signal pin" }
+set pin_side [expr {$pin_x / $pin_count < ([$box xMin] + [$box xMax]) / 2.0 ? "W" : "E"}]
+set window [open $out_dir/window.tsv a]
+puts $window "pins\t$pin_side"
+close $window
+set channel_low 0
+set channel_high [[$block getDieArea] xMax]
 foreach other [$block getInsts] {
   if {![[$other getMaster] isBlock] || $other eq $macro} continue
   set b [$other getBBox]
-  if {[$b xMax] <= [$box xMin] && [$b yMin] < [$box yMax] && [$b yMax] > [$box yMin]} {
-    set west_edge [expr {max($west_edge, [$b xMax])}]
-  }
+  if {[$b yMin] >= [$box yMax] || [$b yMax] <= [$box yMin]} continue
+  if {[$b xMax] <= [$box xMin]} { set channel_low [expr {max($channel_low, [$b xMax])}] }
+  if {[$b xMin] >= [$box xMax]} { set channel_high [expr {min($channel_high, [$b xMin])}] }
+}
+if {$pin_side eq "W"} {
+  set channel_high [$box xMin]
+} else {
+  set channel_low [$box xMax]
 }
 set channel [open $out_dir/channel.tsv w]
 puts $channel "instance\tmaster\tx\ty"
@@ -61,7 +80,7 @@ foreach inst [$block getInsts] {
   set b [$inst getBBox]
   set x [expr {([$b xMin] + [$b xMax]) / 2}]
   set y [expr {([$b yMin] + [$b yMax]) / 2}]
-  if {$x > $west_edge && $x < [$box xMin] && $y < [$box yMax]} {
+  if {$x > $channel_low && $x < $channel_high && $y < [$box yMax]} {
     puts $channel "[$inst getName]\t[$master getName]\t$x\t$y"
   }
 }
