@@ -45,11 +45,8 @@ foreach inst [$block getInsts] {
 }
 
 # build the trees
-# The builder sizes each buffer by its load from this list. Until release 1.5 it began at BUFx12,
-# so that a buffer of the free-running tree that drives two to seven others, or a clock gate or two,
-# was a BUFx12 or BUFx12f toggling at the full rate: on s09's layout those took 2.4 mW of the
-# workload's 94 mW, and layouts that differed only by a soft placement blockage spread the clock's
-# power over 0.9 mW (run r20). The smaller sizes let the light nets take a smaller buffer.
+# Light nets of the free-running tree took BUFx12 cells at the full clock rate while the list began
+# there, so the builder is offered the smaller sizes as well (run r20).
 set_cts_config -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L \
   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L
 source [file dirname $flow_dir]/tools/clock_tree.tcl
