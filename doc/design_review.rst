@@ -627,3 +627,120 @@ the flow; rows that name the tree record r18 or s09 are to be covered there.
      - The specification is to state the bar as sign-off applies it, once,
        and the tree step's comment to refer to it.
      - The port-skew item of the clocks check in s09; review timing.
+
+Review of the congestion fix of release 1.5.1
+=============================================
+
+Run r20 and the fix that it led to (commit cc7f60c, the write band of pair
+1's channel and the smaller clock buffers) were read against the M6 demand
+map, the net tables of ``make congestion-region``, the placed and final DEFs
+of s09 and of the new layout (final DEF sha256 d7f89c57..., the layout of
+s10), the sign-off timing reports of s09 and of a slack, clock and
+electrical check on the new layout, and the per-instance power of every try.
+The review's probe scripts are not part of the flow. It did not check the
+free-running buffer counts, the scan steps across the macro, the spare
+clusters of tries E1 and E2, or the shift mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R34
+     - The draft of r20 said that release 1.5 added no demand at the hot
+       spot, from the 704 and 706 nets across the whole east side. There the
+       changes cancel. On the 12 edges that overflow, crossings rose from 117
+       to 125 (repair buffers 59 to 74, clock nets 13 to 17), and the rows
+       at 7 of 7 in the write band from 35 to 41.
+     - Major
+     - Corrected in r20: the band was full in release 1.4, and 1.5's stages
+       after placement pushed it over.
+     - r20 (tables of s08 and s09).
+   * - R35
+     - The draft said that every clock net on the 12 edges is driven from
+       the middle gap. In s09, 7 of the 15 are, 7 are driven from the band
+       just north of the macro's top, which the class rule reads as over
+       the macro by x alone, and one from the west.
+     - Major
+     - Corrected in r20, with the rule's reading of "over" stated.
+     - r20.
+   * - R36
+     - ``scripts/congestion_region.tcl`` took the channel on the macro's
+       west side and its back edge on the east, right for ``b1_hi`` (R0)
+       but not for the mirrored ``b2_lo``, whose comparison then measured
+       the middle gap and the pin edge. The gcell grid of 0.57 um is fixed
+       in the script, demand is counted from the guides (two of the 12
+       edges are not over by that count, since guides carry no pins), and
+       the picture takes 7 tracks as full in every row, though strap rows
+       hold 5 or 6. The bad cases covered an empty window and a missing
+       macro only.
+     - Minor
+     - The probe now takes the channel on the side of the macro's signal
+       pins and the back edge on the other, and a third bad case (an edge
+       whose nets the guides do not carry) stops the check. The fixed grid
+       and the picture's threshold stay, and r20 states both.
+     - ``make congestion-region-bad`` in CI; r20 (``b2_lo`` measured again
+       on s09 and s10).
+   * - R37
+     - The transpose logic displaced from pair 1's band went into the
+       middle gap and north of it, but part of the prediction and unpacker
+       logic moved into pair 2's channel: from 42 um up it holds 615 cells
+       in the new layout against 334 in s09. Over ``b2_lo`` the write band
+       rose from 243 to 277 M6 nets, with 2 rows at 7 (none in s09). The
+       blockage covers pair 1 alone and assumes an unrotated macro.
+     - Minor
+     - No edge over ``b2_lo``'s write band is over, so pair 2's channel
+       stays open. A blockage in all four channels (try E4) was not kept,
+       since the map of s09 gave no reason for it. The band is to be
+       watched in every later layout (``make congestion-region
+       CONGESTION_BANDS_ONLY=1`` with ``b2_lo``). The band script now
+       stops on a macro that is not upright.
+     - r20 (``b2_lo`` on s10); s10.
+   * - R38
+     - The three edges left over all lie in the lowest 10 um, r09's band of
+       the bank registers' output bus: two at ``b1_hi``'s west edge and one
+       over ``b2_lo``, two of them in strap rows of 6 and 5 tracks. The band
+       is a little fuller than in s09 (15 rows at 7 over ``b1_hi`` against
+       13, and 17 over ``b2_lo`` against 13).
+     - Minor
+     - Open. The bus has to cross the macros to the vertex queue (r09), and
+       3 edges are within the bar of 9. Detailed routing closes them.
+     - s10 (route stage's report); r20.
+   * - R39
+     - The power case for the smaller clock buffers quoted 1.42 mW, against
+       E3, a try whose clock was partly unlucky. On the same placement (T0
+       against s09) the clock fell 0.39 mW. The new layout's margins to 1.5's
+       bars (0.51 mW, 428 hold buffers, 197 placed cells) each rest on one
+       layout and are within the spread between E1 and E4.
+     - Minor
+     - Corrected in r20, which states the margins as they are. A later
+       placement change is to be judged on power, hold buffers and cells
+       before it is taken.
+     - r20; s10.
+   * - R40
+     - The builder takes the smaller buffers on trunk nets of fanout 1 too,
+       not only on light leaves (a ``BUFx6f`` at level 2 and two ``BUFx8``
+       on the worst capture path at SS). The median clock-pin slew at SS rose
+       from 28.6 to 32.5 ps, the 99th percentile from 41.9 to 43.1 ps, the
+       worst stayed at 77.9 ps, and the spread of latencies fell (SS 49.5 to
+       48.1, FF 35.9 to 28.0). Local random variation, which the flat 5%
+       derate does not model, weighs more on small drivers, and
+       electromigration is not checked.
+     - Note
+     - None needed at the signed-off corners, where slew, skew and the port
+       skew pass. Listed as an unmodelled risk.
+     - s10 (clocks and electrical checks).
+   * - R41
+     - The flow's ECO-stage report put setup at SS at +35.3 ps, 10.3 ps under
+       s09's, which the draft did not reconcile with sign-off's +39.7.
+     - Note
+     - The stage reads both corners in one session. With SS alone the same
+       layout reads +38.5 ps on the worst path (``vx_ready`` into
+       ``u_store.u_queue.count[1]``). Against s09 the launch and capture
+       clocks stand 49.4 ps apart in both, and the 2.5 ps lost come from a
+       28.6 ps hold buffer on the data path and the setup time (r20).
+     - r20; s10.

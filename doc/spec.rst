@@ -622,8 +622,10 @@ Clock tree
 ----------
 
 Each clock has one buffered tree from its port, with ``BUFx24`` at the
-root, ``BUFx12``, ``BUFx12f`` and ``BUFx16f`` below it, trunks on M5 and
-above, and at most 64 pins on a leaf. The tree of ``clk`` is built for a
+root and ``BUFx4f`` to ``BUFx16f`` below it, sized by load, trunks on M5
+and above, and at most 64 pins on a leaf. The sizes below ``BUFx12`` came
+in with release 1.5.1: before, the light nets of the free-running tree
+took ``BUFx12`` cells at the full clock rate (run r20). The tree of ``clk`` is built for a
 skew of 25 ps. Sign-off holds the registers on port paths within 41.6 ps
 (5% of the grade's period) of the mean arrival at every corner.
 
@@ -814,7 +816,10 @@ them from the core by the same rules at every size.
        crosses each inner pair to the middle gap: with a register for each
        bank, two crossed the inner pair on the west side and overflowed the
        global routing capacity above macro b1_hi (run r06). The 2.16 um between pairs is two halos, kept
-       free of logic by a soft blockage.
+       free of logic by a soft blockage. In pair 1, the channel's band from the lowest write pin
+       (41.4 um) to the macro top is kept out of global placement by a soft blockage too: the
+       write data of banks 0 and 1 crosses b1_hi there on M6 alone, and the transpose buffer's
+       logic spilled into the band ran that M6 at capacity (run r20).
    * - Middle gap
      - Between pairs 1 and 2, 91.82 um (x = 101.50 to 193.32), and at
        least 30 um
