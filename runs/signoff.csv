@@ -2,19 +2,19 @@ name,figure,value
 pbd,bench_decode_vertices_per_cycle,1
 pbd,bench_fetch_vertices_per_cycle,1
 pbd,bench_hit_latency_cycles,5
-pbd,cell_area_um2,14772.5
+pbd,cell_area_um2,14663.5
 pbd,core_area_um2,57953.8
 pbd,die_area_um2,60529.2
 pbd,excepted_endpoints,552
 pbd,exceptions,14
-pbd,hold_slack_ns,0.008009
+pbd,hold_slack_ns,0.008436
 pbd,max_delays_ns,0.833
 pbd,period_ns,0.833
-pbd,power_mw,93.9934
-pbd,setup_slack_ns,0.042231
+pbd,power_mw,93.5004
+pbd,setup_slack_ns,0.039748
 pbd,synth_cells,69789
 pbd,timed_endpoints,96796
-pbd,wire_length_um,803533
+pbd,wire_length_um,795798
 pbd-l2_bubble,bench_decode_vertices_per_cycle,0.895
 pbd-l2_bubble,bench_fetch_vertices_per_cycle,1
 pbd-l2_bubble,bench_hit_latency_cycles,5
