@@ -244,10 +244,33 @@ first column.
      - 0
      - .
      - no cell added, moved or resized
+   * - :doc:`r20_b1_hi_congestion`
+     - 863eb94 (layouts of s08 and s09), then cc7f60c
+     - global-route demand at macro b1_hi by class; tries to the ECO stage
+     - +35.3 (ECO stage, T3)
+     - 0
+     - +10.0 FF (ECO stage, T3)
+     - 3 gcell edges, 1 track each (T3)
+     - 0
+     - .
+     - 1,572 hold buffers, 80,303 placed (T3)
+   * - :doc:`signoff_s10`
+     - f2b748f (the fix of r20)
+     - final database, sign-off s10
+     - +39.7 (s10)
+     - 0
+     - +26.3 SS, +8.4 FF
+     - 3 gcell edges, 1 track each
+     - 0
+     - 14,664
+     - 80,303 placed (1,649 spares)
 
 Sign-off runs have records of their own: :doc:`signoff_s01`, :doc:`signoff_s02`,
 :doc:`signoff_s03`, :doc:`signoff_s04`, :doc:`signoff_s05`, :doc:`signoff_s06`,
-:doc:`signoff_s07`, :doc:`signoff_s08` and :doc:`signoff_s09`. s09 is the recorded sign-off of
+:doc:`signoff_s07`, :doc:`signoff_s08`, :doc:`signoff_s09` and :doc:`signoff_s10`. s10 is the
+recorded sign-off of release 1.5.1 (commit f2b748f's layout, the fix of run r20): ``SIGNOFF PASS pbd:
+29 passed``, setup +39.7 ps at SS, hold +8.4 ps at FF, 93.500 mW, 80,303 placed cells with 1,572 hold
+buffers, 3 gcell edges over. s09 is the recorded sign-off of
 release 1.5 (commit 3b17d5f), the clock tree of run r18: ``SIGNOFF PASS pbd: 28 passed`` (the lock
 not applicable in its folder), setup +42.2 ps at SS, hold +8.0 ps at FF, 93.993 mW, 80,111 placed
 cells with 1,810 hold buffers. The release run of 1.5 (commit 6ca876f, :doc:`release_1.5`) rebuilt

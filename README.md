@@ -9,75 +9,89 @@ SRAM macros: eight `fakeram_256x128` as four bank pairs of the decoded-block sto
 withdrawn 256x256 shape) and two `fakeram7_64x256` for the staging buffer. The GPU has four copies.
 Since release 1.4 the layout holds 1,649 spare cells, so that a late fix can be made in the metal
 layers alone (`doc/eco.rst`). Release 1.5 rebuilt the clock tree around the 322 clock gates and
-took the hold buffers from 5,130 to 1,810.
+took the hold buffers from 5,130 to 1,810. Release 1.5.1 cleared a global-route hot spot at store
+macro `b1_hi` by keeping the write-pin band of its pair channel out of global placement (run r20),
+and lets the clock tree take smaller buffers on its light nets.
 
 ![pbd floorplan](doc/images/pbd_floorplan.png)
 
-The floorplan of the final layout of release 1.5 (sign-off run s09, final DEF sha256
-2b007b81...), drawn from it by `make picture-floorplan` (a larger copy,
+The floorplan of the final layout of release 1.5.1 (sign-off run s10, final DEF sha256
+d7f89c57...), drawn from it by `make picture-floorplan` (a larger copy,
 `doc/images/pbd_floorplan_large.png`, by `make picture-floorplan-large`): the staging macros on
 the north edge, the four store pairs b0 to b3 on the south edge with the vertex pins between
 pairs 1 and 2, the pin edges by port group, the 25 reserved M7 bands as blue stripes, and the 97
-spare-cell clusters as red squares. Routing is left out. `doc/images/pbd_gates_s09.png` (`make
-picture-gates`) marks the 322 clock gates of that layout, one beside each macro's clock pin.
+spare-cell clusters as red squares. Routing is left out. Pair 1's channel is empty above the
+lowest write pin. `doc/images/pbd_gates_s10.png` (`make picture-gates`) marks the 322 clock gates
+of that layout, one beside each macro's clock pin.
 
 ## Targets and results
 
-Measured by the release run of 1.5: a fresh clone of commit 6ca876f, `make`, `make handoff` and
-`make signoff SIGNOFF_FLAGS=--release` with 8 threads, which ended `SIGNOFF PASS` and compared
-every recorded figure with sign-off run s09 (equal, on the same final DEF, sha256 2b007b81...),
-and the project's own checks that the same target runs after it. The bench, gate simulation, coverage, mutants and power workload run
+Measured by sign-off run s10 (`runs/signoff_s10.rst`, the layout of commit f2b748f, final DEF
+sha256 d7f89c57...), which ended `SIGNOFF PASS pbd`, and the project's own checks that `make
+signoff` runs after it. The release run of 1.5.1 rebuilds the same final DEF from a fresh clone and
+compares every recorded figure (`runs/release_1.5.1.rst`). The bench, gate simulation, coverage, mutants and power workload run
 at the grade's 0.833 ns. Slack is the worst over both modes; setup is judged at SS 0.63 V 100 C and
 hold at SS, TT and FF, with extracted parasitics, 5% OCV and the specification's uncertainties. The
 committed constraints are the 1.20 GHz grade's; a check at the specification's 0.943 ns has at
 least the grade's slack (`doc/integration.rst`, section Speed grade). Paths into the SRAM macros,
 and the macros' share of power and IR drop, rest on typical-only views and are estimates.
 
-| Target | Specification | Measured (release 1.5) |
+| Target | Specification | Measured (release 1.5.1, s10) |
 |---|---|---|
-| Power in the bench's workload (since 1.3) | at most 100 mW at TT and 0.833 ns (`power_mw`, a goal) | 93.99 mW (macros 55.68, of it 42.0 specified); 1.4: 94.01 mW |
-| Core clock `clk` | 1.06 GHz (0.943 ns) at SS; grade 1.20 GHz (0.833 ns) | setup slack +42.2 ps at 0.833 ns (1.4: +24.9); worst path `vx_ready` to `u_store.u_queue.count[2]`, the vertex port's input class |
-| Hold, every corner | slack at least 0 | +8.0 ps (worst, FF; +15.6 at TT, +25.3 at SS) |
-| Fabric clock `hclk` | 400 MHz, asynchronous | setup slack +809.7 ps at SS |
-| Scan shift | 100 MHz on both clocks | setup slack +551.3 ps; all 36 chains shift (own shift simulation) |
+| Power in the bench's workload (since 1.3) | at most 100 mW at TT and 0.833 ns (`power_mw`, a goal) | 93.50 mW (macros 55.68, of it 42.0 specified); 1.5: 93.99 mW; 1.4: 94.01 mW |
+| Core clock `clk` | 1.06 GHz (0.943 ns) at SS; grade 1.20 GHz (0.833 ns) | setup slack +39.7 ps at 0.833 ns (1.5: +42.2; 1.4: +24.9); worst path `vx_ready` to `u_store.u_queue.count[1]`, the vertex port's input class |
+| Hold, every corner | slack at least 0 | +8.4 ps (worst, FF; +16.5 at TT, +26.3 at SS) |
+| Fabric clock `hclk` | 400 MHz, asynchronous | setup slack +821.3 ps at SS |
+| Scan shift | 100 MHz on both clocks | setup slack +557.0 ps; all 36 chains shift (own shift simulation) |
 | Port budgets | L2 425 ps, tiler 375 ps, vertex 470 ps, AHB 1.0 ns | met (constrained, sdc and slack checks) |
 | Pin edges | L2 north, tiler west, vertex south, AHB east | as specified (floorplan check) |
 | Outline | fixed at RTL freeze: die 60,525 to 60,535 um2 | die 301.32 x 200.88 um (60,529 um2, 3:2), 45.48% of the core at the floorplan (floorplan check) |
 | Signal layers | M1 to M7, M8 and M9 power only | M2 to M7 (routing check) |
 | M7 reservation | a third of the tracks | 25 bands, 1,575 of 4,708 tracks (33.5%), open in the abstract |
-| Static IR drop | 3% each rail, at the grade's power | 1.76% (worst rail) |
+| Static IR drop | 3% each rail, at the grade's power | 1.78% (worst rail) |
 | Vt mix | SLVT at most 25% of cells | 0.0% |
 | Fetch hit latency | at most 6 cycles | 5 cycles (bench, every run, at 0.833 ns; every run at 17 periods from 0.80 to 0.943 ns, `make bench-periods`, in CI) |
 | Decode rate | 1.0 vertex per cycle | 1.000 (bench workload at 0.833 ns) |
 | Fetch rate | 1.0 vertex per cycle | 1.000 (bench workload at 0.833 ns) |
 | Withdrawn macro | none in any netlist | none (own check, and a planted fault that it catches) |
-| Size | about 50,000 cells (estimate), 100,000 ceiling | 69,789 after synthesis, 80,111 placed |
-| Scan-path hold buffers (since 1.1) | at most 1,600 feeding only scan inputs | 192 |
-| Placed cells (since 1.1) | at most 88,000, spares included; 1.5: at most 1.4's 84,322 | 80,111, of them 1,649 spares |
-| Global routing (since 1.2) | no worse than 1.1's 9 edges one track over; detailed routing clean | **12 edges one track over (missed)**, 0 router violations |
+| Size | about 50,000 cells (estimate), 100,000 ceiling | 69,789 after synthesis, 80,303 placed |
+| Scan-path hold buffers (since 1.1) | at most 1,600 feeding only scan inputs | 151 |
+| Placed cells (since 1.1) | at most 88,000, spares included; 1.5.1: at most 80,500 | 80,303, of them 1,649 spares |
+| Global routing (since 1.2) | at most 9 edges one track over; detailed routing clean | 3 edges one track over (1.5: 12), none at `b1_hi`'s east edge; 0 router violations |
 | DRC, LVS | no class of error beyond a stock block's | 0 judged violations, LVS passed |
 | Coverage | 90% line and branch | 100% line, 99.2% branch |
 | Mutants | sign-off's bars (85%, control 70%) | 96.7%, control 85% (as 1.3; the survivors are 1.3's, mutant 98 listed in `tb/pending`) |
-| Hand-off constraints | equal to sign-off | 54 of 54 slacks within 2 ps (largest 0.049 ps) |
+| Hand-off constraints | equal to sign-off | 55 of 55 slacks within 2 ps (largest 0.048 ps) |
 | Spare cells (since 1.4) | a metal-only path for a late fix | 97 clusters of 17 cells, every cell within 31 um of one (run r15); a rehearsal change made in metal alone passed `[frozen]` (runs r16 and r19) |
-| Hold buffers (1.5) | at most 3,000 (1.2.1 had 2,501) | 1,810 (1.4: 5,130) |
-| `clk` insertion at SS (1.5) | at most 1.4's 318 ps, skew and port skew given | 299.5 ps, skew 49.5 ps, port skew 19.8 ps (limit 41.6) |
+| Hold buffers (1.5.1) | at most 2,000 | 1,572 (1.5: 1,810; 1.4: 5,130) |
+| `clk` insertion at SS (1.5) | at most 1.4's 318 ps, skew and port skew given | 292.9 ps, skew 48.1 ps, port skew 18.2 ps (limit 41.6) |
+| Power in the workload (1.5.1) | at most 1.4's 94.01 mW | 93.50 mW |
 
-Other figures of s09: 309.2 nJ for the workload's 3,290 ns, leakage 1.378 mW at TT, clock power
-8.84 mW, 14,772 um2 of standard cells and 14,348 um2 of macros, 1,533 clock-tree cells, 804 mm of
-routed wire. `runs/signoff_s09.rst` sets each against release 1.4, and `runs/release_1.5.rst`
-gives the release run's check lines.
+Other figures of s10: 307.6 nJ for the workload's 3,290 ns, leakage 1.376 mW at TT, clock power
+8.31 mW, 14,664 um2 of standard cells and 14,348 um2 of macros, 1,509 clock-tree cells, 796 mm of
+routed wire. `runs/signoff_s10.rst` sets each against release 1.5 (s09).
 
 ## What is closed and what is open
 
-Signed off: the release run of 1.5 ended `SIGNOFF PASS pbd: 30 passed; not applicable: frozen,
-antenna, rebuilt, levels`, with the lock (the limits, and `tb/`
-equal to release 1.2.1's; its pending rows are mutant 98 and five rows of the rehearsal's own
-configuration, none of them for `pbd`), the record of s09, the goals (among them `power_mw` at most
-100) and the five planted faults compared and passed, and every own check that `make signoff` runs
-after it passed. No sign-off item of `pbd` is pending.
+Signed off: sign-off run s10 ended `SIGNOFF PASS pbd: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, record`, with the lock (the limits, and `tb/` equal to release 1.2.1's; its pending
+rows are mutant 98 and five rows of the rehearsal's own configuration, none of them for `pbd`) and
+the goals (among them `power_mw` at most 100) and the five planted faults passed, and every own check
+that `make signoff` runs after it passed. No sign-off item of `pbd` is pending.
 
 Closed:
+- The global-route hot spot of release 1.5 (release 1.5.1). Run r20 (`runs/r20_b1_hi_congestion.rst`,
+  `make congestion-region`, with bad cases in CI) measured s08's and s09's layouts on s09's 12 edges
+  before any flow change: the write data of banks 0 and 1 crosses `b1_hi` on M6, its only horizontal
+  layer, at the height of the macro's write pins, and about 1,400 cells of transpose logic that
+  placement spilled into pair 1's channel there added their own wires, 407 M6 nets in the 40 um band
+  against 243 over `b2_lo`. The band was full in 1.4, and 1.5's later stages pushed it over. The
+  placement stage now keeps that band out of global placement with a soft blockage
+  (`flow/write_band.tcl`), with the spare plan unchanged, and the clock tree may take `BUFx4f` to
+  `BUFx8` on its light nets (`flow/cts.tcl`), which held the power bar. s10: 3 edges over (none at
+  `b1_hi`'s east edge), 280 nets in the band, 1,572 hold buffers, 80,303 placed cells, 93.50 mW,
+  setup +39.7 ps and hold +8.4 ps. Review R34 to R41 read r20 and the fix against the map and the
+  paths.
 - The clock tree of release 1.5. Run r17 (`runs/r17_hold_cause.rst`, `make hold-tree`, with a bad
   case) placed every hold path of 1.4's layout in the tree before any flow change: the gated
   registers arrived 5.8 ps before the free ones near them at FF (up to 30.7 ps), and the derates
@@ -85,7 +99,7 @@ Closed:
   to `ICGx4`, and after the tree hangs each gate again on the net within 30 um whose arrival lands
   its registers at the mean at FF, macro gates 20 ps ahead (`flow/clock_balance.tcl`,
   `doc/spec.rst`, Clock tree); the repairs pad only ends under their margin, and the ECO round
-  keeps 10 ps. Run r18 gives the trees tried on the way. s09 has 1,810 hold buffers (1.4: 5,130),
+  keeps 10 ps. Run r18 gives the trees tried on the way. s09 had 1,810 hold buffers (1.4: 5,130),
   3 of them into macros and 192 on scan paths, 80,111 placed cells, 93.99 mW, insertion 299.5 ps
   at SS, and setup +42.2 ps. Review R28 to R33 worked the plan through concrete paths.
 - The change stage times its paths as sign-off does (`make eco-change-paths`, checked by `make
@@ -123,7 +137,7 @@ Closed:
 - The claim window (review finding R22): `doc/interface.rst` gives the outcome of a fetch that
   meets a later claim of its slot or address 33 edges or fewer before that block's decode-done (a
   miss), and the bench checks it exactly.
-- The 1.20 GHz speed grade (release 1.2), held in 1.5 with +42.2 ps at SS.
+- The 1.20 GHz speed grade (release 1.2), held in 1.5.1 with +39.7 ps at SS.
 - The flow from synthesis through scan, spares, clock trees, routing, an ECO stage and GDS,
   rebuilt by `make` in a few minutes with 8 threads, and the hand-off set (`make handoff`), with
   one self-contained SDC for each mode and corner and a check of it against sign-off.
@@ -132,26 +146,36 @@ Closed:
   gates that r14 justified; releases 1.4 and 1.5 keep 1.3's RTL. See `runs/runs.rst`.
 - The cases of the plan's two reviews, R1 to R18, the findings on 1.1, R19 to R21, on 1.2's
   bench, R22 and R23, on 1.2.1's power, R24 to R27 (R27 settled by s09), and on 1.5's clock tree,
-  R28 to R33, in `doc/design_review.rst`, each with the run in which it last passed or was settled
-  (R28 to R30 and R32 stay open, below).
+  R28 to R33, and on the congestion fix of 1.5.1, R34 to R41, in `doc/design_review.rst`, each with
+  the run in which it last passed or was settled (R28 to R30, R32 and R37 to R40 stay open, below).
 - The size against `LANES` (run r08): 66,005, 73,699 and 85,496 cells at 6, 8 and 10 lanes, with
   decode rates 0.727, 1.000 and 1.000. No legal value comes within 10% of the estimate.
-- Release 1.1's area recovery (runs r10 and r11), held in 1.5: 192 hold buffers on scan paths and
-  80,111 placed cells with the spares, both under their targets.
+- Release 1.1's area recovery (runs r10 and r11), held in 1.5.1: 151 hold buffers on scan paths and
+  80,303 placed cells with the spares, both under their targets.
 
 Open:
-- Global routing of 1.5 ends 12 edges one track over, above 1.4's 8 and the bar of 9 (missed),
-  all at the east edge of macro `u_store_b1_hi`, where only M6 runs across the macro; among the nets
-  on them are roots of gated subtrees. Detailed routing closes every one (0 router violations, DRC
-  0). No fix was tried (`runs/signoff_s09.rst`).
+- Global routing ends 3 edges one track over, within the bar of 9, all in the lowest 10 um of the
+  store row, where the bank registers' output bus crosses `b1_hi` and `b2_lo` to the vertex queue
+  (run r09's band, review R38). That band is full and a little fuller than in 1.5. Detailed routing
+  closes every one.
+- Part of the logic that left pair 1's channel went into pair 2's (615 cells above 42 um, 1.5: 334),
+  and `b2_lo`'s write band rose from 243 to 277 M6 nets with 2 rows full, no edge over (R37). The
+  band blockage covers pair 1 alone.
+- The margins of 1.5.1 to 1.5's bars (0.51 mW of power, 428 hold buffers, 197 placed cells) rest
+  on one layout each and lie within the spread that r20 saw between layouts that differ only by the
+  blockage's stage or extent (clock power 1.2 mW, hold buffers 670), so a later placement change can
+  take any of them back over (R39).
+- The clock tree's smaller buffers also stand on trunk nets; the median clock-pin slew at SS rose
+  from 28.6 to 32.5 ps, and local variation, to which small drivers are more sensitive, and
+  electromigration are not modelled (R40).
 - The tree of 1.5 lands gated and free registers on one mean, but does not lower where their
-  clock paths part: 1,068 of the 1,172 buffered paths at FF still part five or more levels up
-  (review R29). At SS the gated registers land a median 8.7 ps after the free ones near them,
-  since the balancing aims at FF; its rounds end after six with 117 gates 2 ps or more off on the
-  placement's wires (R30).
-- Hold at FF is +8.0 ps, 2.3 ps under 1.4's: the ECO round reads its 10 ps with both corners
-  loaded, 2 ps better than sign-off's session of one corner (R32). A top's flat timing can take a
-  few ps more.
+  clock paths part: in s10, 793 of the 959 buffered paths at FF still part five or more levels up
+  (s09: 1,068 of 1,172; review R29). At SS the gated registers landed a median 8.7 ps after the
+  free ones near them in s09, since the balancing aims at FF, and its rounds end after six with
+  gates 2 ps or more off on the placement's wires (R30; not measured again on s10).
+- Hold at FF is +8.4 ps, 1.9 ps under 1.4's: the ECO round reads its 10 ps with both corners
+  loaded, better than sign-off's session of one corner (R32); the same session reads setup at SS
+  +35.3 ps where sign-off reads +39.7 (R41). A top's flat timing can take a few ps more.
 - A change that feeds a spare flop straight from a register misses hold at FF (-20.0 ps in the
   worst pair, -3.0 from a free register beside it, review R28): such a change needs a spare buffer
   in the path, which the change stage's report shows; the spare flops were not hung again.
@@ -166,14 +190,14 @@ Open:
   stand more than half a pitch inside the core's edges, so port buffers along the west and east
   edges lie up to 30.2 um from a cluster (r15). Spare flops exist on `clk` only, and there are no
   spare clock gates or adders (`doc/eco.rst`).
-- The grade's margin is the vertex port: `vx_ready` into the vertex queue keeps +42.2 ps (1.4:
-  +24.9 ps, with a 30.6 ps hold buffer on it that 1.5's repairs no longer put in; the `vx_data`
-  registers hang 19.8 ps before the mean at SS, a leaf of the tree builder's own). A registered
+- The grade's margin is the vertex port: `vx_ready` into the vertex queue keeps +39.7 ps (1.5:
+  +42.2, 1.4: +24.9 ps); its worst end, `u_store.u_queue.count[1]`, carries a 28.6 ps hold buffer
+  for the port's hold. A registered
   ready with a skid entry would take the fan-out off the input; it was not built (run r12).
 - The control mutants stay at 85%: mutant 98 of the gated prediction stage survives the locked
   bench, since with eight lanes the bit is 1 in every beat that is read (`tb/pending`).
-- The specified macro power, 42 mW of the 93.99, is added by sign-off whatever the macros do, so
-  it stays; the workload figure's margin to 100 mW is 6.0 mW.
+- The specified macro power, 42 mW of the 93.50, is added by sign-off whatever the macros do, so
+  it stays; the workload figure's margin to 100 mW is 6.5 mW.
 - The cell count after synthesis is about 1.4 times the plan's estimate of 50,000 (runs r02 and
   r08); the specification carries the measured figure, and nothing was padded or cut.
 - The SRAM macros have typical views only, so the slack on their paths, their power and their
@@ -184,6 +208,40 @@ Open:
   `hclk` in the bench runs 0.2% slower than 2.5 ns on average, so that its edges drift against
   `clk`; no run uses exactly 2.5 ns.
 - Flat timing of four copies with a chip has not been run.
+
+## Release 1.5.1
+
+Release 1.5.1 clears the global-route hot spot of release 1.5 at the east edge of store macro
+`b1_hi` at its cause, with 1.5's RTL, constraints, outline, pins, M7 bands, spare plan and locked
+bench:
+
+- Run r20 (`runs/r20_b1_hi_congestion.rst`, commits 863eb94 and d545860 for `make
+  congestion-region` and its bad cases) measured the hot spot on 1.4's and 1.5's layouts before any
+  flow change, and gives every try judged at global route.
+- The placement stage keeps the write-pin band of pair 1's channel out of global placement
+  (`flow/write_band.tcl`), and the clock tree builder may size buffers from `BUFx4f` up
+  (`flow/cts.tcl`), commits cc7f60c and f2b748f.
+- Review R34 to R41 read r20 and the fix against the map and the paths.
+
+Against 1.5:
+
+| Figure | 1.5 (s09) | 1.5.1 (s10) |
+|---|---|---|
+| Global route, edges one track over before and after repair; where | 14, 12; `b1_hi`'s east edge | 2, 3; lowest 10 um at `b1_hi`'s west edge and `b2_lo` |
+| M6 nets across `b1_hi`'s write band (40 um), rows full | 407, 41 | 280, 2 |
+| Wire | 803.5 mm | 795.8 mm |
+| Hold buffers: D pins, scan only, logic, macro inputs | 1,810: 1,613, 192, 2, 3 | 1,572: 1,404, 151, 4, 13 |
+| `clk` insertion at SS, skew, port skew | 299.5, 49.5, 19.8 ps | 292.9, 48.1, 18.2 ps |
+| Clock-tree cells | 1,533 | 1,509 |
+| Power in the workload at TT, of it clock | 93.99 mW, 8.84 mW | 93.50 mW, 8.31 mW |
+| Setup at SS; hold at FF, TT, SS | +42.2; +8.0, +15.6, +25.3 ps | +39.7; +8.4, +16.5, +26.3 ps |
+| Placed cells (spares), cell area | 80,111 (1,649), 14,772 um2 | 80,303 (1,649), 14,664 um2 |
+| Static IR drop; mutants, control | 1.76%; 96.7%, 85% | 1.78%; 96.7%, 85% |
+
+s10 (`runs/signoff_s10.rst`), the recorded run on the layout of commit f2b748f, ended `SIGNOFF
+PASS pbd: 29 passed`, and every own check after it passed. Sign-off's skew figure is set by two
+transpose-buffer registers, 271.4 and 319.6 ps at SS; the macros' clock pins, which it leaves out,
+stand 17.2 to 32.3 ps ahead of the registers' mean.
 
 ## Release 1.5
 
