@@ -11,8 +11,8 @@ Views
 
 ``make handoff`` rebuilds the hand-off set from the repository into
 ``build/pbd/final``, after ``make`` has built the final layout. The set of
-release 1.5 was built from a fresh clone in the release run
-(``runs/release_1.5.rst``), which also signed it off.
+release 1.5.1 was built from a fresh clone in the release run
+(``runs/release_1.5.1.rst``), which also signed it off.
 
 .. list-table:: Hand-off manifest
    :header-rows: 1
@@ -99,28 +99,28 @@ space between two copies is the chip's routing channel for those pins, and
 its width follows from the chip's routing, not from a rule of the block.
 
 The chip's grid joins the block's M9 straps, at their pitch and positions
-above, or its M8 straps. The block's own static drop is 1.76% on ``VSS`` and
-1.66% on ``VDD`` at the grade's power (sign-off run s09, with the supply held
+above, or its M8 straps. The block's own static drop is 1.78% on ``VSS`` and
+1.73% on ``VDD`` at the grade's power (sign-off run s10, with the supply held
 ideal at all 14 M9 straps of each net and the specified macro power), against
 the specification's 3% for each rail. The chip's grid down to the block's M9
-straps may therefore drop at most 1.24% of the supply at each copy, since the
-two drops add. Release 1.4 dropped 1.84%, release 1.3 2.12%, and release 1.2.1 2.07% at
+straps may therefore drop at most 1.22% of the supply at each copy, since the
+two drops add. Release 1.5 dropped 1.76%, release 1.4 1.84%, release 1.3 2.12%, and release 1.2.1 2.07% at
 120.5 mW. At 1.06 GHz the block draws
 less, and its own drop is smaller (1.89% in s04 of release 1.1).
 
 Size and power
 ==============
 
-A copy holds 80,111 placed standard cells (14,772 um2), 1,649 of them spare
+A copy holds 80,303 placed standard cells (14,664 um2), 1,649 of them spare
 cells (``doc/eco.rst``), besides its taps, end caps and fill, and the ten
 macros (14,348 um2). In the bench's workload at TT and the grade's 0.833 ns
-it draws 94.0 mW, of which 55.7 mW in the macros, an estimate from their
-typical views with the specification's macro power added, and 1.378 mW of
-leakage (sign-off run s09). The four copies draw about 376 mW. Idle, with
+it draws 93.5 mW, of which 55.7 mW in the macros, an estimate from their
+typical views with the specification's macro power added, and 1.376 mW of
+leakage (sign-off run s10). The four copies draw about 374 mW. Idle, with
 both clocks running and no command or fetch, the layout of release 1.3 drew
 55.5 mW, of which 42 mW is the specified macro power (the project's own run,
 ``make power-idle``, not a sign-off figure; ``runs/signoff_s07.rst``); it was
-not run again on 1.4 or 1.5. Release 1.2.1 drew 120.5 mW in
+not run again on 1.4, 1.5 or 1.5.1. Release 1.2.1 drew 120.5 mW in
 the workload and 100.5 mW idle, before the macro and register clocks were
 gated.
 
@@ -129,10 +129,10 @@ Clocks and timing
 
 ``clk`` (1.20 GHz in the grade's constraints, 1.06 GHz in the specification) and ``hclk`` (400 MHz) are asynchronous. The port budgets
 of the SDC are the chip's side of each interface. The timing views carry the
-block's clock insertion delay, measured in sign-off run s09 as the mean
+block's clock insertion delay, measured in sign-off run s10 as the mean
 arrival at the registers:
 
-.. list-table:: Clock insertion delay, sign-off run s09
+.. list-table:: Clock insertion delay, sign-off run s10
    :header-rows: 1
 
    * - Clock
@@ -140,24 +140,24 @@ arrival at the registers:
      - TT
      - FF
    * - ``clk``
-     - 300 ps
-     - 229 ps
-     - 189 ps
+     - 293 ps
+     - 223 ps
+     - 184 ps
    * - ``hclk``
-     - 71 ps
-     - 53 ps
-     - 43 ps
+     - 75 ps
+     - 56 ps
+     - 45 ps
 
-Sign-off's skew figure for the ``clk`` registers is 49.5 ps at SS, and the
-port registers lie within 19.8 ps of the mean, so the chip balances its own
+Sign-off's skew figure for the ``clk`` registers is 48.1 ps at SS, and the
+port registers lie within 18.2 ps of the mean, so the chip balances its own
 registers at the ports against the mean. The mean rose by 27 ps from release
 1.2.1 to 1.3 (268 to 295 ps at SS), because the gated branches of the tree
 are deeper, and by 23 ps more in 1.4, since the tree also reaches the 194
 spare flops; release 1.5's tree, with every gate hung again by timing, took
-it back to 300 ps. From release 1.5 the macros are clocked 16 to 26 ps
-before the mean at FF and 18 to 33 ps at SS (``doc/spec.rst``, Clock tree).
-Inside the block setup is met at 0.833 ns with 42.2 ps to spare at SS and
-hold with 8.0 ps at FF (s09). Flat timing of the four copies with the chip
+it back to 300 ps, and release 1.5.1's smaller tree buffers to 293 ps. The
+macros are clocked 16 to 25 ps before the mean at FF and 17 to 32 ps at SS
+(``doc/spec.rst``, Clock tree). Inside the block setup is met at 0.833 ns
+with 39.7 ps to spare at SS and hold with 8.4 ps at FF (s10). Flat timing of the four copies with the chip
 has not been run here, and the block keeps no hold margin beyond that
 figure.
 
@@ -248,12 +248,12 @@ Scan
 ====
 
 36 chains: 35 on ``clk`` (``scan_in[34:0]`` to ``scan_out[34:0]``), of 654
-flops each but chain 15, which has 653, and one on ``hclk`` (``scan_in[35]``
+flops each but chain 7, which has 653, and one on ``hclk`` (``scan_in[35]``
 to ``scan_out[35]``) of 180 flops, 23,069 scan flops in all. The chains
 follow the clock trees, so a chain's flops lie where its part of the tree
 lies, not in a band beside its ports. ``scan_en`` high
 selects shift, at 100 MHz on both clocks, and opens every clock gate. Chains
 of the kit's scan flop invert at each stage that uses its inverted output, so
-a chain of odd length returns its pattern inverted (chain 15 does, the others do not).
-The lengths are those that the scan check of s09 shifted through. The spare
+a chain of odd length returns its pattern inverted (chain 7 does, the others do not).
+The lengths are those that the scan check of s10 shifted through. The spare
 flops are on no chain. ``scan_en`` also opens the ten macro clock gates.
