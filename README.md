@@ -518,7 +518,7 @@ result from committed files into `build/` (best made a link to a folder under `/
 | `make grade-cause SIGNOFF_DIR=...` | every setup end of a sign-off run within `GRADE_MARGIN` ps at SS, taken apart and grouped (run r12) |
 | `make power-cause SIGNOFF_DIR=...` | a sign-off run's workload power by unit, macro and register, with macro enable and register load shares from the workload run (run r14); `power-cause-bad` is its bad case |
 | `make power-idle SIGNOFF_DIR=...` | the power of a routed layout with both clocks running and no work, from a simulation of its netlist and the timer's power report at TT (run r14); not a sign-off figure; `power-idle-bad` is its bad case |
-| `make picture-gates` | the floorplan picture with every clock gate marked (`doc/images/pbd_gates_s06.png`, `pbd_gates_s07.png` and `pbd_gates_s09.png`) |
+| `make picture-gates` | the floorplan picture with every clock gate marked (`doc/images/pbd_gates_s06.png`, `pbd_gates_s07.png`, `pbd_gates_s09.png` and `pbd_gates_s10.png`) |
 | `make bench-periods` | every bench run at each core period from 0.80 to 0.943 ns (`BENCH_PERIODS`), built as sign-off builds it; fails on any failing run |
 | `make bench-periods-1.2 bench-trace` | release 1.2's bench over the same periods, which must fail; both benches with the trace monitor, the phases of the crossings and 60 seeds of the stalled re-decode (run r13) |
 | `make bench-grade` | every bench run at the grade's 0.833 ns (`BENCH_PERIOD`) in the four-state simulator |
@@ -531,6 +531,7 @@ result from committed files into `build/` (best made a link to a folder under `/
 | `make checks` | the project's own checks: Vt mix, macro shapes, hit latency, scan shift, four-state reset, spare cells (`check-spares`; `check-spares-bad` is its bad case) |
 | `make spare-plan-figures SPARE_BASE=...` | the spare plan priced on a final layout without spares (run r15); `spare-plan-bad` is its bad case |
 | `make eco-metal CHANGE=tests/eco/NAME` | a metal-only change on the final layout, into `build/eco/NAME/final` (`doc/eco.rst`); with `eco-rtl`, `eco-test-unpatched`, `eco-test-rtl`, `eco-test-netlist`, `eco-spare-synth`, `eco-edit`, `eco-change-paths` (the change's paths timed as sign-off times them), `eco-paths`, `eco-paths-check` (the two within 2 ps), `eco-bench` and the bad cases `eco-derive-bad` and `eco-paths-check-bad` |
+| `make congestion-region CONGESTION_LAYOUTS=...` | the global-route edges over capacity beside a store macro, their demand and nets by class, the M6 demand across the macro by height and its channel's cells, with a picture (run r20); `congestion-region-bad` is its bad case |
 | `make check-floorplan` | the placed design against the floorplan targets, the final one against the scan targets |
 | `make signoff` | the whole sign-off of the final layout |
 
@@ -540,7 +541,7 @@ run at each core period from 0.80 to 0.943 ns (`make bench-periods`, which inclu
 0.943 ns), the flow through placement, the equivalence
 of the placed netlist, the early sign-off checks on the placed DEF, and the floorplan and scan-chain
 check (which builds the final layout), the bad cases of `make power-cause`, `make power-idle`,
-`make check-spares`, `make hold-tree` and `make eco-paths-check`, and ends with a line `N passed, N
+`make check-spares`, `make hold-tree`, `make eco-paths-check` and `make congestion-region`, and ends with a line `N passed, N
 failed`.
 
 ## Tools
@@ -564,4 +565,4 @@ OpenSTA (`sta`).
 | `runs/runs.rst` | the table of runs and a record of each run that decided something |
 | `doc/rebank.rst`, `doc/integration.rst` | the rebank note and the integration notes |
 | `doc/eco.rst` | metal-only changes: the spare cells, what they can take, and the steps of a change |
-| `runs/signoff.csv` | the figures of the last recorded sign-off run (s09) and of the rehearsal's run (r19), written by `make signoff SIGNOFF_FLAGS=--record` |
+| `runs/signoff.csv` | the figures of the last recorded sign-off run (s10) and of the rehearsal's run (r19), written by `make signoff SIGNOFF_FLAGS=--record` |
