@@ -26,10 +26,10 @@ of that layout, one beside each macro's clock pin.
 
 ## Targets and results
 
-Measured by sign-off run s10 (`runs/signoff_s10.rst`, the layout of commit f2b748f, final DEF
-sha256 d7f89c57...), which ended `SIGNOFF PASS pbd`, and the project's own checks that `make
-signoff` runs after it. The release run of 1.5.1 rebuilds the same final DEF from a fresh clone and
-compares every recorded figure (`runs/release_1.5.1.rst`). The bench, gate simulation, coverage, mutants and power workload run
+Measured by the release run of 1.5.1: a fresh clone of commit 74c96d5, `make`, `make handoff` and
+`make signoff SIGNOFF_FLAGS=--release` with 8 threads, which ended `SIGNOFF PASS` and compared
+every recorded figure with sign-off run s10 (equal, on the same final DEF, sha256 d7f89c57...),
+and the project's own checks that the same target runs after it. The bench, gate simulation, coverage, mutants and power workload run
 at the grade's 0.833 ns. Slack is the worst over both modes; setup is judged at SS 0.63 V 100 C and
 hold at SS, TT and FF, with extracted parasitics, 5% OCV and the specification's uncertainties. The
 committed constraints are the 1.20 GHz grade's; a check at the specification's 0.943 ns has at
@@ -73,11 +73,12 @@ routed wire. `runs/signoff_s10.rst` sets each against release 1.5 (s09).
 
 ## What is closed and what is open
 
-Signed off: sign-off run s10 ended `SIGNOFF PASS pbd: 29 passed; not applicable: frozen, antenna,
-rebuilt, levels, record`, with the lock (the limits, and `tb/` equal to release 1.2.1's; its pending
-rows are mutant 98 and five rows of the rehearsal's own configuration, none of them for `pbd`) and
-the goals (among them `power_mw` at most 100) and the five planted faults passed, and every own check
-that `make signoff` runs after it passed. No sign-off item of `pbd` is pending.
+Signed off: the release run of 1.5.1 ended `SIGNOFF PASS pbd: 30 passed; not applicable: frozen,
+antenna, rebuilt, levels`, with the lock (the limits, and `tb/` equal to release 1.2.1's; its pending
+rows are mutant 98 and five rows of the rehearsal's own configuration, none of them for `pbd`), the
+record of s10, the goals (among them `power_mw` at most 100) and the five planted faults compared and
+passed, and every own check that `make signoff` runs after it passed. No sign-off item of `pbd` is
+pending.
 
 Closed:
 - The global-route hot spot of release 1.5 (release 1.5.1). Run r20 (`runs/r20_b1_hi_congestion.rst`,
@@ -241,7 +242,14 @@ Against 1.5:
 s10 (`runs/signoff_s10.rst`), the recorded run on the layout of commit f2b748f, ended `SIGNOFF
 PASS pbd: 29 passed`, and every own check after it passed. Sign-off's skew figure is set by two
 transpose-buffer registers, 271.4 and 319.6 ps at SS; the macros' clock pins, which it leaves out,
-stand 17.2 to 32.3 ps ahead of the registers' mean.
+stand 17.2 to 32.3 ps ahead of the registers' mean. From a fresh clone of 74c96d5 with an empty
+build folder, `make`, `make handoff` and `make signoff SIGNOFF_FLAGS=--release` ran in 65 minutes
+with 8 threads and ended `SIGNOFF PASS pbd: 30 passed; not applicable: frozen, antenna, rebuilt,
+levels`, with the lock, the record of s10, the goals and the five planted faults compared and
+passed. Its final DEF is bit for bit that of s10, every own check passed, and the hand-off
+constraint check matched all 55 sign-off slacks within 2 ps (largest 0.048 ps); its bad input failed
+as it must (`runs/release_1.5.1.rst`). Commits after 74c96d5 add records and documents that name the
+release; they change no RTL, constraint or layout step.
 
 ## Release 1.5
 
