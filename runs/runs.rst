@@ -264,13 +264,25 @@ first column.
      - 0
      - 14,664
      - 80,303 placed (1,649 spares)
+   * - :doc:`r21_eco_rehearsal_1_5_1`
+     - c380083 (layout of s10)
+     - r16's metal-only change again, on s10's final database
+     - +37.9 (its own sign-off; +56.8 through the change)
+     - 0
+     - +8.4 FF
+     - .
+     - 0
+     - .
+     - no cell added, moved or resized
 
 Sign-off runs have records of their own: :doc:`signoff_s01`, :doc:`signoff_s02`,
 :doc:`signoff_s03`, :doc:`signoff_s04`, :doc:`signoff_s05`, :doc:`signoff_s06`,
 :doc:`signoff_s07`, :doc:`signoff_s08`, :doc:`signoff_s09` and :doc:`signoff_s10`. s10 is the
 recorded sign-off of release 1.5.1 (commit f2b748f's layout, the fix of run r20): ``SIGNOFF PASS pbd:
 29 passed``, setup +39.7 ps at SS, hold +8.4 ps at FF, 93.500 mW, 80,303 placed cells with 1,572 hold
-buffers, 3 gcell edges over. s09 is the recorded sign-off of
+buffers, 3 gcell edges over. The release run of 1.5.1 (commit 74c96d5, :doc:`release_1.5.1`)
+rebuilt everything from a fresh clone, gave s10's layout bit for bit and ended ``SIGNOFF PASS pbd:
+30 passed``. s09 is the recorded sign-off of
 release 1.5 (commit 3b17d5f), the clock tree of run r18: ``SIGNOFF PASS pbd: 28 passed`` (the lock
 not applicable in its folder), setup +42.2 ps at SS, hold +8.0 ps at FF, 93.993 mW, 80,111 placed
 cells with 1,810 hold buffers. The release run of 1.5 (commit 6ca876f, :doc:`release_1.5`) rebuilt
@@ -318,8 +330,9 @@ utilization at the floorplan gave, frozen since commit adeb861, is a core of 294
 inside a die of 301.32 x 200.88 um, 60,529 um2, both 3:2. A later RTL change needs a reason
 from a report, a review or a failing test.
 
-``runs/signoff.csv`` holds the figures that sign-off run s09 recorded, and those of the rehearsal's
-run of r19 under ``pbd-l2_bubble``; those of s08, which the release run of 1.4 compared, are in the
+``runs/signoff.csv`` holds the figures that sign-off run s10 recorded, and those of the rehearsal's
+run of r21 under ``pbd-l2_bubble``; those of s09, which the release run of 1.5 compared, are in
+the file at commit 8edb644; those of s08, which the release run of 1.4 compared, are in the
 file at commit b530554; ``make signoff
 SIGNOFF_FLAGS=--record`` writes it. Those of s07, which the release run of 1.3 compared, are in
 the file at commit a734bec. Those of s06, which the release run of 1.2.1 compared, are in

@@ -18,16 +18,16 @@ pbd,wire_length_um,795798
 pbd-l2_bubble,bench_decode_vertices_per_cycle,0.895
 pbd-l2_bubble,bench_fetch_vertices_per_cycle,1
 pbd-l2_bubble,bench_hit_latency_cycles,5
-pbd-l2_bubble,cell_area_um2,14772.5
+pbd-l2_bubble,cell_area_um2,14663.5
 pbd-l2_bubble,core_area_um2,57953.8
 pbd-l2_bubble,die_area_um2,60529.2
 pbd-l2_bubble,excepted_endpoints,552
 pbd-l2_bubble,exceptions,14
-pbd-l2_bubble,hold_slack_ns,0.008009
+pbd-l2_bubble,hold_slack_ns,0.008436
 pbd-l2_bubble,max_delays_ns,0.833
 pbd-l2_bubble,period_ns,0.833
-pbd-l2_bubble,power_mw,92.8725
-pbd-l2_bubble,setup_slack_ns,0.019478
+pbd-l2_bubble,power_mw,92.384
+pbd-l2_bubble,setup_slack_ns,0.037925
 pbd-l2_bubble,synth_cells,69835
 pbd-l2_bubble,timed_endpoints,96804
-pbd-l2_bubble,wire_length_um,804179
+pbd-l2_bubble,wire_length_um,796501

@@ -62,7 +62,7 @@ and the macros' share of power and IR drop, rest on typical-only views and are e
 | Coverage | 90% line and branch | 100% line, 99.2% branch |
 | Mutants | sign-off's bars (85%, control 70%) | 96.7%, control 85% (as 1.3; the survivors are 1.3's, mutant 98 listed in `tb/pending`) |
 | Hand-off constraints | equal to sign-off | 55 of 55 slacks within 2 ps (largest 0.048 ps) |
-| Spare cells (since 1.4) | a metal-only path for a late fix | 97 clusters of 17 cells, every cell within 31 um of one (run r15); a rehearsal change made in metal alone passed `[frozen]` (runs r16 and r19) |
+| Spare cells (since 1.4) | a metal-only path for a late fix | 97 clusters of 17 cells, every cell within 31 um of one (run r15); a rehearsal change made in metal alone passed `[frozen]` (runs r16, r19 and r21) |
 | Hold buffers (1.5.1) | at most 2,000 | 1,572 (1.5: 1,810; 1.4: 5,130) |
 | `clk` insertion at SS (1.5) | at most 1.4's 318 ps, skew and port skew given | 292.9 ps, skew 48.1 ps, port skew 18.2 ps (limit 41.6) |
 | Power in the workload (1.5.1) | at most 1.4's 94.01 mW | 93.50 mW |
@@ -108,7 +108,8 @@ Closed:
   router's timer (6.5 ps), its extraction (2.2 ps) and the port budgets' reference register
   (2.6 ps), `doc/eco.rst`. On 1.5's layout the rehearsal ran again (run r19): `[frozen]` with no
   cell added, removed, resized or moved, setup +19.5 ps at SS through the change, and the stage
-  and sign-off equal to 0.000 ps on all 25 items.
+  and sign-off equal to 0.000 ps on all 25 items. On 1.5.1's layout (run r21,
+  `runs/r21_eco_rehearsal_1_5_1.rst`) the same holds with +56.8 ps at SS through the change.
 - Spare cells and a metal-only ECO path (release 1.4). Run r15 (`runs/r15_spare_plan.rst`,
   `make spare-plan-figures`, with a bad case) priced the plan on release 1.3's layout before any
   layout change: the logic classes that 1.3 uses, a cluster of 17 cells (ties, inverters, a
@@ -127,8 +128,9 @@ Closed:
   every corner (setup +1.0 ps at SS on `l2_req_ready` through the new gate, hold +29.6 ps at FF),
   electrical, routing, DRC and LVS passed (run r16); its recorded run ended `SIGNOFF OPEN
   pbd-l2_bubble`, open only on the bench items that the change must move. On 1.5's layout (run
-  r19) it takes 15 spares in 6 clusters, 14.5 to 45.6 um away, and keeps +19.5 ps at SS. The
-  rehearsal is not released.
+  r19) it takes 15 spares in 6 clusters, 14.5 to 45.6 um away, and keeps +19.5 ps at SS; on
+  1.5.1's (run r21) 15 spares in 6 clusters, 14.6 to 62.3 um away, and +56.8 ps at SS through the
+  change. The rehearsal is not released.
 - Power at the grade (release 1.3): 94.01 mW in the bench's workload at TT and 0.833 ns, from
   1.2.1's 120.49 mW, with the macro clocks gated in their wrappers and 25 wide registers gated on
   their loads (review R24 to R26; run r14 took 1.2.1's figure apart first).
@@ -184,7 +186,8 @@ Open:
   the decode rate of 33-line blocks to 0.871 and the workload's to 0.895 vertices a cycle, so the
   locked bench's run `wide`, the gate runs of it and the decode-rate goal fail, and with them
   coverage and mutants cannot run on the patched RTL; these are its rows in `tb/pending`. Its
-  setup margin at SS is 19.5 ps on 1.5's layout (1.0 ps on 1.4's); a change on a tighter input
+  setup margin at SS through the change is 56.8 ps on 1.5.1's layout (run r21; 19.5 ps on 1.5's,
+  1.0 ps on 1.4's); a change on a tighter input
   path would not close in metal alone (r16 says what a plan for port fixes would add). Its used
   spare flops are on no scan chain.
 - The spare plan's coverage distance is 31 um, not the grid's 21.6 um: the outer grid points
@@ -223,6 +226,11 @@ bench:
   (`flow/write_band.tcl`), and the clock tree builder may size buffers from `BUFx4f` up
   (`flow/cts.tcl`), commits cc7f60c and f2b748f.
 - Review R34 to R41 read r20 and the fix against the map and the paths.
+- The metal-only rehearsal ran again on s10's layout (run r21, `runs/r21_eco_rehearsal_1_5_1.rst`):
+  15 spares in 6 clusters, 23 nets rerouted, `[frozen]` with no cell added, removed, resized or
+  moved, equivalence, timing, routing, DRC and LVS passed, and its sign-off open only on the items
+  that its idle L2 cycle must move; setup +56.8 ps at SS through the change, and the change stage
+  equal to sign-off on all 25 items.
 
 Against 1.5:
 
@@ -249,7 +257,8 @@ levels`, with the lock, the record of s10, the goals and the five planted faults
 passed. Its final DEF is bit for bit that of s10, every own check passed, and the hand-off
 constraint check matched all 55 sign-off slacks within 2 ps (largest 0.048 ps); its bad input failed
 as it must (`runs/release_1.5.1.rst`). Commits after 74c96d5 add records and documents that name the
-release; they change no RTL, constraint or layout step.
+release, and the rehearsal's record and edit on its layout (run r21); they change no RTL,
+constraint or layout step. The rehearsal is not part of the release.
 
 ## Release 1.5
 
@@ -573,4 +582,4 @@ OpenSTA (`sta`).
 | `runs/runs.rst` | the table of runs and a record of each run that decided something |
 | `doc/rebank.rst`, `doc/integration.rst` | the rebank note and the integration notes |
 | `doc/eco.rst` | metal-only changes: the spare cells, what they can take, and the steps of a change |
-| `runs/signoff.csv` | the figures of the last recorded sign-off run (s10) and of the rehearsal's run (r19), written by `make signoff SIGNOFF_FLAGS=--record` |
+| `runs/signoff.csv` | the figures of the last recorded sign-off run (s10) and of the rehearsal's run (r21), written by `make signoff SIGNOFF_FLAGS=--record` |
