@@ -187,13 +187,14 @@ Open:
   locked bench's run `wide`, the gate runs of it and the decode-rate goal fail, and with them
   coverage and mutants cannot run on the patched RTL; these are its rows in `tb/pending`. Its
   setup margin at SS through the change is 56.8 ps on 1.5.1's layout (run r21; 19.5 ps on 1.5's,
-  1.0 ps on 1.4's); a change on a tighter input
-  path would not close in metal alone (r16 says what a plan for port fixes would add). Its used
-  spare flops are on no scan chain.
+  1.0 ps on 1.4's); a change on a tighter input path would not close in metal alone (r16 says what
+  a plan for port fixes would add). Its used spare flops are on no scan chain.
 - The spare plan's coverage distance is 31 um, not the grid's 21.6 um: the outer grid points
   stand more than half a pitch inside the core's edges, so port buffers along the west and east
-  edges lie up to 30.2 um from a cluster (r15). Spare flops exist on `clk` only, and there are no
-  spare clock gates or adders (`doc/eco.rst`).
+  edges lie up to 30.2 um from a cluster (r15). A cluster holds one cell of most types, so a change
+  that needs several of one type reaches farther: the rehearsal's six `AND2` cells on 1.5.1's
+  layout come from six clusters, the last two 62.3 um from the logic they join (run r21). Spare
+  flops exist on `clk` only, and there are no spare clock gates or adders (`doc/eco.rst`).
 - The grade's margin is the vertex port: `vx_ready` into the vertex queue keeps +39.7 ps (1.5:
   +42.2, 1.4: +24.9 ps); its worst end, `u_store.u_queue.count[1]`, carries a 28.6 ps hold buffer
   for the port's hold. A registered
