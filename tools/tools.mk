@@ -36,6 +36,7 @@ expect_difference = $(call run_equivalence,$(1),$(2),$(3),$(4),--expect-differen
 define run_layout
 mkdir -p $(BUILD)/$(1)
 DESIGN=$(DESIGN) THREADS=$(THREADS) STAGE_INPUT=$< STAGE_DIR=$(BUILD)/$(1) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
+LAYOUT_CONFIG=$(LAYOUT_CONFIG) \
 $(PNR) -exit -no_splash -threads $(THREADS) -log $(BUILD)/$(1)/$(1).log flow/$(1).tcl > /dev/null \
   || { tail -n 40 $(BUILD)/$(1)/$(1).log; exit 1; }
 endef
@@ -51,6 +52,7 @@ simulation_with_tops = $(SIM) sim --threads $(THREADS) --build-threads $(THREADS
 define run_layout_script
 mkdir -p $(3)
 DESIGN=$(DESIGN) THREADS=$(THREADS) STAGE_INPUT=$(2) STAGE_DIR=$(3) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) $(4) \
+LAYOUT_CONFIG=$(LAYOUT_CONFIG) \
 $(PNR) -exit -no_splash -threads $(THREADS) -log $(3)/$(basename $(notdir $(1))).log $(1) > /dev/null \
   || { tail -n 40 $(3)/$(basename $(notdir $(1))).log; exit 1; }
 endef
