@@ -1,5 +1,6 @@
 set design $::env(DESIGN)
 set flow_dir [file dirname [info script]]
+source $flow_dir/config.tcl
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
@@ -26,12 +27,12 @@ foreach inst [$block getInsts] {
 # core outline
 # The height is a whole number of 2.16 um steps, the least common multiple of the 0.27 um row and
 # the 0.048 um M4 pitch, so that a macro flush with the top edge keeps its M4 pins on tracks.
-# The width is 1.5 times the height, which lands on the 0.054 um site grid. The outline is fixed
-# at RTL freeze: 91 steps gave 45.9% utilization with the frozen netlist, against the 46% aimed at.
-set utilization 0.46
+# The width is 1.5 times the height, which lands on the 0.054 um site grid. The number of steps
+# and the utilization aimed at are the layout configuration's.
+set utilization [dict get $layout_config utilization]
 set aspect 1.5
 set step 2.16
-set core_steps 91
+set core_steps [dict get $layout_config core_steps]
 set core_height [expr {$core_steps * $step}]
 set core_width [expr {$aspect * $core_height}]
 

@@ -26,68 +26,30 @@ if {[array size store] != 8 || [array size stage] != 2} {
   error "macros: found [array size store] store and [array size stage] staging macros, expected 8 and 2"
 }
 
-set store_width [expr {double([[[$block findInst $store(0,lo)] getMaster] getWidth]) / $dbu}]
-set store_height [expr {double([[[$block findInst $store(0,lo)] getMaster] getHeight]) / $dbu}]
-set stage_width [expr {double([[[$block findInst $stage(even)] getMaster] getWidth]) / $dbu}]
-set stage_height [expr {double([[[$block findInst $stage(even)] getMaster] getHeight]) / $dbu}]
-
 # placement grid
 # x goes on the 0.054 um site grid, y on 0.048 um so that the macros' M4 pins meet the M4 tracks
 set site 0.054
 set pin_pitch 0.048
-proc snap_down {value origin grid} {
-  return [expr {$origin + floor(($value - $origin) / $grid + 1e-6) * $grid}]
-}
-proc snap_up {value origin grid} {
-  return [expr {$origin + ceil(($value - $origin) / $grid - 1e-6) * $grid}]
-}
 
-# channel widths
 # Rows get taps only from 14 um up, so a pin channel holds 14.04 um of rows between two halos.
-# The staging channel also carries the return register and the write buffer under the L2 pins.
 set halo 1.08
-set pair_channel [expr {14.04 + 2 * $halo}]
-set stage_channel 36.0
-set pair_gap [expr {2 * $halo}]
 
-# store pairs on the south edge
-# Each pair has its low half mirrored (MY) so that both pin edges face the pair channel. Pairs 0
-# and 1 stand back to back from the west edge and pairs 2 and 3 from the east edge, which leaves
-# the vertex queue and the vertex pins one gap in the middle.
-set south_y $core_bottom
-set x $core_left
-foreach {bank half space} [list 0 lo $pair_channel 0 hi $pair_gap 1 lo $pair_channel 1 hi 0] {
-  set store_x($bank,$half) [snap_up $x $core_left $site]
-  set x [expr {$store_x($bank,$half) + $store_width + $space}]
+# places and orientations, as the layout configuration gives them
+set arrangement [dict get $layout_config arrangement]
+foreach entry [dict get $layout_config macros] {
+  lassign $entry name orient x y
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+    error "macros: the layout configuration names $name, which is no macro of the netlist"
+  }
+  foreach {value grid what} [list $x $site "x off the site grid" $y $pin_pitch "pins off the M4 tracks"] {
+    set steps [expr {($value - ($what eq "x off the site grid" ? $core_left : $core_bottom)) / $grid}]
+    if {abs($steps - round($steps)) > 1e-6} {
+      error "macros: $name at $x $y has its $what"
+    }
+  }
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
 }
-set x $core_right
-foreach {bank half space} [list 3 hi $pair_channel 3 lo $pair_gap 2 hi $pair_channel 2 lo 0] {
-  set store_x($bank,$half) [snap_down [expr {$x - $store_width}] $core_left $site]
-  set x [expr {$store_x($bank,$half) - $space}]
-}
-set middle_gap [expr {$store_x(2,lo) - $store_x(1,hi) - $store_width}]
-if {$middle_gap < 30.0} {
-  error "macros: the gap between pairs 1 and 2 is [format %.2f $middle_gap] um, under 30 um"
-}
-foreach bank {0 1 2 3} {
-  place_macro -macro_name $store($bank,lo) -location [list $store_x($bank,lo) $south_y] -orientation MY -exact
-  place_macro -macro_name $store($bank,hi) -location [list $store_x($bank,hi) $south_y] -orientation R0 -exact
-}
-
-# staging macros on the north edge
-# The even macro is mirrored so that both pin edges face the channel under the L2 pins.
-set centre [expr {($core_left + $core_right) / 2}]
-set north_y [expr {$core_top - $stage_height}]
-if {abs(($north_y - $core_bottom) / $pin_pitch - round(($north_y - $core_bottom) / $pin_pitch)) > 1e-6} {
-  error "macros: the staging macros' pins would miss the M4 tracks"
-}
-if {$north_y - $store_height < 20.0} {
-  error "macros: under 20 um between the store and staging macros"
-}
-set even_x [snap_down [expr {$centre - $stage_channel / 2 - $stage_width}] $core_left $site]
-set odd_x [snap_down [expr {$centre + $stage_channel / 2 + $site - 1e-6}] $core_left $site]
-place_macro -macro_name $stage(even) -location [list $even_x $north_y] -orientation MY -exact
-place_macro -macro_name $stage(odd) -location [list $odd_x $north_y] -orientation R0 -exact
 
 # legality
 set placed {}
@@ -111,14 +73,34 @@ foreach inst [$block getInsts] {
   puts [format "macro %-40s %-4s %8.3f %8.3f %8.3f %8.3f" [$inst getName] [$inst getOrient] \
     {*}[lmap edge $edges {expr {double($edge) / $dbu}}]]
 }
-puts [format "macros: pair channel %.2f um, staging channel %.2f um, gap between pairs 1 and 2 %.2f um" \
-  $pair_channel [expr {$odd_x - $even_x - $stage_width}] $middle_gap]
+# channels: between the halves of each store pair, between the staging macros, and between pairs
+proc macro_box {name} {
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [lmap edge [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($edge) / $dbu}}]
+}
+set channels {}
+foreach bank {0 1 2 3} {
+  lappend channels [format %.2f [expr {[lindex [macro_box $store($bank,hi)] 0] - [lindex [macro_box $store($bank,lo)] 2]}]]
+}
+puts [format "macros: %s arrangement, pair channels %s um, staging channel %.2f um" $arrangement [join $channels {, }] \
+  [expr {[lindex [macro_box $stage(odd)] 0] - [lindex [macro_box $stage(even)] 2]}]]
 
 # halos
-# The rows stop one halo short of each macro when the taps go in. The narrow gaps between two
-# pairs, where macro backs face each other, also get soft blockages, so that no logic goes there.
-foreach {west east} [list $store(0,hi) $store(1,lo) $store(2,hi) $store(3,lo)] {
-  set left [expr {double([[[$block findInst $west] getBBox] xMax]) / $dbu}]
-  set right [expr {double([[[$block findInst $east] getBBox] xMin]) / $dbu}]
-  create_blockage -region [list $left $south_y $right [expr {$south_y + $store_height + $halo}]] -soft
+# The rows stop one halo short of each macro when the taps go in. The narrow gaps where two macro
+# backs face each other, as the layout configuration lists them, also get soft blockages, so that
+# no logic goes there. A blockage reaches one halo past the macros' ends inside the core.
+foreach gap [dict get $layout_config back_gaps] {
+  lassign [lmap name $gap {$block findInst $name}] west east
+  if {$west eq "NULL" || $east eq "NULL"} { error "macros: back gap [join $gap { and }] names no macro" }
+  set west_box [$west getBBox]
+  set east_box [$east getBBox]
+  set left [expr {double([$west_box xMax]) / $dbu}]
+  set right [expr {double([$east_box xMin]) / $dbu}]
+  set low [expr {double(min([$west_box yMin], [$east_box yMin])) / $dbu}]
+  set high [expr {double(max([$west_box yMax], [$east_box yMax])) / $dbu}]
+  if {$right <= $left} { error "macros: back gap [join $gap { and }] has no width" }
+  if {$low > $core_bottom + 1e-6} { set low [expr {$low - $halo}] }
+  if {$high < $core_top - 1e-6} { set high [expr {$high + $halo}] }
+  create_blockage -region [list $left $low $right $high] -soft
 }

@@ -4,25 +4,6 @@ proc microns {value} {
   return [expr {double($value) / $::dbu}]
 }
 
-# edges of the macro channels
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set name [$inst getName]
-  set box [$inst getBBox]
-  if {[regexp {u_stage_even} $name]} {
-    set stage_channel_left [microns [$box xMax]]
-  } elseif {[regexp {u_stage_odd} $name]} {
-    set stage_channel_right [microns [$box xMin]]
-  } elseif {[regexp {u_store_b1_hi} $name]} {
-    set vertex_gap_left [microns [$box xMax]]
-    set store_top [microns [$box yMax]]
-  } elseif {[regexp {u_store_b2_lo} $name]} {
-    set vertex_gap_right [microns [$box xMin]]
-  }
-}
-
 # ports by interface
 set north {}
 set south {}
@@ -72,18 +53,13 @@ for {set i 0} {$i < 35} {incr i} {
 set_io_pin_constraint -group -order -pin_names $core_scan
 
 # edges
-# The L2 pins stand above the staging channel and the vertex pins in the gap between store
-# pairs 1 and 2. Nothing goes on the west or east edge beside the store pairs, whose backs
-# and M4 blockages fill those edges.
-set side_bottom [expr {$store_top + $halo}]
-set_io_pin_constraint -pin_names $north -region top:$stage_channel_left-$stage_channel_right
-# The vertex pins keep 10 um from the store macros, whose corners already carry the bank 0 and
-# bank 1 read data east along the south edge.
-set vertex_pin_inset 10.0
-set_io_pin_constraint -pin_names $south \
-  -region bottom:[expr {$vertex_gap_left + $vertex_pin_inset}]-[expr {$vertex_gap_right - $vertex_pin_inset}]
-set_io_pin_constraint -pin_names $west -region left:$side_bottom-$core_top
-set_io_pin_constraint -pin_names $east -region right:$side_bottom-$core_top
+# Each edge's pins stand within the span that the layout configuration gives: the L2 pins above
+# the staging channel, the vertex pins in the gap beside the vertex queue, and the west and east
+# pins clear of the store macros, whose backs and M4 blockages fill those edges beside them.
+foreach {edge side} {north top south bottom west left east right} {
+  lassign [dict get $layout_config pins $edge] low high
+  set_io_pin_constraint -pin_names [set $edge] -region $side:$low-$high
+}
 
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 

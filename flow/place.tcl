@@ -1,5 +1,6 @@
 set design $::env(DESIGN)
 set flow_dir [file dirname [info script]]
+source $flow_dir/config.tcl
 
 foreach library $::env(LIBS_SS) {
   read_liberty $library
@@ -40,7 +41,7 @@ buffer_ports -inputs -outputs
 
 # The spare clusters go in before the logic is legalized, so that the logic moves around them.
 source $flow_dir/spare_cells.tcl
-set spare_clusters [place_spares [read_spare_plan $flow_dir/spares.txt] [file dirname $::env(STAGE_DIR)]/spares/spares.txt]
+set spare_clusters [place_spares [read_spare_plan [dict get $layout_config spare_plan]] [file dirname $::env(STAGE_DIR)]/spares/spares.txt]
 puts "spares: $spare_clusters clusters placed"
 
 # electrical repair and legal placement

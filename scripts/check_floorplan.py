@@ -284,10 +284,60 @@ class Report:
             self.failed += 1
 
 
-def settings(flow_dir):
-    found = {}
+def read_layout_config(path):
+    config = {"macros": [], "back_gaps": [], "write_bands": [], "pins": {}}
+
+    def number(text, where):
+        try:
+            return float(text)
+        except ValueError:
+            raise InputError(f"{where}: '{text}' is no number") from None
+
+    for index, line in enumerate(read_text(path).split("\n"), 1):
+        words = re.sub(r"#.*", "", line).split()
+        if not words:
+            continue
+        where = f"{path}:{index}"
+        keyword = words[0]
+        if keyword in ("core_steps", "utilization", "arrangement", "spare_plan"):
+            if len(words) != 2:
+                raise InputError(f"{where}: '{keyword}' takes one value")
+            value = words[1]
+            if keyword == "core_steps":
+                if not value.isdigit():
+                    raise InputError(f"{where}: core_steps '{value}' is no whole number")
+                value = int(value)
+            elif keyword == "utilization":
+                value = number(value, where)
+            config[keyword] = value
+        elif keyword == "macro":
+            if len(words) != 5 or words[2] not in ("R0", "MY", "MX", "R180"):
+                raise InputError(f"{where}: unreadable macro line")
+            config["macros"].append((words[1], words[2], number(words[3], where), number(words[4], where)))
+        elif keyword in ("back_gap", "write_band"):
+            if len(words) != 3:
+                raise InputError(f"{where}: '{keyword}' takes two macros")
+            config[keyword + "s"].append((words[1], words[2]))
+        elif keyword == "pins":
+            if len(words) != 4 or words[1] not in ("north", "south", "west", "east"):
+                raise InputError(f"{where}: unreadable pins line")
+            config["pins"][words[1]] = (number(words[2], where), number(words[3], where))
+        else:
+            raise InputError(f"{where}: unknown keyword '{keyword}'")
+    for key in ("core_steps", "utilization", "arrangement", "spare_plan"):
+        if key not in config:
+            raise InputError(f"layout configuration {path}: no {key}")
+    for edge in ("north", "south", "west", "east"):
+        if edge not in config["pins"]:
+            raise InputError(f"layout configuration {path}: no pins for the {edge} edge")
+    if len(config["macros"]) != 10:
+        raise InputError(f"layout configuration {path}: {len(config['macros'])} macros, expected 10")
+    return config
+
+
+def settings(flow_dir, config):
+    found = {"utilization": config["utilization"]}
     patterns = {
-        "utilization": ("floorplan.tcl", r"^set utilization\s+(\S+)"),
         "aspect": ("floorplan.tcl", r"^set aspect\s+(\S+)"),
         "halo": ("macros.tcl", r"^set halo\s+(\S+)"),
         "signal_layers": ("place.tcl", r"^set_routing_layers\s+-signal\s+(M\d)-(M\d)"),
@@ -310,7 +360,8 @@ def area_um2(cells, master):
 def check(args):
     report = Report()
     cells = parse_lef(args.lef)
-    flow = settings(args.flow)
+    config = read_layout_config(args.config)
+    flow = settings(args.flow, config)
     floorplan = parse_def(args.floorplan_def)
     placed = parse_def(args.def_file)
     for design in (floorplan, placed):
@@ -328,20 +379,28 @@ def check(args):
     core_height = (core[3] - core[1]) / dbu
     used = sum(area_um2(cells, c["master"]) for c in floorplan["components"].values())
     utilization = 100.0 * used / (core_width * core_height)
-    report.item("utilization", abs(utilization - 100 * flow["utilization"]) <= 1.0 and flow["utilization"] == 0.46,
-                f"{utilization:.2f}% of a {core_width:.3f} x {core_height:.3f} um core at the floorplan (target 46%)")
+    target = 100 * flow["utilization"]
+    report.item("utilization", abs(utilization - target) <= 1.0,
+                f"{utilization:.2f}% of a {core_width:.3f} x {core_height:.3f} um core at the floorplan (target {target:g}%)")
     ratio = core_width / core_height
-    report.item("outline", abs(ratio - 1.5) <= 0.005 and flow["aspect"] == 1.5,
-                f"core width to height {ratio:.4f} (target 3:2)")
+    steps_height = config["core_steps"] * 2.16
+    report.item("outline", abs(ratio - 1.5) <= 0.005 and flow["aspect"] == 1.5 and abs(core_height - steps_height) <= 1.0 / dbu,
+                f"core width to height {ratio:.4f}, height {core_height:.3f} um against {config['core_steps']} steps "
+                f"of 2.16 um (target 3:2)")
     die = floorplan["die"]
-    die_ratio = (die[2] - die[0]) / (die[3] - die[1])
+    die_width = (die[2] - die[0]) / dbu
+    die_height = (die[3] - die[1]) / dbu
+    die_ratio = die_width / die_height
     report.item("die outline", abs(die_ratio - 1.5) <= 0.005,
-                f"die width to height {die_ratio:.4f} (target 3:2)")
+                f"die {die_width:.3f} x {die_height:.3f} um, {die_width * die_height:.1f} um2, "
+                f"width to height {die_ratio:.4f} (target 3:2)")
 
     # macros
     macros = {}
     for name, component in placed["components"].items():
         if cells[component["master"]]["class"].startswith("BLOCK"):
+            if component["place"] is None:
+                raise InputError(f"{args.def_file}: macro {name} is not placed")
             macros[name] = component
     roles = {}
     for name, component in macros.items():
@@ -377,19 +436,55 @@ def check(args):
     report.item("macro orientation", not wrong,
                 "low store halves and the even staging macro mirrored (MY), the others R0" if not wrong else "; ".join(wrong))
 
+    # The configuration and the DEF may write the hierarchy with '.' or '/'.
+    def plain_name(name):
+        return name.replace("\\", "").replace("/", ".")
+
+    by_name = {plain_name(name): name for name in macros}
+    def_orient = {"R0": "N", "MY": "FN", "MX": "FS", "R180": "S"}
+    misplaced = []
+    configured = set()
+    for instance, orient, x, y in config["macros"]:
+        name = by_name.get(plain_name(instance))
+        if name is None:
+            misplaced.append(f"{instance} is no macro of the layout")
+            continue
+        configured.add(name)
+        have = macros[name]["place"][:3]
+        want = (round(x * dbu), round(y * dbu), def_orient[orient])
+        if have != want:
+            misplaced.append(f"{instance} at {have[0] / dbu:.3f} {have[1] / dbu:.3f} {have[2]}, "
+                             f"configured {x:.3f} {y:.3f} {orient}")
+    misplaced += [f"{name} not in the configuration" for name in macros if name not in configured]
+    report.item("macro places", not misplaced,
+                f"{len(configured)} macros at the places and orientations of the {config['arrangement']} arrangement"
+                if not misplaced else "; ".join(misplaced[:4]) + (f" and {len(misplaced) - 4} more" if len(misplaced) > 4 else ""))
+
+    site = round(0.054 * dbu)
+    touching = {"south": [], "north": [], "west": [], "east": []}
     edges = []
-    for bank in range(4):
-        for half in ("lo", "hi"):
-            if box(roles[(bank, half)])[1] != core[1]:
-                edges.append(f"store {bank} {half} not on the south edge")
-    for parity in ("even", "odd"):
-        if box(roles[parity])[3] != core[3]:
-            edges.append(f"staging {parity} not on the north edge")
-    if box(roles[(0, "lo")])[0] != core[0]:
-        edges.append("pair 0 not flush with the west edge")
-    if core[2] - box(roles[(3, "hi")])[2] >= 54 or box(roles[(3, "hi")])[2] > core[2]:
-        edges.append("pair 3 not flush with the east edge")
-    report.item("macro edges", not edges, "store pairs flush south, west and east, staging flush north" if not edges else "; ".join(edges))
+    for role in expected:
+        outline = box(roles[role])
+        sides = []
+        if outline[1] == core[1]:
+            sides.append("south")
+        if outline[3] == core[3]:
+            sides.append("north")
+        if 0 <= outline[0] - core[0] < site:
+            sides.append("west")
+        if 0 <= core[2] - outline[2] < site:
+            sides.append("east")
+        for side in sides:
+            touching[side].append(role_name(role))
+        if outline[0] < core[0] or outline[1] < core[1] or outline[2] > core[2] or outline[3] > core[3]:
+            edges.append(f"{role_name(role)} outside the core")
+        if isinstance(role, tuple) and "south" not in sides and "north" not in sides:
+            edges.append(f"{role_name(role)} on neither the south nor the north edge")
+        if not isinstance(role, tuple) and "north" not in sides:
+            edges.append(f"{role_name(role)} not on the north edge")
+    report.item("macro edges", not edges,
+                "; ".join(f"{side}: {', '.join(names) if names else 'none'}" for side, names in touching.items())
+                if not edges else "; ".join(edges))
 
     faults = []
     channels = []
@@ -398,21 +493,34 @@ def check(args):
         channels.append((high[0] - low[2]) / dbu)
         if low[2] >= high[0]:
             faults.append(f"pair {bank} halves do not face a channel")
-    pairs = [(box(roles[(b, "lo")])[0], box(roles[(b, "hi")])[2]) for b in range(4)]
-    gaps = [(pairs[b + 1][0] - pairs[b][1]) / dbu for b in range(3)]
-    if any(pairs[b][1] > pairs[b + 1][0] for b in range(3)):
-        faults.append("pairs overlap or are out of order")
-    if gaps[1] < 30.0 or gaps[1] < max(gaps[0], gaps[2]):
-        faults.append(f"gap between pairs 1 and 2 is {gaps[1]:.2f} um")
+        if low[1] != high[1]:
+            faults.append(f"pair {bank} halves not at one height")
     even, odd = box(roles["even"]), box(roles["odd"])
-    stage_channel = (even[2], odd[0])
     centre = (core[0] + core[2]) / 2
     if not (even[2] < centre < odd[0]):
         faults.append("staging macros not either side of the centre")
+    for first in range(len(expected)):
+        for second in range(first + 1, len(expected)):
+            a, b = box(roles[expected[first]]), box(roles[expected[second]])
+            if a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]:
+                faults.append(f"{role_name(expected[first])} overlaps {role_name(expected[second])}")
+
+    # The vertex pins need 10 um of open core to each side before the next macro on the south edge.
+    south_low, south_high = (round(value * dbu) for value in config["pins"]["south"])
+    clear_low, clear_high = south_low - round(10 * dbu), south_high + round(10 * dbu)
+    clearances = []
+    for role in expected:
+        outline = box(roles[role])
+        if outline[1] != core[1]:
+            continue
+        if outline[0] < clear_high and outline[2] > clear_low:
+            faults.append(f"{role_name(role)} within 10 um of the south pin span")
+        clearances.append(max(south_low - outline[2], outline[0] - south_high))
+    clearance = f"{min(clearances) / dbu:.2f} um" if clearances else "no south macro"
     report.item("macro channels", not faults,
-                f"pair channels {', '.join(f'{c:.2f}' for c in channels)} um, gaps between pairs "
-                f"{', '.join(f'{g:.2f}' for g in gaps)} um, staging channel {(odd[0] - even[2]) / dbu:.2f} um"
-                if not faults else "; ".join(faults))
+                f"pair channels {', '.join(f'{c:.2f}' for c in channels)} um, staging channel "
+                f"{(odd[0] - even[2]) / dbu:.2f} um across the centre, south pins {clearance} clear of the "
+                f"nearest south macro, no overlaps" if not faults else "; ".join(faults[:6]))
 
     m4 = placed["tracks"].get(("M4", "Y"))
     off_grid = []
@@ -439,6 +547,10 @@ def check(args):
     die = placed["die"]
     wrong_side = []
     top_layer = int(flow["signal_layers"][1][1:])
+    spans = {edge: tuple(round(value * dbu) for value in span) for edge, span in config["pins"].items()}
+    slack = round(0.001 * dbu)
+    if not (even[2] - slack <= spans["north"][0] and spans["north"][1] <= odd[0] + slack):
+        wrong_side.append("the north span is not within the staging channel")
     for name, pin in placed["pins"].items():
         if pin["use"] in ("POWER", "GROUND"):
             continue
@@ -461,14 +573,16 @@ def check(args):
             want = "unknown"
         if side != want:
             wrong_side.append(f"{name} on {side}, wanted {want}")
-        elif want == "north" and not (stage_channel[0] <= x <= stage_channel[1]):
-            wrong_side.append(f"{name} not above the staging channel")
-        elif want == "south" and not (pairs[1][1] <= x <= pairs[2][0]):
-            wrong_side.append(f"{name} not in the gap between pairs 1 and 2")
+        else:
+            along = x if side in ("north", "south") else y
+            low, high = spans[side]
+            if not low - slack <= along <= high + slack:
+                wrong_side.append(f"{name} at {along / dbu:.3f} um, outside the {side} span")
         if any(int(layer[1:]) > top_layer for layer in pin["layers"]):
             wrong_side.append(f"{name} on {pin['layers']}")
     report.item("pin sides", not wrong_side,
-                "l2_ north over the staging channel, vx_ south in the pair 1 and 2 gap, tl_ and core scan west, ahb_ east"
+                "l2_ north over the staging channel, vx_ south, tl_ and core scan west, ahb_ east, each within its "
+                "edge's configured span"
                 if not wrong_side else "; ".join(wrong_side[:6]) + (f" and {len(wrong_side) - 6} more" if len(wrong_side) > 6 else ""))
 
     # keep-outs
@@ -486,12 +600,24 @@ def check(args):
                 intruders.append(name)
                 break
     soft = [b["box"] for b in placed["blockages"] if b["kind"] == "PLACEMENT" and b["soft"]]
-    back_gaps = [(pairs[0][1], pairs[1][0]), (pairs[2][1], pairs[3][0])]
-    uncovered = [g for g in back_gaps if not any(s[0] <= g[0] and s[2] >= g[1] for s in soft)]
+    uncovered = []
+    for west_name, east_name in config["back_gaps"]:
+        west, east = by_name.get(plain_name(west_name)), by_name.get(plain_name(east_name))
+        if west is None or east is None:
+            uncovered.append(f"back gap {west_name} {east_name} names no macro")
+            continue
+        west_box, east_box = box(west), box(east)
+        low, high = max(west_box[1], east_box[1]), min(west_box[3], east_box[3])
+        if west_box[2] >= east_box[0] or low >= high:
+            uncovered.append(f"{west_name} and {east_name} do not stand back to back")
+        elif not any(s[0] <= west_box[2] and s[2] >= east_box[0] and s[1] <= low and s[3] >= high for s in soft):
+            uncovered.append(f"no soft blockage between {west_name} and {east_name}")
     report.item("keep-outs", not intruders and not uncovered and halo > 0,
-                f"no cell within the {flow['halo']} um halo of a macro, soft blockages between pair backs"
+                f"no cell within the {flow['halo']} um halo of a macro, soft blockages in the "
+                f"{len(config['back_gaps'])} back gaps"
                 if not intruders and not uncovered else
-                f"{len(intruders)} cells in halos (such as {', '.join(intruders[:3])}), {len(uncovered)} back gaps without a soft blockage")
+                f"{len(intruders)} cells in halos (such as {', '.join(intruders[:3])}), {len(uncovered)} back gaps "
+                f"without a soft blockage" + (f"; {'; '.join(uncovered[:2])}" if uncovered else ""))
 
     # routing layers
     bad_layers = sorted(layer for layer in placed["routed_layers"] if layer.startswith("M") and int(layer[1:]) > 7)
@@ -668,6 +794,7 @@ def main():
     parser = argparse.ArgumentParser(description="Holds the placed design and the flow's settings to the floorplan and scan targets.")
     parser.add_argument("--lef", required=True, nargs="+", help="LEF views of the cells and macros")
     parser.add_argument("--flow", required=True, help="folder of the flow scripts")
+    parser.add_argument("--config", required=True, help="layout configuration, flow/config/NAME.txt")
     parser.add_argument("--floorplan-def", required=True, help="DEF written by the floorplan stage")
     parser.add_argument("--def", dest="def_file", required=True, help="DEF written by the placement stage")
     parser.add_argument("--scan-def", help="DEF whose scan chains are checked, if not the placement stage's")
