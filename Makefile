@@ -527,7 +527,7 @@ congestion-region: $(KIT_STAMP)
 	  $(call congestion_field,$(congestion_reference),3) --reference $(CONGESTION_REFERENCE)) \
 	  $(foreach l,$(CONGESTION_LAYOUTS),--layout $(call congestion_field,$(l),1)=$(CONGESTION_DIR)/$(call congestion_field,$(l),1) \
 	  --own $(call congestion_field,$(l),1)=$(call congestion_field,$(l),3)) --out $(CONGESTION_DIR) \
-	  | tee $(CONGESTION_DIR)/congestion_region.txt
+	  > $(CONGESTION_DIR)/congestion_region.txt; status=$$?; cat $(CONGESTION_DIR)/congestion_region.txt; test $$status -eq 0
 	$(PYTHON_EXE) scripts/congestion_picture.py $(CONGESTION_PICTURE) \
 	  $(foreach l,$(CONGESTION_LAYOUTS),$(call congestion_field,$(l),1)=$(CONGESTION_DIR)/$(call congestion_field,$(l),1)=$(call congestion_field,$(l),3))
 
@@ -820,3 +820,14 @@ eco-derive-bad: $(FINAL).odb
 
 # spare plan figures (run r15)
 include scripts/spare_plan.mk
+
+# Run r22: the worst functional setup paths of a placed layout at SS, as the place stage times them
+.PHONY: placed-paths
+PLACED_PATHS_DB ?= $(BUILD)/place/$(DESIGN).odb
+PLACED_PATHS_DIR ?= $(BUILD)/placed_paths
+
+placed-paths: $(KIT_STAMP)
+	test -f $(PLACED_PATHS_DB) || { echo "placed-paths: no database $(PLACED_PATHS_DB)"; exit 1; }
+	$(call run_layout_script,scripts/placed_paths.tcl,$(PLACED_PATHS_DB),$(PLACED_PATHS_DIR))
+	grep -h "^placed paths" $(PLACED_PATHS_DIR)/placed_paths.log
+	grep -h "^Startpoint\|^Endpoint\|slack (" $(PLACED_PATHS_DIR)/placed_paths.rpt

@@ -1056,3 +1056,103 @@ to within one flop, below the plan's figure of about 700 flops a chain.
 A synchronizer flop sits on a chain of the clock that drives it. Clock gates
 take their test enable from ``scan_en``, so the gated clocks run during
 shift. ``scan_en`` is buffered as a tree.
+
+The derivative pbd_compact
+==========================
+
+``pbd_compact`` is pbd for a smaller slot: the same block on a smaller 3:2
+outline, signed off beside the released pbd under the level name
+``pbd_compact`` (``signoff/pbd_compact.toml``, which reads the locked
+``signoff/pbd_compact.limits.toml``). ``make CONFIG=pbd_compact`` builds it
+into ``build/pbd_compact`` with the same stage scripts as pbd; what depends
+on the outline is read from ``flow/config/pbd_compact.txt``, as pbd's is
+from ``flow/config/pbd.txt``.
+
+Outline
+-------
+
+.. list-table:: Outline against pbd
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Quantity
+     - pbd
+     - pbd_compact
+   * - Core steps of 2.16 um
+     - 91
+     - 83
+   * - Core
+     - 294.84 x 196.56 um
+     - 268.92 x 179.28 um
+   * - Starting utilization of the frozen netlist
+     - 46% aimed at, 45.9%
+     - 55% aimed at, 54.7% (the step count nearest 55%)
+   * - Die, with pbd's pin margins of 2.16 um and 3.24 um
+     - 301.32 x 200.88 um, 60,529 um\ :sup:`2`
+     - 275.40 x 183.60 um, 50,563 um\ :sup:`2` (16.5% less)
+
+What is equal
+-------------
+
+The RTL (release 1.3's, frozen), and so the synthesized netlist; the macros
+(eight ``fakeram_256x128`` as four bank pairs, two ``fakeram7_64x256``); the
+pins by edge (L2 north, tiler and core scan west, vertex south, AHB and the
+fabric chain east); the clocks, modes and the grade of 0.833 ns at SS; the
+port budgets; the reserved third of the M7 tracks; M8 and M9 for power only;
+the locked bench and its goals; the flow's stages, settings and spare-cell
+cluster. Its limits file is pbd's but for the die's goal.
+
+What differs
+------------
+
+Against pbd the core loses 17.3 um of height and 25.9 um of width. With the
+store pairs (84 um) on the south edge and the staging macros (46.8 um) on
+the north, the band between them falls from 65.8 to 48.5 um, and the gap
+for the vertex queue between pairs 1 and 2 from 91.8 to 65.9 um. Runs r09
+and r20 found the two M6 bands over the store macros (the bank registers'
+output bus in the lowest 20 um, the write data at the write pins' height)
+already full in pbd. The derivative therefore has a floorplan of its own,
+chosen in run r22 at placement and global route against pbd's arrangement
+fitted to the outline:
+
+- **Split pairs.** Store pairs 1 and 2 stand in the south-west and
+  south-east corners, flush with the south edge and with the west and east
+  edges. Pairs 0 and 3 stand on the north edge, back to back with the
+  staging macros (2.16 um apart, a soft blockage between them). Each pair
+  keeps its low half mirrored, so that both pin edges face its 16.2 um
+  channel. The vertex queue, the transpose, the bank registers and the
+  prediction share one open region south of the staging macros; the
+  channels of pairs 0 and 3 open south into it, and only one store macro
+  (``b1_hi`` or ``b2_lo``) stands between the channel of pair 1 or 2 and it.
+- **Pins.** The L2 pins stand above the staging channel (x 119.65 to
+  155.74 um from the die's corner), the vertex pins in the middle of the
+  south edge (x 114.74 to 160.64 um), and the west and east pins above the
+  corner pairs and their halo (y 87.24 to 181.44 um).
+- **M7.** The same rule gives 22 bands of 66 tracks, one every 195 tracks,
+  1,452 of 4,303 tracks (33.7%) open for the chip.
+- **Spare cells.** The same plan (``flow/spares.txt``) on the smaller core:
+  the 21.6 um grid holds 76 clusters of the 17-cell cluster.
+- **No write band.** Pair 1's channel has no band kept out of global
+  placement: no other bank's write data crosses a store macro in this
+  arrangement, and run r22 found that such bands in pairs 1 and 2 moved the
+  hot spot rather than removing it.
+
+Bars
+----
+
+The release bars of ``pbd_compact`` are pbd's: ``SIGNOFF PASS pbd_compact``
+with the lock, the goals (die 50,558 to 50,568 um\ :sup:`2`; bench rates and
+latency; ``power_mw`` at most 100 in its project file), its own planted
+faults caught, and a record of its own; setup at SS at 0.833 ns at least
++24.9 ps in both modes, with any fall from pbd's +39.7 ps explained from the
+paths; hold above 0 at FF, TT and SS; ``hclk``, shift and port budgets; pin
+edges as pbd's; a third of the M7 tracks open in the abstract; IR drop at
+most 3%; SLVT at most 25%; global routing at most 9 edges one track over,
+router 0 violations, DRC 0; hold buffers at most 2,000, of them feeding only
+scan inputs at most 1,600; placed cells at most 80,500, spares included;
+power in the workload at most 94.01 mW; ``clk`` insertion at SS at most
+318 ps, with skew, port skew and the pair that sets sign-off's skew figure
+read out, registers and macros apart; every scan chain in the shift
+simulation; the four-state reset check; equivalence; hand-off SDC within
+2 ps of sign-off; no withdrawn macro; ``make check-spares`` on its plan;
+coverage and mutants as pbd's.

@@ -36,6 +36,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repaired.rpt
 set overflow [count_markers $stage_dir/congestion_repaired.rpt]
 puts "global route overflow after repair: $overflow gcell edges"
+# The globally routed database, guides included, is kept for the congestion figures of a layout
+# whose detailed routing does not start (make congestion-region).
+write_db $stage_dir/${design}_global.odb
 # Above the store macros only M6 runs horizontally, and the read data of banks 0 and 1 crosses
 # macro b1_hi there on its way to the vertex queue. A few edges stay one or two tracks over the
 # derated capacity, which detailed routing absorbs. Anything worse stops the stage here, and

@@ -40,12 +40,16 @@ def main():
             sys.exit(f"congestion picture: {error}")
         panels.append((name, layout, edges))
 
-    macro_box = [v / 1000 for v in panels[0][1]["window"]["macro_box"]]
+    # Each panel is drawn around its own layout's macro, which may stand elsewhere in each layout.
     pin_margin, back_margin = MARGIN_X
-    if panels[0][1]["window"]["pins"] == "W":
-        x0, x1 = macro_box[0] - pin_margin, macro_box[2] + back_margin
-    else:
-        x0, x1 = macro_box[0] - back_margin, macro_box[2] + pin_margin
+
+    def span(window):
+        macro_box = [v / 1000 for v in window["macro_box"]]
+        if window["pins"] == "W":
+            return macro_box[0] - pin_margin, macro_box[2] + back_margin
+        return macro_box[0] - back_margin, macro_box[2] + pin_margin
+
+    x0, x1 = span(panels[0][1]["window"])
     y0, y1 = Y_RANGE
     width_um = x1 - x0
     gap_um = 6.0
@@ -68,6 +72,7 @@ def main():
         shapes("labels").insert(item)
 
     for index, (name, data, edges) in enumerate(panels):
+        x0, x1 = span(data["window"])
         dx = index * (width_um + gap_um) - x0
         usage = data["usage"]
         c0, c1 = int(x0 / g), int(x1 / g)

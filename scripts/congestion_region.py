@@ -322,18 +322,30 @@ def main():
                 "sides": {cls: dict(v) for cls, v in sides[layout["name"]].items()},
             }
 
+    # With --bands-only each layout is measured at its own macro, which may stand elsewhere in each;
+    # with edges every layout has the reference's macro place (checked above).
+    def back_boundary(layout):
+        lbox = layout["window"]["macro_box"]
+        east = lbox[2] // GCELL + 1 if layout["window"]["pins"] == "W" else lbox[0] // GCELL
+        return lbox, east, range(lbox[1] // GCELL, (lbox[3] + GCELL - 1) // GCELL)
+
+    moved = [l for l in layouts if l["window"]["macro_box"] != box]
+    if moved:
+        print("\neach layout is measured at its own place of the macro: " + "; ".join(
+            f"{l['name']} x {l['window']['macro_box'][0] / 1000:.2f} to {l['window']['macro_box'][2] / 1000:.2f} um, "
+            f"y {l['window']['macro_box'][1] / 1000:.2f} to {l['window']['macro_box'][3] / 1000:.2f} um, "
+            f"pins {l['window']['pins']}" for l in layouts))
+
     # the back edge, away from the pins: every net on a horizontal layer across it, by class
-    if window["pins"] == "W":
-        east = box[2] // GCELL + 1
-    else:
-        east = box[0] // GCELL
+    _, east, rows = back_boundary(reference)
     back = "east" if window["pins"] == "W" else "west"
     print(f"\nnets across the gcell boundary at x {east * GCELL / 1000:.2f} um on the macro's {back} side, away "
-          f"from its pins, y {box[1] / 1000:.1f} to {box[3] / 1000:.1f} um, all horizontal layers, by class")
+          f"from its pins, y {box[1] / 1000:.1f} to {box[3] / 1000:.1f} um, all horizontal layers, by class"
+          + (" (in the reference's place; each layout at its own macro's back)" if moved else ""))
     print("\t".join(["class"] + [l["name"] for l in layouts]))
-    rows = range(box[1] // GCELL, (box[3] + GCELL - 1) // GCELL)
     whole = {}
     for layout in layouts:
+        _, east, rows = back_boundary(layout)
         counter = collections.Counter()
         for row in rows:
             for layer in HORIZONTAL:
@@ -341,7 +353,7 @@ def main():
                     info = layout["nets"].get(net)
                     if info is None:
                         raise InputError(f"{layout['name']}: net {net} has guides but no entry in nets.tsv")
-                    counter[classify(net, info, macro, box)] += 1
+                    counter[classify(net, info, macro, layout["window"]["macro_box"])] += 1
         whole[layout["name"]] = counter
     for cls in CLASSES:
         print("\t".join([cls] + [str(whole[l["name"]][cls]) for l in layouts]))
@@ -365,6 +377,7 @@ def main():
           "for each origin)")
     origins = {}
     for layout in layouts:
+        lbox, east, rows = back_boundary(layout)
         counter = collections.Counter()
         nets = set()
         for row in rows:
@@ -373,9 +386,9 @@ def main():
         for net in nets:
             info = layout["nets"][net]
             driver = info["driver"]
-            where = side(driver["x"], box) if driver else "?"
+            where = side(driver["x"], lbox) if driver else "?"
             ends = ([driver] if driver else []) + [t for t in info["loads"]
-                                                   if where in ("over", "?") or side(t["x"], box) not in (where, "over")]
+                                                   if where in ("over", "?") or side(t["x"], lbox) not in (where, "over")]
             for name in {origin(term) for term in ends}:
                 counter[name] += 1
         origins[layout["name"]] = counter
@@ -398,8 +411,12 @@ def main():
             break
         cells = []
         for layout in layouts:
-            counts = [len(layout["usage"].get(("H", "M6", middle, row), ()))
-                      for row in range(low // GCELL, high // GCELL)]
+            # the same height over the layout's own macro, across its own middle
+            lbox = layout["window"]["macro_box"]
+            lmiddle = (lbox[0] + lbox[2]) // 2 // GCELL
+            llow, lhigh = low - box[1] + lbox[1], high - box[1] + lbox[1]
+            counts = [len(layout["usage"].get(("H", "M6", lmiddle, row), ()))
+                      for row in range(llow // GCELL, lhigh // GCELL)]
             cells += [str(sum(counts)), str(sum(c >= 7 for c in counts))]
             bands.setdefault(layout["name"], []).append([low / 1000, high / 1000, sum(counts), len(counts),
                                                          sum(c >= 7 for c in counts)])
@@ -415,7 +432,7 @@ def main():
         path = os.path.join(layout["folder"], "channel.tsv")
         counter = collections.Counter()
         for row in read_tsv(path):
-            y = (int(row["y"]) - box[1]) // 10000 * 10
+            y = (int(row["y"]) - layout["window"]["macro_box"][1]) // 10000 * 10
             counter[(origin({"inst": row["instance"]}), y)] += 1
         channel_rows[layout["name"]] = counter
     heights = sorted({y for c in channel_rows.values() for _, y in c})

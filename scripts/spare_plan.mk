@@ -5,7 +5,6 @@
 # place stage and every stage after it. SPARE_BASE can name a kept copy of that final folder. The
 # timing tables are made once; remove $(SPARE_TIMING) to time another layout.
 SPARE_BASE ?= $(BUILD)/final
-SPARE_PLAN := flow/spares.txt
 SPARE_LIST := $(BUILD)/spares/spares.txt
 SPARE_TIMING := $(BUILD)/spares/r15_timing
 SPARE_TABLES := $(SPARE_TIMING)/endpoints_ss.txt $(SPARE_TIMING)/wires_ss.csv
