@@ -243,9 +243,12 @@ picture-gates: $(KIT_STAMP)
 check_floorplan = python3 scripts/check_floorplan.py --lef $(CELL_LEFS) $(MACRO_LEFS) --flow flow --config $(LAYOUT_CONFIG)
 FLOORPLAN_BAD := tests/cases/floorplan_bad
 
-check-floorplan: $(BUILD)/place/$(DESIGN).odb $(BUILD)/final/$(DESIGN).odb
+# SCAN_STAGE=place holds the scan chains of the placed layout instead, for a build through placement
+SCAN_STAGE ?= final
+
+check-floorplan: $(BUILD)/place/$(DESIGN).odb $(BUILD)/$(SCAN_STAGE)/$(DESIGN).odb
 	$(check_floorplan) --floorplan-def $(BUILD)/floorplan/$(DESIGN).def --def $(BUILD)/place/$(DESIGN).def \
-	  --scan-def $(BUILD)/final/$(DESIGN).def
+	  --scan-def $(BUILD)/$(SCAN_STAGE)/$(DESIGN).def
 
 check-floorplan-bad: $(KIT_STAMP)
 	mkdir -p $(BUILD)

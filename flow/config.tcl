@@ -5,6 +5,7 @@
 #   core_steps N                 core height in 2.16 um steps; the width is 1.5 times the height
 #   utilization U                starting utilization that the outline was chosen for
 #   arrangement NAME             name of the macro arrangement, for the reports
+#   density D                    global placement's target density
 #   macro INSTANCE ORIENT X Y    a macro's lower-left corner and orientation
 #   back_gap WEST EAST           soft blockage between two macros that stand back to back
 #   pins EDGE LOW HIGH           span of an edge's pins: x for north and south, y for west and east
@@ -24,7 +25,7 @@ proc read_layout_config {path} {
     set words [regexp -all -inline {\S+} $line]
     set count [llength $words]
     switch -- [lindex $words 0] {
-      core_steps - utilization - arrangement - spare_plan {
+      core_steps - utilization - arrangement - spare_plan - density {
         if {$count != 2} { error "$path:$number: '[lindex $words 0]' takes one value" }
         dict set config [lindex $words 0] [lindex $words 1]
       }
@@ -44,7 +45,7 @@ proc read_layout_config {path} {
     }
   }
   close $file
-  foreach key {core_steps utilization arrangement spare_plan} {
+  foreach key {core_steps utilization arrangement spare_plan density} {
     if {![dict exists $config $key]} { error "layout configuration $path: no $key" }
   }
   foreach edge {north south west east} {

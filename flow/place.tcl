@@ -32,7 +32,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL *_ASAP7_75t_R SDF* ICG* DF
 source $flow_dir/write_band.tcl
 
 # global placement
-global_placement -timing_driven -routability_driven -density 0.6
+global_placement -timing_driven -routability_driven -density [dict get $layout_config density]
 
 source $flow_dir/scan_stitch.tcl
 

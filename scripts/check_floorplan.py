@@ -299,7 +299,7 @@ def read_layout_config(path):
             continue
         where = f"{path}:{index}"
         keyword = words[0]
-        if keyword in ("core_steps", "utilization", "arrangement", "spare_plan"):
+        if keyword in ("core_steps", "utilization", "arrangement", "spare_plan", "density"):
             if len(words) != 2:
                 raise InputError(f"{where}: '{keyword}' takes one value")
             value = words[1]
@@ -307,7 +307,7 @@ def read_layout_config(path):
                 if not value.isdigit():
                     raise InputError(f"{where}: core_steps '{value}' is no whole number")
                 value = int(value)
-            elif keyword == "utilization":
+            elif keyword in ("utilization", "density"):
                 value = number(value, where)
             config[keyword] = value
         elif keyword == "macro":
@@ -324,7 +324,7 @@ def read_layout_config(path):
             config["pins"][words[1]] = (number(words[2], where), number(words[3], where))
         else:
             raise InputError(f"{where}: unknown keyword '{keyword}'")
-    for key in ("core_steps", "utilization", "arrangement", "spare_plan"):
+    for key in ("core_steps", "utilization", "arrangement", "spare_plan", "density"):
         if key not in config:
             raise InputError(f"layout configuration {path}: no {key}")
     for edge in ("north", "south", "west", "east"):

@@ -121,7 +121,8 @@ def read_layout(def_path):
 
 def logic_side(layout, port, kind):
     """Places of the logic that a cut point joins: past an input's buffers, the loads of the net that
-    the last buffer drives; ahead of an output's buffers, the driver of the net that feeds the first."""
+    the last buffer drives (the port's own load where it is a gate); ahead of an output's buffers, the
+    driver of the net that feeds the first."""
     places, masters, nets, pins = layout
     if port not in nets:
         fail(f"no net of port {port} in the layout")
@@ -137,8 +138,10 @@ def logic_side(layout, port, kind):
             if len(loads) == 1 and buffer(loads[0][0]):
                 net = pins[loads[0][0]]["Y"]
                 continue
-            if net == port:
-                fail(f"port {port} drives no buffer")
+            # As flow/eco_metal.tcl cuts: a port whose one load is logic, as where repair took its
+            # buffer into the logic, is cut on its own net.
+            if net == port and len(loads) != 1:
+                fail(f"port {port} drives {len(loads)} loads, neither one buffer nor one gate")
             return [places[i] for i, _ in loads]
         drivers = [(i, p) for i, p in members if p in ("Y", "QN")]
         if len(drivers) != 1:
