@@ -744,3 +744,191 @@ clusters of tries E1 and E2, or the shift mode.
        clocks stand 49.4 ps apart in both, and the 2.5 ps lost come from a
        28.6 ps hold buffer on the data path and the setup time (r20).
      - r20; s10.
+
+Review of the pbd_compact floorplan (run r22)
+=============================================
+
+Run r22 and the split-pairs floorplan that it chose
+(``flow/config/pbd_compact.txt``, commit b4b5976) were reviewed by a
+reviewer who did not draw the floorplan. The review read the route stage's
+congestion reports and logs and the place logs of the three builds, the
+placed paths at SS, the tables and pictures of ``make congestion-region``
+for ``b1_hi`` and ``b2_lo``, and the layout picture, and it ran the
+floorplan check on the split-pairs layout. The bars were read on that
+layout's final DEF (sha256 3029bd30..., the DEF that both sign-off runs
+below read), netlist and SPEF. Timing and clocks come from the first
+sign-off timing run of pbd_compact (slack, corners, clocks and electrical,
+``build/signoff/pbd_compact.quick``), and power from the per-instance table
+of the power check of the full sign-off run that was under way
+(``build/signoff/pbd_compact``). Each figure is counted as s10's is: placed
+cells without taps and fillers, hold buffers as ``hold*`` instances,
+insertion as the registers' mean clock arrival, and power as the instances'
+sum with the specified 42 mW of macro power added, which gives s10's 93.50
+mW. The review's probe scripts are not part of the flow. It did not check IR
+drop, port skew, DRC, the shift mode beyond its worst slacks, or the
+detailed route of the write-band try, whose route log a rebuild overwrote
+during the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R42
+     - The split-pairs layout has 2,195 hold buffers, against a bar of
+       2,000 (s10: 1,572). 146 of them feed only scan inputs. The rise is
+       spread over the data ends: prediction 861 (s10: 565), fetcher 548
+       (386), unpacker 268 (206) and store 307 (244). The clock's spread at
+       SS grew from 48.1 to 57.9 ps. r22 judged the layouts at placement and
+       global route, and it read neither this bar nor those of R43 to R45,
+       although this layout had been built.
+     - Serious
+     - Find the cause before closure, as r17 did for pbd (``make
+       hold-cause`` and ``make hold-tree`` with ``CONFIG=pbd_compact``). r22
+       is to give every bar of the chosen layout, or to say which were not
+       read.
+     - s11 (sign-off of pbd_compact), read by hand; a script is open (R46).
+   * - R43
+     - The layout has 81,672 placed cells, spares included, against a bar
+       of 80,500 (s10: 80,303). Spare cells fell from 1,649 to 1,292 (76
+       clusters), yet timing-repair buffers rose from 5,308 to 6,595 and
+       hold buffers by 623. Clock-tree cells fell from 1,509 to 1,398.
+     - Serious
+     - Find the ends that the 1,287 added repair buffers serve, by class as
+       r20 did, and close R42 to R45 on one layout, since each fix moves
+       the repair.
+     - s11, read by hand; a script is open (R46).
+   * - R44
+     - ``clk`` insertion at SS is 318.9 ps, the registers' mean arrival,
+       against a bar of 318 ps (s10: 292.9 ps). The descriptor queue in the
+       staging channel arrives last (2,512 registers, mean 330.1 ps,
+       latest ``u_front.u_fetcher.g_entry[2].line[34]`` at 351.2 ps). The
+       ``clk`` pin is at the south end of the west span (y 87.4 um), beside
+       pair 1.
+     - Serious
+     - Find where the tree's delay to the staging channel is spent before
+       anything is changed. The bar is missed by 0.9 ps, so any change to
+       the tree or to placement has to be read again.
+     - s11 (clocks check); the first timing run of pbd_compact.
+   * - R45
+     - Workload power is 94.10 mW against a bar of 94.01 mW (s10: 93.50
+       mW). Timing-repair buffers draw 3.70 mW (s10: 2.64) and switching
+       power is 15.95 mW (s10: 15.09). Routed wire is 871.6 mm against
+       s10's 795.7 mm (+9.5%), and wire capacitance at SS is 148.4 pF
+       against 128.0 pF. Of that, the store's write-data nets carry 14.5 pF
+       (10.1) and its read-data nets 13.2 pF (7.0). Each write-data bit is
+       one net from the middle region to the four banks, whose pins now
+       stand in four corners. r22 gave the wire only against the south-row
+       try (9%), not against pbd.
+     - Serious
+     - The arrangement fixes the write-data tree to the four corners, so
+       a layout change can trim only the repair around it (timing-repair
+       buffers draw 1.06 mW more). The buses are to be weighed in the choice of arrangement. A
+       write-data register per side would be an RTL change, outside the
+       derivative's frozen RTL. r22 is to give the wire and its capacitance
+       against pbd.
+     - s11 (power check); the full sign-off run under way, whose instance
+       table gives this figure.
+   * - R46
+     - Five of pbd_compact's specified bars are held by no check and are
+       read by hand: hold buffers, placed cells, power at 94.01 mW
+       (sign-off's goal is 100 mW), ``clk`` insertion and the global-route
+       count. The layout of R42 to R45 misses four of them, and no check
+       failed.
+     - Moderate
+     - Add goals to ``signoff/pbd_compact.toml`` for the figures that
+       sign-off reports (``placed_cells`` at most 80,500, ``power_mw`` at
+       most 94.01, ``clock_arrival_clk_func_SS_ns`` at most 0.318). Add a
+       short project check for the hold-buffer counts and the route
+       stage's edges (at most 9, none over by more than 1).
+     - Open.
+   * - R47
+     - The global route's margin is 7 edges against a bar of 9. With
+       placement unchanged, r20 saw the stages after placement take
+       ``b1_hi`` from 8 edges to 12, and the fixes for R42 to R45 change
+       those stages. The ECO stage adds 148 hold buffers, but its
+       congestion report only repeats the route stage's 7 edges (its log
+       says that its own route stored none), so they are counted nowhere.
+       The first route's ninth edge (x 224.58, y 88.35 um, 22 nets on 21
+       tracks) and the router's tightest area (x 220.0 to 222.3, y 84.4 to
+       86.6 um, 109%) lie in the 11.3 um passage between ``b2_lo`` and
+       ``b3_lo``, above the region that the tables measure.
+     - Moderate
+     - No change to the arrangement yet. Count the edges again after every
+       change to the clock tree or the repairs, with ``make
+       congestion-region CONGESTION_BANDS_ONLY=1`` on ``b2_lo`` and the
+       passage measured too. If the count rises, try a blockage in pair 2's
+       channel alone, which r22 did not try.
+     - s11 (route stage's report); open for the ECO stage.
+   * - R48
+     - r22 says that all 7 edges lie in ``b2_lo``'s band from 40 um up.
+       The edge at x 221.73, y 22.23 um (6 tracks, 7 nets) lies 20.1 um
+       above the macro's foot. It carries bank 2's read data (``rd_out[69]``
+       to ``[71]`` of ``b2_lo``, ``[70]`` and ``[71]`` of ``b2_hi``), which
+       crosses the macro at the height of its read pins (up to 36.6 um) to
+       the bank select at x 208 to 221 um, beside prediction nets from pair
+       2's channel. The band from 20 to 30 um has 96 nets and 8 rows at 7,
+       so ``b2_lo`` has 44 full rows, not the 35 of the band table.
+     - Moderate
+     - r22 is to give every band over ``b2_lo`` and place the seventh edge
+       in it.
+     - r22.
+   * - R49
+     - The choice calls split pairs the only arrangement within the
+       global-route bar. The write-band try also ended within it, with 8
+       edges each one track over. Its route folder held a detailed-routed
+       DEF (82,849 routed nets, written at 15:35), although the table says
+       that detailed routing was not run to the end.
+     - Moderate
+     - Give the choice as the files support it: placed setup at SS (+9.6
+       against -9.6 ps) and less wire (1,012,334 against 1,032,470 um at
+       placement). Give the write-band try's detailed route, or say that it
+       was not read.
+     - r22.
+   * - R50
+     - The specification's section on the derivative says that the bank
+       registers, the transpose, the queue and the prediction share the
+       middle region, and that no other bank's write data crosses a store
+       macro. As placed, the bank registers stand in the lowest 40 um of the
+       middle region (y 6 to 40 um) for all four banks, not beside the
+       pairs. The prediction spreads from x 19 to 271 um (median 194.5), 353
+       of its cells in pair 2's channel. The write-data nets, shared by all
+       banks, cross ``b2_lo`` (62 of the nets across its back edge have a
+       pin on ``b3_hi``) and ``b1_hi`` (46 with a pin on ``b0_lo``).
+     - Minor
+     - The specification is to describe the placement as built. Timing
+       needs no change.
+     - The specification (The derivative pbd_compact); r22.
+   * - R51
+     - Figures of r22 that the files contradict. The south-row worst path
+       has seven full adders, not eight. The 12.86 and 15.99 fF nets of the
+       split-pairs path follow its eighth and ninth cells, not its fifth.
+       The class table leaves out 10 hold-buffer nets (``b1_hi``, split
+       pairs) and 2 vertex-data nets in each south-row column, so its totals
+       do not add up. The lowest write pin is 39.2 um above the macro's
+       foot, at 41.4 um in the die's coordinates. The spare coverage is
+       promised "below" but not given. The tables' headings name the
+       south-row positions (x 104.88 and 96.33 um, x 170.43 and 178.98 um)
+       for both layouts, although the split-pairs columns are measured at
+       their own macro.
+     - Minor
+     - Correct r22. The coverage on this layout is 29.4 um (``input11651``
+       in the north-east corner, s10: 30.2 um), within 31 um. The headings
+       are to name each layout's own x.
+     - r22; ``make congestion-region``.
+
+Found sound on the split-pairs layout, in the first timing run: setup at SS
++41.7 ps (``vx_ready`` into ``u_store.u_queue.count[2]``, bar +24.9, s10
++39.7); hold +8.6 ps at FF and +20.3 ps at SS; the north pairs' read data
+into the bank registers +316.8 ps (``u_store_b0_lo`` ``rd_out[127]`` into
+``u_store.pair_data[127]``, s10's worst +412.2); the tag compare +117.4 ps;
+the bank address from the tag array in the north-west to the farthest pair,
+``b2_lo``, +147.9 ps (s10's farthest +171.2), so the spare edge E6 is not
+needed; the L2 return +107.2 ps (s10 +140.1); the vertex outputs +138.7 ps.
+The floorplan check passes every item on this layout: pins on their edges
+and spans, keep-outs, 22 M7 bands with 1,452 of 4,303 tracks (33.7%) and no
+supply shape in them, and 35 core chains of 653 to 654 flops.

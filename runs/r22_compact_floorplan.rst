@@ -9,8 +9,8 @@ staging macros (46.8 um) on the north, the band between them falls from
 65.8 to 48.5 um, and the gap for the vertex queue between pairs 1 and 2
 from 91.8 to 65.9 um. Runs r09 and r20 found the M6 over the store macros
 already full in pbd in two bands: the bank registers' output bus in the
-lowest 20 um, and the write data at the write pins' height (from 41.4 um
-over the macro's foot). This run chooses the derivative's floorplan before
+lowest 20 um, and the write data at the write pins' height (from 39.2 um
+over the macro's foot, 41.4 um in the core). This run chooses the derivative's floorplan before
 closure, judged at placement and at global routing, from the congestion
 map and the placed paths at SS.
 
@@ -19,7 +19,7 @@ How it was run
 
 Each arrangement is a layout configuration (``flow/config/*.txt``) built by
 the unchanged stage scripts with ``make CONFIG=NAME THREADS=8 route``, from
-the same synthesized netlist (the frozen RTL of release 1.3: 69,799 cells,
+the same synthesized netlist (the frozen RTL of release 1.3: 69,789 standard cells,
 23,069 of them registers; the netlist is the same file, byte for byte, in
 each configuration's folder). For each:
 
@@ -109,11 +109,12 @@ Results
      - -9.62 ps
    * - Its path
      - ``u_front.u_unpacker.u_planner.plan_block_start`` to
-       ``u_front.u_unpacker.lines_ahead[5]``: a chain of eight full adders
+       ``u_front.u_unpacker.lines_ahead[5]``: a chain of seven full adders
        (the lines-ahead count), 789.3 ps of arrival
      - ``u_back.u_predict.base[33]`` to ``u_back.u_predict.value_q[223]``:
        the prediction's carry chain, twelve stages, the fanout of 17 at
-       the start and two nets of 13 and 16 fF after the fifth, 753.6 ps
+       the start and nets of 12.9 and 16.0 fF out of the eighth and ninth
+       cells, 753.6 ps
      - ``u_store.u_tags.lookup_hit`` (end point), 759.7 ps
    * - Wire at placement (its global route)
      - 930,833 um
@@ -131,13 +132,16 @@ Results
      - 188, worst 3 over, x 78 to 106 um, y 6 to 114 um (pair 1 and
        ``b1_hi``, as in pbd's r09 and r20)
      - 7, each 1 over, all on M6 at ``b2_lo``: six at its west edge
-       (x 221.7 um, y 22 to 77 um) and one at its east edge (x 238.3 um)
+       (x 221.7 um, y 22 to 77 um; the lowest, at y 22.2 um, lies in the
+       bank-register band) and one at its east edge (x 238.3 um)
      - 8, each 1 over, over ``b3_lo``'s east side (x 203 to 210 um,
-       y 97 to 121 um)
+       y 97 to 121 um), two of them vertical edges partly in pair 3's
+       channel
    * - Detailed routing
      - not started (the stage stops above 2 tracks over)
      - 0 violations
-     - not run to the end for this study
+     - a detailed-routed DEF was written; its violation count was not
+       kept (a later rebuild of that folder overwrote the log)
 
 M6 over the two macros
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -198,6 +202,11 @@ full over a macro after the router's reserve):
      - 253
      - 324
      - 366
+   * - Hold buffers and vertex data
+     - 2
+     - 10
+     - 2
+     - 0
    * - Total
      - 785
      - 630
@@ -236,10 +245,11 @@ What the figures show
   pair's pins and 225 repair buffers across its back: placement put 2,361
   cells in pair 2's channel below the macro's top, 353 of them of the
   prediction (``u_back.u_predict``) and most of the rest unnamed logic of
-  the back end, whose nets cross ``b2_lo`` to the middle region, so 35 rows of ``b2_lo``'s upper band are full and
-  7 edges end one track over, all at that macro. Detailed routing clears
+  the back end, whose nets cross ``b2_lo`` to the middle region, so 35 rows of ``b2_lo``'s upper band are full (44 rows
+  over the whole macro, 8 of them between 20 and 30 um) and 7 edges end one
+  track over, all at that macro. Detailed routing clears
   them with 0 violations. The arrangement costs wire (1.01 against
-  0.93 Mum at placement, 9%): the north pairs' read data runs down to the
+  0.93 Mum at placement, 9%; against pbd's 0.92 Mum, 9.7%): the north pairs' read data runs down to the
   vertex queue and the corner pairs' data across the corner macros.
 - The write bands in pairs 1 and 2 push the logic that the channels held
   into the north-east, where the hot spot reappears over ``b3_lo`` (8
@@ -248,14 +258,13 @@ What the figures show
 The choice
 ----------
 
-``split_pairs`` is pbd_compact's floorplan: of the three it is the only one
-whose global route comes within the bar (at most 9 edges one track over),
-it routes with 0 violations, and its placed setup at SS is positive
-(+9.6 ps against -14.0 ps), with its worst path inside the prediction's
-carry chain rather than across a macro. Its cost is 9% more wire and a
-near-full M6 band over ``b2_lo`` from 40 um up, where all 7 of its
-over-capacity edges lie; that band is the first place to look if a later
-change adds logic in the east.
+Of the three, ``split_pairs`` and the band variant come within the
+global-route bar (at most 9 edges one track over; 7 and 8 edges), and
+``split_pairs`` has the better placed setup at SS (+9.6 ps against -9.6
+and -14.0 ps), with its worst path inside the prediction's carry chain
+rather than across a macro. It was taken for the first sign-off of the
+derivative. Its cost is 9% more wire and a near-full M6 band over ``b2_lo``
+from 40 um up, where 6 of its 7 over-capacity edges lie.
 
 Spare plan, M7 and power grid on the smaller core
 -------------------------------------------------
@@ -264,8 +273,10 @@ Spare plan, M7 and power grid on the smaller core
   21.6 um grid that finds a free row segment within 8.64 um, 5.4 um inside
   the core's edges) on the smaller core gives 76 clusters (pbd: 97), on a
   grid of 12 columns and 8 lines of which 20 points fall on macros or
-  their halos. The coverage distance of r15's method is given with s11's
-  layout below.
+  their halos. On the split-pairs layout r15's method (``make
+  CONFIG=pbd_compact spare-plan-figures``) finds every one of the 81,672
+  standard cells within 29.38 um of a cluster (pbd: 30.2 um), 1,292
+  spares in all.
 - **M7.** The same rule gives 22 bands of 66 tracks, one every 195 tracks:
   1,452 of the 4,303 M7 tracks (33.7%) stay open for the chip
   (pbd: 25 bands of 63, 33.5%). The floorplan check found every band full
@@ -273,3 +284,121 @@ Spare plan, M7 and power grid on the smaller core
 - **Power grid.** The grid is pbd's, placed by the same rules on the
   smaller die: M7 straps between the bands, the M8 and M9 mesh on a
   21.6 um pitch, M5 straps over each macro.
+
+The bars on the first layout, and three attempts
+------------------------------------------------
+
+The first sign-off run of ``split_pairs`` (commit b4b5976, final DEF sha256
+3029bd30..., ``make CONFIG=pbd_compact signoff``) and the review of this
+run (``doc/design_review.rst``, R42 to R51) found four of the release's
+bars missed on that layout, all outside what placement and global routing
+show: 2,195 hold buffers (bar 2,000), 81,672 placed cells with the spares
+(bar 80,500), ``clk`` insertion at SS of 318.9 ps (bar 318) with a skew of
+57.9 ps, and 94.10 mW in the workload (bar 94.01). Against pbd's s10 the
+cells are 1,287 timing-repair buffers and 623 hold buffers more; the
+timing repair after the clock tree removed 2,532 buffers and inserted 2,880
+(pbd: 3,071 and 1,701), most of them on the long nets to the corner pairs,
+and its failing ends were the write pins of ``b2_hi``. The wire is 9.5%
+longer than pbd's.
+
+Three attempts followed, each built from the same netlist with ``make
+CONFIG=NAME THREADS=8`` to the final layout and judged on the flow's own
+figures: placed setup and wire, the route stage's global route, the clock
+balancing's mean arrival (``balance: mean arrival`` in the clock-tree log;
+1.704 times it gave sign-off's insertion at SS within 1 ps on both s10 and
+the first layout), and the hold buffers and placed cells of the final DEF
+(``make scan-figures``, ``make cell-breakdown``).
+
+1. **Write bands in pairs 1 and 2** (above): the logic leaves the channels
+   for the north-east, and the counts stay (2,188 hold buffers, 81,663
+   cells).
+2. **Inner pairs** (``inner_pairs``, not kept): pairs 1 and 2 moved in
+   beside the vertex gap, at pbd's south-row places (x 55.08 and 170.64
+   um), pairs 0 and 3 kept on the north edge, so that the four channel
+   mouths lie in one band at y 86 to 97 um and the write data's broadcast
+   to the four pairs shortens, and the corners hold the tag array and the
+   register block by their pins. The clock's mean arrival fell (172.0 ps,
+   159.9 ps at density 0.72), but the 11.3 um between the north and the
+   south pairs where they overlap cannot carry the traffic between the
+   corner pockets and the middle: 728 and 896 edges over, up to 5 tracks.
+3. **Placement density.** Global placement aims at a density of 0.6, which
+   for pbd (50% of the core after placement) leaves the placer 1.2 times
+   the average to cluster logic; on the compact core (60% after placement)
+   it leaves almost none, so the logic is spread into the corner channels
+   and columns and the nets grow. ``density 0.72`` in the layout
+   configuration keeps pbd's ratio; 0.68 and 0.76 were built beside it to
+   see how steep the figures are.
+
+.. list-table:: The attempts (split pairs unless named; flow figures, THREADS=8)
+   :header-rows: 1
+
+   * - Build
+     - Placed setup SS
+     - Wire placed / route GR, um
+     - GR edges over
+     - Mean arrival (insertion at SS)
+     - Hold buffers
+     - Placed cells
+   * - density 0.60 (first layout)
+     - +9.6 ps
+     - 1,012,334 / 1,079,909
+     - 7
+     - 187.6 ps (318.9 ps signed off)
+     - 2,195
+     - 81,672
+   * - write bands, 0.60
+     - -9.6 ps
+     - 1,032,470 / 1,102,477
+     - 8
+     - 189.8 ps (323 ps)
+     - 2,188
+     - 81,663
+   * - inner pairs, 0.60
+     - -44.4 ps
+     - 1,065,675 / --
+     - 728, up to 3 over
+     - 172.0 ps (293 ps)
+     - --
+     - --
+   * - inner pairs, 0.72
+     - -1.8 ps
+     - 995,015 / --
+     - 896, up to 5 over
+     - 159.9 ps (272 ps)
+     - --
+     - --
+   * - density 0.68
+     - +29.2 ps
+     - 970,317 / 1,029,971
+     - 7
+     - 170.1 ps (290 ps)
+     - 2,405
+     - 81,311
+   * - density 0.72
+     - +44.8 ps
+     - 952,883 / 1,004,055
+     - 4
+     - 191.8 ps (327 ps)
+     - 1,951
+     - 80,582
+   * - density 0.76
+     - +14.1 ps
+     - 940,580 / 1,007,354
+     - 82, up to 2 over
+     - 186.1 ps (317 ps)
+     - 2,162
+     - 81,268
+
+The hold buffers follow how well the clock balancing lands the 322 gated
+subtrees, not the latency: at 0.72 the sixth round ends with 182 gates off
+by 2 ps or more and the worst 9.7 ps off, against 206 and 24.2 ps at 0.60
+and 240 and 25.4 ps at 0.68, and the hold repair after the tree inserts
+1,645, 1,712 and 2,123 buffers. The mean arrival does not follow the
+density in one direction, and none of the builds that meet the hold bar
+meets the insertion bar.
+
+``density 0.72`` is taken: it meets the hold-buffer bar (1,951), the
+global-route bar with the fewest edges (4), and the best placed setup
+(+44.8 ps), with 5.9% less wire than the first layout; it misses the
+placed-cell bar by 82 cells (80,582) and, by the estimate, the insertion
+bar by about 9 ps. Sign-off run s11 measures it.
