@@ -107,7 +107,7 @@ signoff: $(FINAL).gds
 
 eco: $(BUILD)/eco/$(DESIGN).odb
 
-$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb flow/eco.tcl $(LAYOUT_SETTINGS) $(FUNC_SDC)
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/route/$(DESIGN).odb flow/eco.tcl $(LAYOUT_SETTINGS) $(FUNC_SDC) flow/config.tcl $(LAYOUT_CONFIG)
 	$(call run_layout,eco)
 
 # hand-off constraints and parasitics, by mode and corner

@@ -6,6 +6,8 @@
 #   utilization U                starting utilization that the outline was chosen for
 #   arrangement NAME             name of the macro arrangement, for the reports
 #   density D                    global placement's target density
+#   eco_slew_limit PS            optional: the ECO round repairs the drive of every pin whose slew
+#                                on the routed parasitics exceeds this, below the library's limit
 #   macro INSTANCE ORIENT X Y    a macro's lower-left corner and orientation
 #   back_gap WEST EAST           soft blockage between two macros that stand back to back
 #   pins EDGE LOW HIGH           span of an edge's pins: x for north and south, y for west and east
@@ -25,7 +27,7 @@ proc read_layout_config {path} {
     set words [regexp -all -inline {\S+} $line]
     set count [llength $words]
     switch -- [lindex $words 0] {
-      core_steps - utilization - arrangement - spare_plan - density {
+      core_steps - utilization - arrangement - spare_plan - density - eco_slew_limit {
         if {$count != 2} { error "$path:$number: '[lindex $words 0]' takes one value" }
         dict set config [lindex $words 0] [lindex $words 1]
       }

@@ -14,6 +14,18 @@ read_spef -corner ss $routed_parasitics
 read_spef -corner ff $routed_parasitics
 report_corners routed
 
+# A layout configuration may set a slew limit below the library's for this round: on pbd_compact
+# sign-off read 332 ps on a scan-enable net where the routed parasitics gave under the library's
+# 320 ps (run s11), so that net is driven again against the lower limit. The limit stays on for the
+# repairs below; without it the round is as before.
+source $flow_dir/config.tcl
+set slew_repair 0
+if {[dict exists $layout_config eco_slew_limit]} {
+  set_max_transition [dict get $layout_config eco_slew_limit] [current_design]
+  set slew_repair [sta::max_slew_violation_count]
+  puts "pins over the round's slew limit of [dict get $layout_config eco_slew_limit] ps: $slew_repair"
+}
+
 # The round keeps 10 ps of hold in hand, and 15 ps on paths from the input ports. A top's flat timing
 # can read hold inside a block a few ps worse than the block alone, and the block's own repairs
 # pad only ends under their margin.
@@ -21,7 +33,7 @@ set block [ord::get_db_block]
 set setup_margin 0
 set hold_margin 10
 set input_hold_margin 15
-if {[worst_slack -max] >= $setup_margin && [worst_hold] >= $hold_margin
+if {$slew_repair == 0 && [worst_slack -max] >= $setup_margin && [worst_hold] >= $hold_margin
     && [worst_hold -from [all_inputs]] >= $input_hold_margin} {
   puts "routed database meets timing: no change"
   write_db $stage_dir/$design.odb
@@ -42,6 +54,10 @@ foreach net [$block getNets] {
 
 # repair with routes kept
 global_route -start_incremental
+if {$slew_repair > 0} {
+  repair_design
+  puts "pins over the round's slew limit after repair: [sta::max_slew_violation_count]"
+}
 repair_setup $setup_margin
 repair_hold $hold_margin
 pad_input_holds $input_hold_margin

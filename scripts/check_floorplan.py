@@ -299,7 +299,7 @@ def read_layout_config(path):
             continue
         where = f"{path}:{index}"
         keyword = words[0]
-        if keyword in ("core_steps", "utilization", "arrangement", "spare_plan", "density"):
+        if keyword in ("core_steps", "utilization", "arrangement", "spare_plan", "density", "eco_slew_limit"):
             if len(words) != 2:
                 raise InputError(f"{where}: '{keyword}' takes one value")
             value = words[1]
@@ -307,7 +307,7 @@ def read_layout_config(path):
                 if not value.isdigit():
                     raise InputError(f"{where}: core_steps '{value}' is no whole number")
                 value = int(value)
-            elif keyword in ("utilization", "density"):
+            elif keyword in ("utilization", "density", "eco_slew_limit"):
                 value = number(value, where)
             config[keyword] = value
         elif keyword == "macro":
