@@ -20,10 +20,14 @@ report_corners routed
 # repairs below; without it the round is as before.
 source $flow_dir/config.tcl
 set slew_repair 0
+# The functional constraints hold scan_en low, which hides the slew of its tree from the timer, while
+# sign-off judges every pin's slew: the count and the repair free it.
 if {[dict exists $layout_config eco_slew_limit]} {
   set_max_transition [dict get $layout_config eco_slew_limit] [current_design]
+  unset_case_analysis [get_ports scan_en]
   set slew_repair [sta::max_slew_violation_count]
   puts "pins over the round's slew limit of [dict get $layout_config eco_slew_limit] ps: $slew_repair"
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # The round keeps 10 ps of hold in hand, and 15 ps on paths from the input ports. A top's flat timing
@@ -55,8 +59,10 @@ foreach net [$block getNets] {
 # repair with routes kept
 global_route -start_incremental
 if {$slew_repair > 0} {
+  unset_case_analysis [get_ports scan_en]
   repair_design
   puts "pins over the round's slew limit after repair: [sta::max_slew_violation_count]"
+  set_case_analysis 0 [get_ports scan_en]
 }
 repair_setup $setup_margin
 repair_hold $hold_margin
