@@ -932,3 +932,16 @@ needed; the L2 return +107.2 ps (s10 +140.1); the vertex outputs +138.7 ps.
 The floorplan check passes every item on this layout: pins on their edges
 and spans, keep-outs, 22 M7 bands with 1,452 of 4,303 tracks (33.7%) and no
 supply shape in them, and 35 core chains of 653 to 654 flops.
+
+Status after sign-off run s11 (commit b8eb9c0, the layout at density 0.72
+with the ECO round's slew limit): R42 is settled by run r22's third attempt
+(1,951 hold buffers); R45 likewise (93.65 mW). R43 and R44 stay open after
+the three attempts of r22: 80,622 placed cells and 328.0 ps of insertion at
+SS, 122 cells and 10.0 ps over their bars (``README.md``, open items). R46
+stays open: ``tb/pending`` takes only rows that name a sign-off check, and a
+goal for these figures would turn the configuration's verdict to open, so
+the bars are read from each run's figures and written in the README. R47:
+s11's route and ECO stages end with 4 edges one track over, and the ECO
+round now rerouted 378 nets and wrote a report of its own with the same 4
+edges. R48, R49 and R51 are corrected in r22, and R50 in the
+specification's section on the derivative.

@@ -257,3 +257,87 @@ of the kit's scan flop invert at each stage that uses its inverted output, so
 a chain of odd length returns its pattern inverted (chain 7 does, the others do not).
 The lengths are those that the scan check of s10 shifted through. The spare
 flops are on no chain. ``scan_en`` also opens the ten macro clock gates.
+
+The derivative pbd_compact
+==========================
+
+``pbd_compact`` is the same block, netlist, pins by edge, clocks,
+constraints and limits on a smaller outline (``doc/spec.rst``, The
+derivative pbd_compact). ``make CONFIG=pbd_compact`` and ``make
+CONFIG=pbd_compact handoff`` build its final layout and hand-off set into
+``build/pbd_compact``, with the same file names as pbd's. The figures below
+are those of its recorded sign-off run s11 (final DEF sha256 577934db...,
+``runs/signoff_s11.rst``).
+
+Outline, pins and supplies
+--------------------------
+
+The die is 275.40 x 183.60 um (50,563 um2, 16.5% less than pbd's), the core
+268.92 x 179.28 um. The 287 L2 pins stand on the north edge over the
+staging channel (M5, x 119.7 to 147.1 um from the die's lower-left corner),
+the 259 vertex pins in the middle of the south edge (M5, x 134.6 to
+159.3 um), the 147 west pins (tiler, core scan, ``clk``, ``rst_n``) and the
+90 east pins (AHB, fabric scan, ``hclk``, ``hresetn``) on M4 above the
+corner store pairs (y 87.3 to 181.4 um). ``VDD`` and ``VSS`` are M8 and M9
+straps as in pbd, 1.6 um wide on a 21.6 um pitch at the same offsets (on M8
+8 ``VDD`` and 9 ``VSS`` straps, on M9 13 each). The 22 reserved M7 bands are
+4.224 um wide every 12.48 um, the first from x = 4.464 um: 1,452 of the
+4,303 M7 tracks (33.7%) open for the chip. An R0 or MX copy stands on the
+chip's 0.064 um M7 grid as pbd's does; the die width, 275.40 um, is not a
+multiple of 0.064 um either, so an MY or R180 copy stands at x = 0.024 um, as pbd's does,
+plus a multiple of 0.064 um.
+
+Macro places and pairing
+------------------------
+
+The pairing is pbd's (below, Rebank note). Pairs 1 and 2 stand in the
+south-west and south-east corners, pairs 0 and 3 on the north edge beside
+the staging macros (lower-left corners in um from the core's, which lies
+3.24 um in from the die's west edge and 2.16 um up from its south edge):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Place (die coordinates, um), orientation
+   * - ``u_store_b1_lo``, ``u_store_b1_hi``
+     - (3.24, 2.16) MY, (36.18, 2.16) R0
+   * - ``u_store_b2_lo``, ``u_store_b2_hi``
+     - (222.48, 2.16) MY, (255.42, 2.16) R0
+   * - ``u_store_b0_lo``, ``u_store_b0_hi``
+     - (34.56, 97.44) MY, (67.50, 97.44) R0
+   * - ``u_store_b3_lo``, ``u_store_b3_hi``
+     - (191.16, 97.44) MY, (224.10, 97.44) R0
+   * - ``u_stage_even``, ``u_stage_odd``
+     - (86.40, 134.64) MY, (155.736, 134.64) R0
+
+Clocks, power and drop
+----------------------
+
+.. list-table:: Clock insertion delay of pbd_compact, sign-off run s11 (pbd's s10 in brackets)
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 328 ps (293)
+     - 246 ps (223)
+     - 200 ps (184)
+   * - ``hclk``
+     - 71 ps (75)
+     - 54 ps (56)
+     - 44 ps (45)
+
+The ``clk`` mean is 328 ps at SS, over the 318 ps that the release
+asks (``README.md``, open items), and the chip balances its port registers
+against it. Sign-off's skew figure is 51.2 ps and the port registers lie
+within 17.0 ps of the mean. Inside the block setup is met at 0.833 ns with
++53.0 ps at SS and hold with +7.8 ps at FF. A copy draws 93.65 mW in the
+bench's workload at TT and 0.833 ns (8.02 mW of it clock), with
+1.374 mW of leakage; its own static drop is 1.65% on the worse rail, so the
+chip's grid may drop 1.35% of the supply down to the block's M9 straps.
+It holds 80,622 placed standard cells, 1,292 of them spares in 76 clusters.
+The hit latency is pbd's: five cycles with ``vx_ready`` high (bench, every
+run of s11).

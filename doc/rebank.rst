@@ -49,6 +49,16 @@ channel and partly in the gap beside the queue: of the west register's 256
 bits, 159 stand in the pair 1 channel and 97 in the gap, all below 16.2 um
 (run r09).
 
+In ``pbd_compact`` (``doc/spec.rst``, The derivative pbd_compact) the
+pairing, the channels and the two-bank select are the same, but pairs 1
+and 2 stand in the south-west and south-east corners and pairs 0 and 3 on
+the north edge beside the staging macros, so the banks of each side are
+one north pair and one corner pair. On the first layout of run r22 the
+placer put the bank registers of all four banks in the lowest 40 um of the
+middle region by the vertex queue, and the read data of banks 1 and 2
+crossed ``b1_hi`` and ``b2_lo`` to them (review R48, R50); s11's layout was
+not measured for it. Its hit latency is pbd's, five cycles (sign-off run s11).
+
 Split read
 ==========
 

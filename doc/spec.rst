@@ -1120,10 +1120,20 @@ fitted to the outline:
   edges. Pairs 0 and 3 stand on the north edge, back to back with the
   staging macros (2.16 um apart, a soft blockage between them). Each pair
   keeps its low half mirrored, so that both pin edges face its 16.2 um
-  channel. The vertex queue, the transpose, the bank registers and the
-  prediction share one open region south of the staging macros; the
-  channels of pairs 0 and 3 open south into it, and only one store macro
-  (``b1_hi`` or ``b2_lo``) stands between the channel of pair 1 or 2 and it.
+  channel. The channels of pairs 0 and 3 open south into the middle region
+  south of the staging macros, and only one store macro (``b1_hi`` or
+  ``b2_lo``) stands between the channel of pair 1 or 2 and it. As placed
+  (run r22, s11), the logic stands in the middle region, 169.6 um wide
+  between the corner pairs: the bank registers of all four banks in its
+  lowest 40 um by the vertex queue, the transpose and the prediction above
+  them. The channels of the corner pairs are almost empty, so the write
+  data, whose nets run from the middle region to all four banks, and the
+  read data of banks 1 and 2 cross ``b1_hi`` and ``b2_lo`` on M6.
+- **Placement density.** Global placement aims at a density of 0.72
+  (pbd: 0.6), which keeps pbd's ratio of the target to the utilization
+  after placement; at 0.6 the logic spread into the corner channels and
+  columns, with 9.5% more wire than pbd, more repair and hold buffers, and
+  more power (run r22).
 - **Pins.** The L2 pins stand above the staging channel (x 119.65 to
   155.74 um from the die's corner), the vertex pins in the middle of the
   south edge (x 114.74 to 160.64 um), and the west and east pins above the
@@ -1133,9 +1143,8 @@ fitted to the outline:
 - **Spare cells.** The same plan (``flow/spares.txt``) on the smaller core:
   the 21.6 um grid holds 76 clusters of the 17-cell cluster.
 - **No write band.** Pair 1's channel has no band kept out of global
-  placement: no other bank's write data crosses a store macro in this
-  arrangement, and run r22 found that such bands in pairs 1 and 2 moved the
-  hot spot rather than removing it.
+  placement: run r22 found that such bands in pairs 1 and 2 moved the hot
+  spot to ``b3_lo`` rather than removing it.
 
 Bars
 ----

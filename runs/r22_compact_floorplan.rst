@@ -401,4 +401,20 @@ meets the insertion bar.
 global-route bar with the fewest edges (4), and the best placed setup
 (+44.8 ps), with 5.9% less wire than the first layout; it misses the
 placed-cell bar by 82 cells (80,582) and, by the estimate, the insertion
-bar by about 9 ps. Sign-off run s11 measures it.
+bar by about 9 ps.
+
+Its first sign-off run (commit 0b3dce2, final DEF sha256 d658eaf0...) read
+setup +52.7 ps at SS, hold +7.8 ps at FF, 93.65 mW, insertion 328.0 ps at
+SS with a skew of 51.2 ps and a port skew of 17.0 ps, IR drop 1.65%, 805.5
+mm of wire and 80,582 placed cells, and ended ``SIGNOFF FAIL`` on the slew
+items alone: 46 scan-enable pins of the staging buffer
+(``u_front.u_staging.buffer_data[72]`` and others) at 332.1 ps against
+320 ps, all behind one ``INVx2`` (``rebuffer3881``) of fanout 388 that the
+timing repair after the clock tree had left, where the routed parasitics of
+the flow gave under 320 ps (27 pins over 288 ps; pbd's layout has 10). The
+layout configuration of pbd_compact now sets ``eco_slew_limit 288``, and
+the ECO round drives every pin over it again (its repair found 23 slew violations and left 0; 376
+nets routed again with 0 violations; commit cf5f99e); pbd's configuration
+has no such line, and its final DEF stays s10's. That layout, 80,622
+placed cells and 1,951 hold buffers, is the one that sign-off run s11
+records.

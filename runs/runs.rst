@@ -274,10 +274,44 @@ first column.
      - 0
      - .
      - no cell added, moved or resized
+   * - :doc:`r22_compact_floorplan`
+     - b4b5976, 0b3dce2 (pbd_compact)
+     - pbd_compact's floorplan: south row, split pairs, write bands, inner
+       pairs; placement density
+     - +41.7 (first split-pairs sign-off); +53.0 (s11)
+     - 0
+     - +8.6 FF (first), +7.8 FF (s11)
+     - 7, then 4 gcell edges, 1 track each
+     - 0
+     - .
+     - 2,195, then 1,951 hold buffers; 81,672, then 80,622 placed
+   * - :doc:`signoff_s11`
+     - b8eb9c0 (pbd_compact, split pairs at density 0.72)
+     - final database, sign-off s11 of pbd_compact
+     - +53.0 (s11)
+     - 0
+     - +21.1 SS, +7.8 FF
+     - 4 gcell edges, 1 track each
+     - 0
+     - 14,660
+     - 80,622 placed (1,292 spares)
+   * - :doc:`r23_eco_rehearsal_compact`
+     - b8eb9c0 (layout of s11)
+     - r16's metal-only change on pbd_compact's final database
+     - +36.6 (its own sign-off, through the change)
+     - 0
+     - +7.8 FF
+     - .
+     - 0
+     - .
+     - no cell added, moved or resized
 
 Sign-off runs have records of their own: :doc:`signoff_s01`, :doc:`signoff_s02`,
 :doc:`signoff_s03`, :doc:`signoff_s04`, :doc:`signoff_s05`, :doc:`signoff_s06`,
-:doc:`signoff_s07`, :doc:`signoff_s08`, :doc:`signoff_s09` and :doc:`signoff_s10`. s10 is the
+:doc:`signoff_s07`, :doc:`signoff_s08`, :doc:`signoff_s09`, :doc:`signoff_s10` and :doc:`signoff_s11`.
+s11 is the recorded sign-off of the derivative pbd_compact (commit b8eb9c0's layout): ``SIGNOFF PASS
+pbd_compact: 29 passed``, setup +53.0 ps at SS, hold +7.8 ps at FF, 93.651 mW, 80,622 placed cells
+with 1,951 hold buffers, 4 gcell edges over, ``clk`` insertion 328.0 ps at SS. s10 is the
 recorded sign-off of release 1.5.1 (commit f2b748f's layout, the fix of run r20): ``SIGNOFF PASS pbd:
 29 passed``, setup +39.7 ps at SS, hold +8.4 ps at FF, 93.500 mW, 80,303 placed cells with 1,572 hold
 buffers, 3 gcell edges over. The release run of 1.5.1 (commit 74c96d5, :doc:`release_1.5.1`)
@@ -330,8 +364,9 @@ utilization at the floorplan gave, frozen since commit adeb861, is a core of 294
 inside a die of 301.32 x 200.88 um, 60,529 um2, both 3:2. A later RTL change needs a reason
 from a report, a review or a failing test.
 
-``runs/signoff.csv`` holds the figures that sign-off run s10 recorded, and those of the rehearsal's
-run of r21 under ``pbd-l2_bubble``; those of s09, which the release run of 1.5 compared, are in
+``runs/signoff.csv`` holds the figures that sign-off runs s10 (``pbd``) and s11 (``pbd_compact``)
+recorded, and those of the rehearsal's runs of r21 under ``pbd-l2_bubble`` and r23 under
+``pbd_compact-l2_bubble``; those of s09, which the release run of 1.5 compared, are in
 the file at commit 8edb644; those of s08, which the release run of 1.4 compared, are in the
 file at commit b530554; ``make signoff
 SIGNOFF_FLAGS=--record`` writes it. Those of s07, which the release run of 1.3 compared, are in
