@@ -10,9 +10,11 @@ Views
 =====
 
 ``make handoff`` rebuilds the hand-off set from the repository into
-``build/pbd/final``, after ``make`` has built the final layout. The set of
-release 1.5.1 was built from a fresh clone in the release run
-(``runs/release_1.5.1.rst``), which also signed it off.
+``build/pbd/final``, after ``make`` has built the final layout
+(``CONFIG=pbd_compact`` for the derivative, into ``build/pbd_compact/final``,
+below). The sets of release 1.6 were built from a fresh clone in the release
+run (``runs/release_1.6.rst``), which also signed both off; pbd's layout is
+release 1.5.1's.
 
 .. list-table:: Hand-off manifest
    :header-rows: 1

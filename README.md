@@ -11,7 +11,11 @@ Since release 1.4 the layout holds 1,649 spare cells, so that a late fix can be 
 layers alone (`doc/eco.rst`). Release 1.5 rebuilt the clock tree around the 322 clock gates and
 took the hold buffers from 5,130 to 1,810. Release 1.5.1 cleared a global-route hot spot at store
 macro `b1_hi` by keeping the write-pin band of its pair channel out of global placement (run r20),
-and lets the clock tree take smaller buffers on its light nets.
+and lets the clock tree take smaller buffers on its light nets. Release 1.6 adds the derivative
+`pbd_compact`: the same RTL, macros, pins by edge, clocks and limits on a smaller 3:2 die of
+275.40 x 183.60 um (16.5% less area), with a floorplan of its own (run r22), built by the same flow
+with `make CONFIG=pbd_compact` and signed off as `pbd_compact` (run s11); pbd's layout is release
+1.5.1's, bit for bit.
 
 ![pbd floorplan](doc/images/pbd_floorplan.png)
 
@@ -22,50 +26,55 @@ the north edge, the four store pairs b0 to b3 on the south edge with the vertex 
 pairs 1 and 2, the pin edges by port group, the 25 reserved M7 bands as blue stripes, and the 97
 spare-cell clusters as red squares. Routing is left out. Pair 1's channel is empty above the
 lowest write pin. `doc/images/pbd_gates_s10.png` (`make picture-gates`) marks the 322 clock gates
-of that layout, one beside each macro's clock pin.
+of that layout, one beside each macro's clock pin. pbd_compact's floorplan picture is
+`doc/images/pbd_compact_floorplan.png`: store pairs 1 and 2 in the south corners, pairs 0 and 3 on
+the north edge beside the staging macros.
 
 ## Targets and results
 
-Measured by the release run of 1.5.1: a fresh clone of commit 74c96d5, `make`, `make handoff` and
-`make signoff SIGNOFF_FLAGS=--release` with 8 threads, which ended `SIGNOFF PASS` and compared
-every recorded figure with sign-off run s10 (equal, on the same final DEF, sha256 d7f89c57...),
-and the project's own checks that the same target runs after it. The bench, gate simulation, coverage, mutants and power workload run
+Measured by the release run of 1.6 (`runs/release_1.6.rst`): a fresh clone of commit b8eb9c0
+(fast-forwarded to 0c01f70, which adds only s11's and r23's recorded figures and pictures, before
+the sign-offs), `make`, `make handoff` and `make signoff SIGNOFF_FLAGS=--release` for both
+configurations with 8 threads, which compared every recorded figure with sign-off runs s10 (pbd,
+on the same final DEF, sha256 d7f89c57...) and s11 (pbd_compact, final DEF sha256 577934db...),
+and the project's own checks that the same target runs after it. The pbd_compact column gives
+s11's figures, which its release run equalled on the same final DEF. The bench, gate simulation, coverage, mutants and power workload run
 at the grade's 0.833 ns. Slack is the worst over both modes; setup is judged at SS 0.63 V 100 C and
 hold at SS, TT and FF, with extracted parasitics, 5% OCV and the specification's uncertainties. The
 committed constraints are the 1.20 GHz grade's; a check at the specification's 0.943 ns has at
 least the grade's slack (`doc/integration.rst`, section Speed grade). Paths into the SRAM macros,
 and the macros' share of power and IR drop, rest on typical-only views and are estimates.
 
-| Target | Specification | Measured (release 1.5.1, s10) |
-|---|---|---|
-| Power in the bench's workload (since 1.3) | at most 100 mW at TT and 0.833 ns (`power_mw`, a goal) | 93.50 mW (macros 55.68, of it 42.0 specified); 1.5: 93.99 mW; 1.4: 94.01 mW |
-| Core clock `clk` | 1.06 GHz (0.943 ns) at SS; grade 1.20 GHz (0.833 ns) | setup slack +39.7 ps at 0.833 ns (1.5: +42.2; 1.4: +24.9); worst path `vx_ready` to `u_store.u_queue.count[1]`, the vertex port's input class |
-| Hold, every corner | slack at least 0 | +8.4 ps (worst, FF; +16.5 at TT, +26.3 at SS) |
-| Fabric clock `hclk` | 400 MHz, asynchronous | setup slack +821.3 ps at SS |
-| Scan shift | 100 MHz on both clocks | setup slack +557.0 ps; all 36 chains shift (own shift simulation) |
-| Port budgets | L2 425 ps, tiler 375 ps, vertex 470 ps, AHB 1.0 ns | met (constrained, sdc and slack checks) |
-| Pin edges | L2 north, tiler west, vertex south, AHB east | as specified (floorplan check) |
-| Outline | fixed at RTL freeze: die 60,525 to 60,535 um2 | die 301.32 x 200.88 um (60,529 um2, 3:2), 45.48% of the core at the floorplan (floorplan check) |
-| Signal layers | M1 to M7, M8 and M9 power only | M2 to M7 (routing check) |
-| M7 reservation | a third of the tracks | 25 bands, 1,575 of 4,708 tracks (33.5%), open in the abstract |
-| Static IR drop | 3% each rail, at the grade's power | 1.78% (worst rail) |
-| Vt mix | SLVT at most 25% of cells | 0.0% |
-| Fetch hit latency | at most 6 cycles | 5 cycles (bench, every run, at 0.833 ns; every run at 17 periods from 0.80 to 0.943 ns, `make bench-periods`, in CI) |
-| Decode rate | 1.0 vertex per cycle | 1.000 (bench workload at 0.833 ns) |
-| Fetch rate | 1.0 vertex per cycle | 1.000 (bench workload at 0.833 ns) |
-| Withdrawn macro | none in any netlist | none (own check, and a planted fault that it catches) |
-| Size | about 50,000 cells (estimate), 100,000 ceiling | 69,789 after synthesis, 80,303 placed |
-| Scan-path hold buffers (since 1.1) | at most 1,600 feeding only scan inputs | 151 |
-| Placed cells (since 1.1) | at most 88,000, spares included; 1.5.1: at most 80,500 | 80,303, of them 1,649 spares |
-| Global routing (since 1.2) | at most 9 edges one track over; detailed routing clean | 3 edges one track over (1.5: 12), none at `b1_hi`'s east edge; 0 router violations |
-| DRC, LVS | no class of error beyond a stock block's | 0 judged violations, LVS passed |
-| Coverage | 90% line and branch | 100% line, 99.2% branch |
-| Mutants | sign-off's bars (85%, control 70%) | 96.7%, control 85% (as 1.3; the survivors are 1.3's, mutant 98 listed in `tb/pending`) |
-| Hand-off constraints | equal to sign-off | 55 of 55 slacks within 2 ps (largest 0.048 ps) |
-| Spare cells (since 1.4) | a metal-only path for a late fix | 97 clusters of 17 cells, every cell within 31 um of one (run r15); a rehearsal change made in metal alone passed `[frozen]` (runs r16, r19 and r21) |
-| Hold buffers (1.5.1) | at most 2,000 | 1,572 (1.5: 1,810; 1.4: 5,130) |
-| `clk` insertion at SS (1.5) | at most 1.4's 318 ps, skew and port skew given | 292.9 ps, skew 48.1 ps, port skew 18.2 ps (limit 41.6) |
-| Power in the workload (1.5.1) | at most 1.4's 94.01 mW | 93.50 mW |
+| Target | Specification | pbd (release 1.6 run; s10's layout) | pbd_compact (s11) |
+|---|---|---|---|
+| Power in the bench's workload (since 1.3) | at most 100 mW at TT and 0.833 ns (`power_mw`, a goal) | 93.50 mW (macros 55.68, of it 42.0 specified); 1.5: 93.99 mW; 1.4: 94.01 mW | 93.65 mW (macros 55.82) |
+| Core clock `clk` | 1.06 GHz (0.943 ns) at SS; grade 1.20 GHz (0.833 ns) | setup slack +39.7 ps at 0.833 ns (1.5: +42.2; 1.4: +24.9); worst path `vx_ready` to `u_store.u_queue.count[1]`, the vertex port's input class | setup slack +53.0 ps at 0.833 ns; worst path `vx_ready` to `u_store.u_queue.count[1]`, as in pbd |
+| Hold, every corner | slack at least 0 | +8.4 ps (worst, FF; +16.5 at TT, +26.3 at SS) | +7.8 ps (FF; +16.2 at TT, +21.1 at SS) |
+| Fabric clock `hclk` | 400 MHz, asynchronous | setup slack +821.3 ps at SS | setup slack +822.0 ps at SS |
+| Scan shift | 100 MHz on both clocks | setup slack +557.0 ps; all 36 chains shift (own shift simulation) | setup slack +521.6 ps; all 36 chains shift |
+| Port budgets | L2 425 ps, tiler 375 ps, vertex 470 ps, AHB 1.0 ns | met (constrained, sdc and slack checks) | met |
+| Pin edges | L2 north, tiler west, vertex south, AHB east | as specified (floorplan check) | as specified |
+| Outline | fixed at RTL freeze: die 60,525 to 60,535 um2 | die 301.32 x 200.88 um (60,529 um2, 3:2), 45.48% of the core at the floorplan (floorplan check) | die 275.40 x 183.60 um (50,563 um2, 3:2; goal 50,558 to 50,568 um2), 54.66% of the core at the floorplan |
+| Signal layers | M1 to M7, M8 and M9 power only | M2 to M7 (routing check) | M2 to M7 |
+| M7 reservation | a third of the tracks | 25 bands, 1,575 of 4,708 tracks (33.5%), open in the abstract | 22 bands, 1,452 of 4,303 tracks (33.7%), open in the abstract |
+| Static IR drop | 3% each rail, at the grade's power | 1.78% (worst rail) | 1.65% (worst rail) |
+| Vt mix | SLVT at most 25% of cells | 0.0% | 0.0% |
+| Fetch hit latency | at most 6 cycles | 5 cycles (bench, every run, at 0.833 ns; every run at 17 periods from 0.80 to 0.943 ns, `make bench-periods`, in CI) | 5 cycles |
+| Decode rate | 1.0 vertex per cycle | 1.000 (bench workload at 0.833 ns) | 1.000 |
+| Fetch rate | 1.0 vertex per cycle | 1.000 (bench workload at 0.833 ns) | 1.000 |
+| Withdrawn macro | none in any netlist | none (own check, and a planted fault that it catches) | none |
+| Size | about 50,000 cells (estimate), 100,000 ceiling | 69,789 after synthesis, 80,303 placed | 69,789 after synthesis, 80,622 placed |
+| Scan-path hold buffers (since 1.1) | at most 1,600 feeding only scan inputs | 151 | 146 |
+| Placed cells (since 1.1) | at most 88,000, spares included; 1.5.1: at most 80,500 | 80,303, of them 1,649 spares | **80,622, 122 over the bar of 80,500** (1,292 spares) |
+| Global routing (since 1.2) | at most 9 edges one track over; detailed routing clean | 3 edges one track over (1.5: 12), none at `b1_hi`'s east edge; 0 router violations | 4 edges one track over; 0 router violations |
+| DRC, LVS | no class of error beyond a stock block's | 0 judged violations, LVS passed | 0 judged violations, LVS passed |
+| Coverage | 90% line and branch | 100% line, 99.2% branch | 100% line, 99.2% branch |
+| Mutants | sign-off's bars (85%, control 70%) | 96.7%, control 85% (as 1.3; the survivors are 1.3's, mutant 98 listed in `tb/pending`) | 96.7%, control 85% |
+| Hand-off constraints | equal to sign-off | 55 of 55 slacks within 2 ps (largest 0.048 ps) | every slack within 2 ps (largest 0.047 ps) |
+| Spare cells (since 1.4) | a metal-only path for a late fix | 97 clusters of 17 cells, every cell within 31 um of one (run r15); a rehearsal change made in metal alone passed `[frozen]` (runs r16, r19 and r21) | 76 clusters of 17 cells, every cell within 28.7 um of one (r15's method on s11's layout); the rehearsal passed `[frozen]` (run r23) |
+| Hold buffers (1.5.1) | at most 2,000 | 1,572 (1.5: 1,810; 1.4: 5,130) | 1,951 |
+| `clk` insertion at SS (1.5) | at most 1.4's 318 ps, skew and port skew given | 292.9 ps, skew 48.1 ps, port skew 18.2 ps (limit 41.6) | **328.0 ps, 10.0 ps over the bar**, skew 51.2 ps, port skew 17.0 ps |
+| Power in the workload (1.5.1) | at most 1.4's 94.01 mW | 93.50 mW | 93.65 mW |
 
 Other figures of s10: 307.6 nJ for the workload's 3,290 ns, leakage 1.376 mW at TT, clock power
 8.31 mW, 14,664 um2 of standard cells and 14,348 um2 of macros, 1,509 clock-tree cells, 796 mm of
@@ -73,14 +82,39 @@ routed wire. `runs/signoff_s10.rst` sets each against release 1.5 (s09).
 
 ## What is closed and what is open
 
-Signed off: the release run of 1.5.1 ended `SIGNOFF PASS pbd: 30 passed; not applicable: frozen,
-antenna, rebuilt, levels`, with the lock (the limits, and `tb/` equal to release 1.2.1's; its pending
-rows are mutant 98 and five rows of the rehearsal's own configuration, none of them for `pbd`), the
-record of s10, the goals (among them `power_mw` at most 100) and the five planted faults compared and
-passed, and every own check that `make signoff` runs after it passed. No sign-off item of `pbd` is
-pending.
+Signed off: the release run of 1.6 ended `SIGNOFF PASS pbd: 30 passed` and `SIGNOFF PASS pbd_compact:
+30 passed` (not applicable: frozen, antenna, rebuilt, levels), with the lock (the limits of both
+configurations, and `tb/` equal to release 1.2.1's; its pending rows are mutant 98 and five rows
+each of the rehearsal's own configurations `pbd-l2_bubble` and `pbd_compact-l2_bubble`, none of them
+for `pbd` or `pbd_compact`), the records of s10 and s11, the goals (among them `power_mw` at most
+100) and each configuration's five planted faults compared, and the own checks that `make signoff`
+runs after each (147 PASS lines each, no FAIL; hand-off constraints within 0.048 ps). No sign-off item of either configuration is pending. Two of
+pbd_compact's release bars that are not sign-off items are missed, after three attempts (below,
+Open): `tb/pending` takes only rows that name a sign-off check, so they stand here and in
+`runs/signoff_s11.rst`, not in a pending list.
 
 Closed:
+- The derivative pbd_compact (release 1.6). One flow builds both outlines: what depends on the
+  outline (core steps, macro places and orientations, back-gap blockages, pin spans, write bands,
+  spare plan, placement density and the ECO round's slew limit) is read from
+  `flow/config/CONFIG.txt`, and `make` with no variable rebuilds s10's final DEF bit for bit. Run
+  r22 (`runs/r22_compact_floorplan.rst`) judged pbd's south row fitted to the outline (188 edges
+  over at global route, up to 3 tracks, placed setup -14.0 ps) against split pairs (store pairs 1
+  and 2 in the south corners, pairs 0 and 3 on the north edge beside the staging macros: 7 edges,
+  +9.6 ps) at placement and global route, with the M6 demand over `b1_hi` and `b2_lo`, and took the
+  split pairs; review R42 to R51 read it against the map and the paths. Its first layout passed
+  sign-off but missed four release bars (hold buffers, placed cells, insertion, power); three
+  attempts followed (write bands, inner pairs, placement density), and density 0.72 brought the
+  hold buffers to 1,951 and the power to 93.65 mW. s11 (`runs/signoff_s11.rst`): `SIGNOFF PASS
+  pbd_compact: 29 passed`, setup +53.0 ps at SS, hold +7.8 ps at FF, 4 edges one track over, IR
+  drop 1.65%, every cell within 28.7 um of a spare cluster by r15's method (pbd: 30.2 um). The hand-off set is built by `make
+  CONFIG=pbd_compact handoff`, and `doc/integration.rst` gives its outline, pins, macro places,
+  insertion delays, power and drop.
+- The metal-only path on pbd_compact (run r23, `runs/r23_eco_rehearsal_compact.rst`): the
+  rehearsal's edit derived on s11's layout (15 spares in 6 clusters, 8.3 to 57.2 um from the logic
+  they join), `make eco-metal` with 0 violations, its directed test passing on the routed netlist,
+  and its own sign-off `[frozen]` with no cell added, removed, resized or moved, open only on the
+  items that its idle L2 cycle moves; the change stage equals sign-off on all 25 items.
 - The global-route hot spot of release 1.5 (release 1.5.1). Run r20 (`runs/r20_b1_hi_congestion.rst`,
   `make congestion-region`, with bad cases in CI) measured s08's and s09's layouts on s09's 12 edges
   before any flow change: the write data of banks 0 and 1 crosses `b1_hi` on M6, its only horizontal
@@ -157,6 +191,35 @@ Closed:
   80,303 placed cells with the spares, both under their targets.
 
 Open:
+- pbd_compact's `clk` insertion at SS is 328.0 ps, 10.0 ps over the release's bar of 318 ps (review
+  R44). The registers' mean arrival follows the tree that the builder makes on each placement: the
+  builds of run r22 that differ only in placement density ranged from about 290 to 327 ps by the
+  flow's estimate, and none that met the hold-buffer bar met this one. The first layout read
+  318.9 ps. Where the tree spends its delay to the late registers (the transpose buffer, 354.1 ps at
+  most) was not traced, and no change to the tree builder was tried for the derivative.
+- pbd_compact has 80,622 placed cells, spares included, 122 over the bar of 80,500 (review R43):
+  482 more timing-repair buffers and 379 more hold buffers than pbd's s10, 357 fewer spares. The
+  first layout had 81,672.
+- No check holds pbd_compact's bars that are not sign-off items (hold buffers, placed cells,
+  insertion, power at 94.01 mW, global-route edges): they are read from each run's figures (review
+  R46). A goal in `signoff/pbd_compact.toml` would turn the missed ones into an open verdict.
+- The scan-enable tree is hidden from the layout stages' timer by the functional constraints. On
+  pbd_compact the repair after the clock tree left an `INVx2` driving 388 scan-enable pins, which
+  sign-off read at 332 ps of slew against 320; the ECO round now frees `scan_en` and drives every
+  pin over 288 ps again, by a line of pbd_compact's layout configuration only (`eco_slew_limit`).
+  pbd's worst such pin is 250.1 ps in s10, and its round is unchanged.
+- pbd_compact's open findings of pbd measured again (`runs/signoff_s11.rst`): 1,113 of 1,454
+  buffered paths at FF part five or more levels up (R29; pbd 793 of 959), the gated registers land
+  a median 4.1 ps before the free ones near them at SS (R30), hold at FF is +7.8 ps (R32), `b2_lo`'s
+  write band has 359 M6 nets and 6 full rows (R37; pbd 277 and 2), no edge over in the bank
+  registers' band (R38), and the clock-pin slew at SS is 32.8 ps median, 98.9 ps worst (R40). 258
+  hold buffers pad macro inputs (pbd: 13), 256 of them from gated registers.
+- `make spare-plan-figures` counts the spares twice in its placed-cell line when the layout already
+  holds them (81,914 for s11's 80,622 with the spares): it was written for release 1.3's layout,
+  which had none. Its bar of 88,000 and the other figures are not affected.
+- On pbd_compact, the write data of all four banks and the read data of banks 1 and 2 cross
+  `b1_hi` and `b2_lo` on M6; the write band over `b2_lo` is the fullest place, and any added logic in
+  the east is to be read there first (`make congestion-region` on `b2_lo`).
 - Global routing ends 3 edges one track over, within the bar of 9, all in the lowest 10 um of the
   store row, where the bank registers' output bus crosses `b1_hi` and `b2_lo` to the vertex queue
   (run r09's band, review R38). That band is full and a little fuller than in 1.5. Detailed routing
@@ -213,6 +276,56 @@ Open:
   `hclk` in the bench runs 0.2% slower than 2.5 ns on average, so that its edges drift against
   `clk`; no run uses exactly 2.5 ns.
 - Flat timing of four copies with a chip has not been run.
+
+## Release 1.6
+
+Release 1.6 adds the derivative `pbd_compact` beside the released pbd, whose layout stays release
+1.5.1's bit for bit:
+
+- One flow, two outlines (commits f44dda8, 571f6a9, 5ad3350, cf5f99e, b8eb9c0): `make
+  CONFIG=pbd_compact` builds into `build/pbd_compact` from `flow/config/pbd_compact.txt`; every own
+  check and picture takes the configuration; CI builds pbd_compact through placement and runs its
+  floorplan and scan check. The locked `signoff/pbd_compact.limits.toml` is copied in unchanged and
+  read by `signoff/pbd_compact.toml`; `doc/spec.rst` has a section on the derivative.
+- Run r22 (`runs/r22_compact_floorplan.rst`) chose the split-pair floorplan at placement and global
+  route, and then placement density 0.72 after three attempts on the bars that its first layout
+  missed; review R42 to R51 read it (`doc/design_review.rst`).
+- s11 (`runs/signoff_s11.rst`): `SIGNOFF PASS pbd_compact: 29 passed`; run r23
+  (`runs/r23_eco_rehearsal_compact.rst`): the metal-only rehearsal on its layout.
+- `make congestion-region` now fails when its script fails (a pipe had dropped the exit status),
+  and measures each layout at its own macro place; the change derivation cuts a port whose one load
+  is a gate, as the metal-only stage does.
+
+pbd_compact against pbd:
+
+| Figure | pbd (s10) | pbd_compact (s11) |
+|---|---|---|
+| Die; utilization at the floorplan, after routing | 60,529 um2; 45.48%, 50.4% | 50,563 um2; 54.66%, 60.6% |
+| Wire | 795.8 mm | 805.6 mm |
+| Global route, edges one track over; where | 3; lowest 10 um at `b1_hi` and `b2_lo` | 4; `b2_lo`'s west edge, the staging channel (2), pair 0's channel mouth |
+| M6 over `b1_hi`, `b2_lo`: full rows in the lowest 10 um; write band nets, full rows | 15, 17; 280, 2 and 277, 2 | 0, 0; 261, 0 and 359, 6 |
+| Hold buffers: D pins, scan only, logic, macro inputs | 1,572: 1,404, 151, 4, 13 | 1,951: 1,525, 146, 22, 258 |
+| `clk` insertion at SS, skew, port skew | 292.9, 48.1, 18.2 ps | 328.0, 51.2, 17.0 ps |
+| Skew pair (registers) | transpose registers at 271.4 and 319.6 ps | transpose registers at 303.0 and 354.1 ps |
+| Clock-tree cells | 1,509 | 1,252 |
+| Power in the workload at TT, of it clock | 93.50 mW, 8.31 mW | 93.65 mW, 8.02 mW |
+| Setup at SS; hold at FF, TT, SS | +39.7; +8.4, +16.5, +26.3 ps | +53.0; +7.8, +16.2, +21.1 ps |
+| Placed cells; spares | 80,303; 1,649 in 97 clusters | 80,622; 1,292 in 76 clusters |
+| Static IR drop | 1.78% | 1.65% |
+
+In both, the macros' clock pins stand ahead of the registers' mean, as the clock balancing plans
+(pbd 17 to 32 ps at SS; pbd_compact 18 to 39 ps at SS, 16 to 30 ps at FF); sign-off's skew figure counts registers only.
+
+From a fresh clone of b8eb9c0 with an empty build folder (fast-forwarded to 0c01f70, which adds
+only s11's and r23's recorded figures and pictures, before the sign-offs), `make`, `make handoff`
+and `make signoff SIGNOFF_FLAGS=--release` for both configurations ran in about 80 minutes with 8
+threads, the two configurations side by side, and ended `SIGNOFF PASS pbd: 30 passed` and `SIGNOFF
+PASS pbd_compact: 30 passed` (`runs/release_1.6.rst`). pbd's final DEF is s10's and pbd_compact's
+s11's, bit for bit; every own check passed, and each hand-off bad input failed as it must.
+Continuous integration on a clean clone of b8eb9c0 passed 15 of 15 steps in 11 min 42 s. Commits
+after it add records and documents that name the release; they change no RTL, constraint or layout
+step. pbd_compact misses two of its release bars (insertion 328.0 ps, 80,622 placed cells; above,
+Open).
 
 ## Release 1.5.1
 
@@ -523,6 +636,10 @@ on main.
 
 The repository builds from its own checkout and the installed tools. `make` rebuilds every
 result from committed files into `build/` (best made a link to a folder under `/var/cache`).
+`CONFIG` names the layout configuration: `pbd` (the default, the released block, into `build/pbd`)
+or `pbd_compact` (the derivative, into `build/pbd_compact`); each target below takes it, and what
+depends on the outline comes from `flow/config/CONFIG.txt` (`flow/config.tcl` documents the
+keywords). `make CONFIG=pbd_compact signoff` signs off `signoff/pbd_compact.toml`.
 
 | target | result |
 |---|---|
@@ -550,7 +667,8 @@ result from committed files into `build/` (best made a link to a folder under `/
 | `make spare-plan-figures SPARE_BASE=...` | the spare plan priced on a final layout without spares (run r15); `spare-plan-bad` is its bad case |
 | `make eco-metal CHANGE=tests/eco/NAME` | a metal-only change on the final layout, into `build/eco/NAME/final` (`doc/eco.rst`); with `eco-rtl`, `eco-test-unpatched`, `eco-test-rtl`, `eco-test-netlist`, `eco-spare-synth`, `eco-edit`, `eco-change-paths` (the change's paths timed as sign-off times them), `eco-paths`, `eco-paths-check` (the two within 2 ps), `eco-bench` and the bad cases `eco-derive-bad` and `eco-paths-check-bad` |
 | `make congestion-region CONGESTION_LAYOUTS=...` | the global-route edges over capacity beside a store macro, their demand and nets by class, the M6 demand across the macro by height and its channel's cells, with a picture (run r20); `congestion-region-bad` is its bad case |
-| `make check-floorplan` | the placed design against the floorplan targets, the final one against the scan targets |
+| `make check-floorplan` | the placed design against its layout configuration and the floorplan targets, the final one (or the placed one, with `SCAN_STAGE=place`) against the scan targets |
+| `make placed-paths` | the worst setup paths of `clk` at SS on the placed database, as the place stage times them (run r22) |
 | `make signoff` | the whole sign-off of the final layout |
 
 The test command, which continuous integration runs, is `bash .ci/run`. It runs the sign-off
@@ -558,7 +676,8 @@ function checks (lock, design, bench, mutants and coverage) at `design.json`'s 0
 run at each core period from 0.80 to 0.943 ns (`make bench-periods`, which includes 0.833 and
 0.943 ns), the flow through placement, the equivalence
 of the placed netlist, the early sign-off checks on the placed DEF, and the floorplan and scan-chain
-check (which builds the final layout), the bad cases of `make power-cause`, `make power-idle`,
+check (which builds the final layout), `pbd_compact` through placement with its floorplan and
+scan-chain check on the placed layout, the bad cases of `make power-cause`, `make power-idle`,
 `make check-spares`, `make hold-tree`, `make eco-paths-check` and `make congestion-region`, and ends with a line `N passed, N
 failed`.
 
@@ -583,4 +702,4 @@ OpenSTA (`sta`).
 | `runs/runs.rst` | the table of runs and a record of each run that decided something |
 | `doc/rebank.rst`, `doc/integration.rst` | the rebank note and the integration notes |
 | `doc/eco.rst` | metal-only changes: the spare cells, what they can take, and the steps of a change |
-| `runs/signoff.csv` | the figures of the last recorded sign-off run (s10) and of the rehearsal's run (r21), written by `make signoff SIGNOFF_FLAGS=--record` |
+| `runs/signoff.csv` | the figures of the last recorded sign-off runs of pbd (s10) and pbd_compact (s11) and of the rehearsal's runs on their layouts (r21, r23), written by `make signoff SIGNOFF_FLAGS=--record` |
