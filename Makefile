@@ -378,7 +378,7 @@ equiv-place-bad: $(BUILD)/place/$(DESIGN).odb
 	python3 tests/cases/equiv_bad/break_netlist.py $(BUILD)/place/$(DESIGN).v $(EQUIV_BAD)/$(DESIGN).v
 	$(call expect_difference,place-bad,$(EQUIV_BAD)/$(DESIGN).v,$(BUILD)/synth/stages,scan_out)
 
-.PHONY: synth-lanes bench-lanes
+.PHONY: synth-lanes bench-lanes bench-lanes-bad
 
 # synthesis alone at other legal LANES values, for the size record; the design stays at 8
 LANES_VARIANTS := 6 10
@@ -388,12 +388,27 @@ synth-lanes: $(foreach lanes,$(LANES_VARIANTS),$(BUILD)/lanes_$(lanes)/$(DESIGN)
 $(BUILD)/lanes_%/$(DESIGN).v: design.json $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(KIT_STAMP)
 	$(call run_synthesis,LANES=$*)
 
-# The workload run at the same values measures their decode rate. The bench's CONFIG check expects
-# 8 lanes, so that error is the one allowed there.
+# The workload run at every other accepted value measures its decode rate against the required
+# LANES/8, and the target fails on each value below it. The bench's CONFIG check expects 8 lanes, so
+# that error is the one allowed there.
 BENCH_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
+BENCH_LANES := 6 7 9 10
 
-bench-lanes: $(foreach lanes,$(LANES_VARIANTS),$(BUILD)/lanes_$(lanes)/workload.log)
-	grep -H "^FIGURE decode_vertices_per_cycle" $^
+bench-lanes: $(foreach lanes,$(BENCH_LANES),$(BUILD)/lanes_$(lanes)/workload.log)
+	python3 scripts/lanes_rate.py $^
+
+LANES_BAD := tests/cases/lanes_rate_bad
+
+bench-lanes-bad:
+	mkdir -p $(CHECKS_DIR)
+	! python3 scripts/lanes_rate.py $(foreach case,lanes_6 lanes_7 lanes_9 lanes_10 other lanes_5 lanes_8,\
+	  $(LANES_BAD)/$(case)/workload.log) > $(CHECKS_DIR)/lanes_rate_bad.txt
+	$(call expect_failures,$(CHECKS_DIR)/lanes_rate_bad.txt,"LANES 6" "LANES 7" "LANES 9" "LANES 10" \
+	  "LANES 5" "$(LANES_BAD)/other/workload.log")
+	grep -q "^PASS LANES 8:" $(CHECKS_DIR)/lanes_rate_bad.txt
+	grep -q "^1 of 7 LANES values meet LANES/8" $(CHECKS_DIR)/lanes_rate_bad.txt
+	! python3 scripts/lanes_rate.py >> $(CHECKS_DIR)/lanes_rate_bad.txt
+	grep -q "^FAIL no workload logs given" $(CHECKS_DIR)/lanes_rate_bad.txt
 
 $(BUILD)/lanes_%/workload.log: design.json $(RTL_FILES) $(SRAM_MODELS) $(BENCH_FILES)
 	mkdir -p $(@D)
