@@ -103,8 +103,8 @@ First review
        padding and the next header needs two new lines in one cycle, and one
        cycle is lost at each block.
      - Serious
-     - The decode rate is min(``LANES``/8, 32/lines), so 1.0 at 8 lanes for
-       blocks of 32 lines or fewer. Line 0 is read once, and at a block start
+     - At 8 lanes the decode rate is min(1, 32/lines), so 1.0 for blocks
+       of 32 lines or fewer. Line 0 is read once, and at a block start
        the unpacker loads the entry's line 0 bits together with line 1
        through a one-line read-ahead register.
      - ``+test=workload``, on blocks of 244 to 252 bits of lengths in at

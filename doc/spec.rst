@@ -38,8 +38,10 @@ verification document.
    * - Scan shift
      - 10 ns on both clocks.
    * - Decode rate
-     - At least 1.0 vertex per cycle with ``LANES`` = 8 on blocks of 32
-       lines or fewer (workload figure ``decode_vertices_per_cycle``).
+     - ``LANES``/8 vertices per cycle at every accepted ``LANES`` (6 to 10),
+       so at least 1.0 at the built 8 lanes on blocks of 32 lines or fewer
+       (workload figure ``decode_vertices_per_cycle``). Met at 8 lanes only;
+       6, 7, 9 and 10 lanes miss it (section Decode rate and LANES).
    * - Fetch rate
      - At least 1.0 vertex per cycle (workload figure
        ``fetch_vertices_per_cycle``).
@@ -172,26 +174,56 @@ the unpacker gives 8 / ceil(64 / ``LANES``) of a vertex per cycle.
 
 .. list-table:: Decode rate with eight active planes and at most 32 lines
    :header-rows: 1
-   :widths: 20 30 50
+   :widths: 12 18 18 18 34
 
    * - LANES
      - Beats per group
      - Vertices per cycle
+     - Required (``LANES``/8)
+     - Result
    * - 6
      - 11
      - 0.727
+     - 0.750
+     - Miss: partly empty last beat of each group
    * - 7
      - 10
      - 0.800
+     - 0.875
+     - Miss: partly empty last beat of each group
    * - 8
      - 8
      - 1.000
+     - 1.000
+     - Met
    * - 9
      - 8
      - 1.000
+     - 1.125
+     - Miss: store write port
    * - 10
      - 7
-     - 1.000 (store write limit)
+     - 1.000
+     - 1.250
+     - Miss: store write port
+
+Only the built value, 8 lanes, meets the required ``LANES``/8. The other
+accepted values miss it, and the design does not mend either cause:
+
+- At 6 and 7 lanes a beat never spans two groups or two blocks, so the last
+  beat of each group is partly empty. All eight planes make 64 residuals a
+  group and 256 a block, and the rate needs every lane filled in every
+  beat, across group and block ends (42.7 cycles a block at 6 lanes, 36.6 at
+  7). Beats that spanned groups alone would give 43 and 37 cycles a block,
+  0.744 and 0.865, still short. Lanes of two blocks in one beat would need
+  a second window source at the block start, a block-start clear and
+  exponents per plane in prediction, and two transpose buffers written in
+  one beat.
+- At 9 and 10 lanes the store write port writes one 256-bit vertex a cycle
+  into the bank of the block's slot, a macro pair 256 bits wide, and the
+  transpose reads one vertex a cycle, so decode stays at 1.0. The L2
+  stream, one line a cycle, also caps a block of *n* lines at 32/*n*, below
+  1.125 for blocks of 29 lines or more and below 1.250 for 26 lines or more.
 
 Values above 8 add no throughput, and ``LANES`` is not raised to reach a cell
 count. The rates hold while fetches use banks other than the one being
@@ -200,7 +232,8 @@ the tiler keeps the descriptor queue filled. The descriptor queue covers an
 L2 latency of up to about 80 cycles. The workload run measures the decode
 rate at 8 lanes on blocks of at most 32 lines with an L2 latency of 80
 cycles, and the fetch rate with ``vx_ready`` held high and a fetch offered
-every cycle.
+every cycle. ``make bench-lanes`` runs it at 6, 7, 9 and 10 lanes, reads
+the table's rates, and fails on each value below ``LANES``/8.
 
 Units and pipeline
 ==================
@@ -786,8 +819,8 @@ gave a core of about 267 x 178 um.
      - 1.000
 
 ``LANES`` stays at 8. No legal value comes within 10% of the estimate of
-50,000 cells, 6 lanes cuts the decode rate below the required 1.0 vertex
-per cycle, and 10 lanes adds cells for no rate.
+50,000 cells, and 8 is the only value that meets its required decode rate
+(section Decode rate and LANES).
 
 Placement
 ---------

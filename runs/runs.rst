@@ -305,6 +305,16 @@ first column.
      - 0
      - .
      - no cell added, moved or resized
+   * - :doc:`r24_lanes_rate`
+     - 9dad54e (RTL of 31d5453)
+     - the workload run at LANES 6, 7, 9 and 10 against LANES/8
+     - .
+     - .
+     - not run
+     - .
+     - .
+     - .
+     - 0.727, 0.800, 1.000, 1.000 vertices a cycle (all four below LANES/8)
 
 Sign-off runs have records of their own: :doc:`signoff_s01`, :doc:`signoff_s02`,
 :doc:`signoff_s03`, :doc:`signoff_s04`, :doc:`signoff_s05`, :doc:`signoff_s06`,

@@ -60,7 +60,7 @@ and the macros' share of power and IR drop, rest on typical-only views and are e
 | Static IR drop | 3% each rail, at the grade's power | 1.78% (worst rail) | 1.65% (worst rail) |
 | Vt mix | SLVT at most 25% of cells | 0.0% | 0.0% |
 | Fetch hit latency | at most 6 cycles | 5 cycles (bench, every run, at 0.833 ns; every run at 17 periods from 0.80 to 0.943 ns, `make bench-periods`, in CI) | 5 cycles |
-| Decode rate | 1.0 vertex per cycle | 1.000 (bench workload at 0.833 ns) | 1.000 |
+| Decode rate | `LANES`/8 vertex per cycle at each accepted `LANES` (6 to 10), 1.0 at the built 8 | 1.000 at 8 lanes (bench workload at 0.833 ns); **misses at 6, 7, 9 and 10 lanes: 0.727, 0.800, 1.000 and 1.000 against 0.750, 0.875, 1.125 and 1.250** (run r24) | 1.000 at 8 lanes (same RTL) |
 | Fetch rate | 1.0 vertex per cycle | 1.000 (bench workload at 0.833 ns) | 1.000 |
 | Withdrawn macro | none in any netlist | none (own check, and a planted fault that it catches) | none |
 | Size | about 50,000 cells (estimate), 100,000 ceiling | 69,789 after synthesis, 80,303 placed | 69,789 after synthesis, 80,622 placed |
@@ -91,7 +91,9 @@ for `pbd` or `pbd_compact`), the records of s10 and s11, the goals (among them `
 runs after each (147 PASS lines each, no FAIL; hand-off constraints within 0.048 ps). No sign-off item of either configuration is pending. Two of
 pbd_compact's release bars that are not sign-off items are missed, after three attempts (below,
 Open): `tb/pending` takes only rows that name a sign-off check, so they stand here and in
-`runs/signoff_s11.rst`, not in a pending list.
+`runs/signoff_s11.rst`, not in a pending list. The decode rate that the requirements set at
+`LANES`/8 is met at the built 8 lanes only, and missed at the other accepted values 6, 7, 9 and 10
+(run r24, below, Open); those values are not built, and no sign-off item measures them.
 
 Closed:
 - The derivative pbd_compact (release 1.6). One flow builds both outlines: what depends on the
@@ -185,12 +187,23 @@ Closed:
   bench, R22 and R23, on 1.2.1's power, R24 to R27 (R27 settled by s09), and on 1.5's clock tree,
   R28 to R33, and on the congestion fix of 1.5.1, R34 to R41, in `doc/design_review.rst`, each with
   the run in which it last passed or was settled (R28 to R30, R32 and R37 to R40 stay open, below).
-- The size against `LANES` (run r08): 66,005, 73,699 and 85,496 cells at 6, 8 and 10 lanes, with
-  decode rates 0.727, 1.000 and 1.000. No legal value comes within 10% of the estimate.
+- The size against `LANES` (run r08): 66,005, 73,699 and 85,496 cells at 6, 8 and 10 lanes. No
+  legal value comes within 10% of the estimate.
 - Release 1.1's area recovery (runs r10 and r11), held in 1.5.1: 151 hold buffers on scan paths and
   80,303 placed cells with the spares, both under their targets.
 
 Open:
+- The decode rate misses the required `LANES`/8 at every accepted value but the built 8 lanes
+  (run r24, the workload run at each value; `make bench-lanes` fails on all four):
+  - 6 lanes: 0.727 against 0.750, and 7 lanes: 0.800 against 0.875. A beat never spans two groups
+    or two blocks, so the last beat of each group of 64 residuals is partly empty (11 and 10 beats
+    where 10.7 and 9.1 would do). Spanning groups alone would reach 0.744 and 0.865; the rate needs
+    beats that also span blocks, which the unpacker, prediction and transpose do not support.
+  - 9 lanes: 1.000 against 1.125, and 10 lanes: 1.000 against 1.250. The store write port writes one
+    vertex a cycle into the bank of the block's slot, a macro pair 256 bits wide, and the L2 stream
+    of one line a cycle caps blocks of 29 lines or more below 1.125 and of 26 or more below 1.250.
+  - The locked decode-rate goal and the bench measure 8 lanes only. No change was made to the
+    design for these values (specification, section Decode rate and LANES).
 - pbd_compact's `clk` insertion at SS is 328.0 ps, 10.0 ps over the release's bar of 318 ps (review
   R44). The registers' mean arrival follows the tree that the builder makes on each placement: the
   builds of run r22 that differ only in placement density ranged from about 290 to 327 ps by the
@@ -659,7 +672,7 @@ keywords). `make CONFIG=pbd_compact signoff` signs off `signoff/pbd_compact.toml
 | `make bench-grade` | every bench run at the grade's 0.833 ns (`BENCH_PERIOD`) in the four-state simulator |
 | `make scan-figures hold-cause` | hold buffers by what they feed and the chain lengths of the final layout; every hold path of a sign-off run at FF (run r10) |
 | `make hold-tree SIGNOFF_DIR=...` | every hold path of a sign-off run placed in the clock tree, at FF in both modes and at SS, with the gates, macro clocks and an estimate for a tree with gates at the local level (run r17); `hold-tree-bad` is its bad case |
-| `make synth-lanes bench-lanes` | synthesis and the workload run at `LANES` 6 and 10 (run r08) |
+| `make synth-lanes bench-lanes` | synthesis at `LANES` 6 and 10 (run r08); the workload run at 6, 7, 9 and 10, failing on each rate below `LANES`/8 (run r24; `make bench-lanes-bad` feeds it bad logs) |
 | `make handoff` | GDS, LEF abstract, Liberty by corner, netlist, SPEF, and SDC by mode and corner under `build/pbd/final` |
 | `make check-handoff-sdc` | the hand-off netlist, SPEF and SDC in a fresh timing session against the sign-off slacks |
 | `make equiv-synth equiv-place` | equivalence of the synthesized and placed netlists with the RTL |
@@ -678,8 +691,8 @@ run at each core period from 0.80 to 0.943 ns (`make bench-periods`, which inclu
 of the placed netlist, the early sign-off checks on the placed DEF, and the floorplan and scan-chain
 check (which builds the final layout), `pbd_compact` through placement with its floorplan and
 scan-chain check on the placed layout, the bad cases of `make power-cause`, `make power-idle`,
-`make check-spares`, `make hold-tree`, `make eco-paths-check` and `make congestion-region`, and ends with a line `N passed, N
-failed`.
+`make check-spares`, `make hold-tree`, `make eco-paths-check`, `make congestion-region` and `make
+bench-lanes`, and ends with a line `N passed, N failed`.
 
 ## Tools
 
