@@ -248,12 +248,12 @@ Ports
      - Scan shift enable, 0 in functional mode.
    * - ``scan_in``
      - in
-     - 32
+     - 36
      -
-     - Chain inputs. Chains 0 to 30 on ``clk``, chain 31 on ``hclk``.
+     - Chain inputs. Chains 0 to 34 on ``clk``, chain 35 on ``hclk``.
    * - ``scan_out``
      - out
-     - 32
+     - 36
      -
      - Chain outputs, tied low in the RTL until the chains are stitched.
 
@@ -276,7 +276,8 @@ Decode commands
 
 ``tl_dec_ready`` is high only while the ports are open, CTRL.STOP is not
 applied in the core, and the descriptor queue has an entry free for a
-command accepted at the next edge. The queue holds up to eight accepted
+command accepted at the next edge. While these hold, it is high at least
+at every other edge. The queue holds up to eight accepted
 commands whose blocks the unpacker has not yet started.
 
 For each accepted command, pbd reads each line of the block from L2 once
@@ -308,7 +309,8 @@ Fetches and vertices
 A fetch is outstanding from its acceptance until its vertex is transferred.
 ``tl_fet_ready`` is high only while the ports are open and a fetch accepted
 at the next edge leaves at most six fetches outstanding. The decision is
-registered, so ``tl_fet_ready`` may fall before that limit is reached. With
+registered, so ``tl_fet_ready`` may fall before that limit is reached, but
+is high at least at every other edge while the limit allows a fetch. With
 ``vx_ready`` held high and a fetch offered in each cycle, pbd takes one fetch
 a cycle. STOP does not affect fetches.
 
@@ -432,8 +434,13 @@ counts ``tl_done_valid`` pulses, HITS and MISSES count fetches at the tag
 compare, and HDR_ERRORS counts blocks when their header is parsed. The
 fabric side reads copies sent continually from the core, which a fabric
 reset clears. After a fabric reset alone they read 0 until the first status
-transfer, and then the running counts of the core. While CORE_RESET reads 1,
-L2_IDLE and the counters are not specified.
+transfer, which can carry counts from before the reset, and hold the running
+counts of the core within 16 ``hclk`` cycles of the release. While
+CORE_RESET reads 1, L2_IDLE and the counters are not specified.
+
+A bound that ends in the core or in the fabric copy is seen at the ports one
+register later: by a read whose address phase ends after the bound, and on a
+ready output at the next ``clk`` edge.
 
 .. list-table:: Crossing bounds
    :header-rows: 1
@@ -497,7 +504,9 @@ Because the L2 is not reset with pbd, ``rst_n`` is asserted only while
 STATUS.L2_IDLE reads 1. A core reset with L2 reads outstanding is outside
 this specification. The sequence is as follows.
 
-1. Write CTRL.STOP = 1. Fetches may continue.
+1. Write CTRL.STOP = 1. Fetches may continue, but L2_IDLE rises only once
+   every queued block has started to decode, which fetches that hit the
+   written bank in every cycle hold off.
 2. Read STATUS until L2_IDLE is 1.
 3. Hold ``rst_n`` low for at least eight ``clk`` cycles, then release it.
 4. Read STATUS until CORE_RESET is 0. STOP is still 1 and in force in the
@@ -511,9 +520,12 @@ from the first cycle after the release waits and is taken when the ports
 open, with ``tl_dec_ready`` rising only if STOP is 0. The store is empty
 after the reset, so fetches miss until blocks are decoded again. The
 register block is not reset, and CTRL keeps its value. A CTRL write made
-while the core is in reset is sent when it leaves reset. A flush pending at
-a core reset is applied or dropped with the same result, since the reset
-clears all tags, and FLUSH_BUSY reads 0 by the time CORE_RESET reads 0.
+while the core is in reset is sent when it leaves reset, and can reach the
+core just after the ports have opened with the value held before it, within
+16 ``hclk`` cycles of their opening. A FLUSH written before or during a core
+reset is applied or dropped with the same result, since the reset clears
+all tags, and FLUSH_BUSY reads 0 within 8 ``hclk`` cycles of CORE_RESET
+reading 0.
 
 Fabric reset alone
 ------------------
@@ -585,7 +597,8 @@ that edge, the one outcome.
        new block's data as a hit for the old address, and a fetch of the new
        address never returns the old block's data.
    * - Decode write and fetch on one bank
-     - The fetch takes the bank and keeps its latency. The write waits, and
+     - Only a fetch that hits reads its bank, so misses never hold a decode.
+       The fetch takes the bank and keeps its latency. The write waits, and
        decode-done follows the edge at which the last vertex is actually
        written. Fetches that read the bank in each cycle hold that decode for
        as long as they last.
@@ -593,8 +606,8 @@ that edge, the one outcome.
      - A block whose claim came before the flush ends invalid. It still
        pulses decode-done, and fetches of it miss. A block whose command is
        accepted after FLUSH_BUSY has fallen ends ready as usual. For a block
-       in decode at the flush write, a fetch after its decode-done hits or
-       misses.
+       in decode at the flush write, or accepted before FLUSH_BUSY has
+       fallen, a fetch after its decode-done hits or misses.
    * - Fetch and flush
      - A fetch accepted between the FLUSH write and FLUSH_BUSY reading 0
        hits or misses. A fetch accepted after FLUSH_BUSY reads 0 misses

@@ -125,8 +125,9 @@ The value of plane *p* at vertex *v* is
 so each plane's running base restarts at 0 with a new block.
 
 The value *V* is a signed 32-bit integer, and the plane's result is
-*V* x 2\ :sup:`E-127`, rounded to FP32. The steps below give the result bit
-for bit.
+*V* x 2\ :sup:`E-127`, rounded to nearest even in FP32, with the one
+subnormal result (2\ :sup:`-127`, *X* = 0) given as zero with its sign. The
+steps below give the result bit for bit.
 
 1. If *V* = 0 the result is +0.0 (``0x00000000``). This includes a zero sum
    of nonzero residuals.
@@ -416,8 +417,9 @@ follow keep a fetch from returning the wrong block.
 * Bank conflict. A fetch and a decode write that want one bank at one edge
   go in favour of the fetch. The write waits in the write-data register and
   the write stream stalls back to the transpose.
-* Flush. A flush clears all valid bits at one edge. A block claimed before
-  that edge ends invalid, and a block claimed after it ends ready as usual.
+* Flush. A flush clears all valid bits at one edge. A block claimed at or
+  before that edge ends invalid, and a block claimed after it ends ready as
+  usual.
 
 A fetch hits when an entry is valid, ready and holds the fetch address. The
 claim rule leaves at most one such entry. A miss returns ``vx_miss`` with
@@ -899,16 +901,16 @@ which sets the E3 to E4 path.
      - 287
      - Above the staging channel, M5
    * - West
-     - ``clk``, ``rst_n``, ``tl_*``, ``scan_en``, ``scan_in[30:0]``,
-       ``scan_out[30:0]``
-     - 139
+     - ``clk``, ``rst_n``, ``tl_*``, ``scan_en``, ``scan_in[34:0]``,
+       ``scan_out[34:0]``
+     - 147
      - Above the store pairs, M4, scan pins in chain order
    * - South
      - ``vx_*``
      - 259
      - Below the middle gap, M5
    * - East
-     - ``hclk``, ``hresetn``, ``ahb_*``, ``scan_in[31]``, ``scan_out[31]``
+     - ``hclk``, ``hresetn``, ``ahb_*``, ``scan_in[35]``, ``scan_out[35]``
      - 90
      - Above the store pairs, M4
 
