@@ -37,7 +37,9 @@ Measured by the release run of 1.6 (`runs/release_1.6.rst`): a fresh clone of co
 the sign-offs), `make`, `make handoff` and `make signoff SIGNOFF_FLAGS=--release` for both
 configurations with 8 threads, which compared every recorded figure with sign-off runs s10 (pbd,
 on the same final DEF, sha256 d7f89c57...) and s11 (pbd_compact, final DEF sha256 577934db...),
-and the project's own checks that the same target runs after it. The pbd_compact column gives
+and the project's own checks that the same target runs after it. The commits after 0c01f70 add the
+release's records, change documents and add the decode-rate check at other `LANES` values (run
+r24); none changes an RTL, testbench, constraint, flow or sign-off file. The pbd_compact column gives
 s11's figures, which its release run equalled on the same final DEF. The bench, gate simulation, coverage, mutants and power workload run
 at the grade's 0.833 ns. Slack is the worst over both modes; setup is judged at SS 0.63 V 100 C and
 hold at SS, TT and FF, with extracted parasitics, 5% OCV and the specification's uncertainties. The
