@@ -402,9 +402,9 @@ LANES_BAD := tests/cases/lanes_rate_bad
 bench-lanes-bad:
 	mkdir -p $(CHECKS_DIR)
 	! python3 scripts/lanes_rate.py $(foreach case,lanes_6 lanes_7 lanes_9 lanes_10 other lanes_5 lanes_8,\
-	  $(LANES_BAD)/$(case)/workload.log) > $(CHECKS_DIR)/lanes_rate_bad.txt
+	  $(LANES_BAD)/$(case)/workload.txt) > $(CHECKS_DIR)/lanes_rate_bad.txt
 	$(call expect_failures,$(CHECKS_DIR)/lanes_rate_bad.txt,"LANES 6" "LANES 7" "LANES 9" "LANES 10" \
-	  "LANES 5" "$(LANES_BAD)/other/workload.log")
+	  "LANES 5" "$(LANES_BAD)/other/workload.txt")
 	grep -q "^PASS LANES 8:" $(CHECKS_DIR)/lanes_rate_bad.txt
 	grep -q "^1 of 7 LANES values meet LANES/8" $(CHECKS_DIR)/lanes_rate_bad.txt
 	! python3 scripts/lanes_rate.py >> $(CHECKS_DIR)/lanes_rate_bad.txt
