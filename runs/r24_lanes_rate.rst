@@ -69,3 +69,9 @@ and in the README. ``make bench-lanes`` fails on them.
 folder without a LANES value, a missing log) and one that meets its rate.
 It failed each bad log, passed the good one, and failed a call without
 logs.
+
+Continuous integration on a clean clone of daca0a4, which runs
+``make bench-lanes-bad`` as a step of its own, passed 16 of 16 steps in
+1,160 s. A first clone, of c18dc71, had failed that step alone: the bad
+logs were named ``workload.log``, which the repository does not commit,
+so the one log that must pass was missing.
