@@ -348,14 +348,24 @@ check-scan-bad: $(KIT_STAMP)
 	  "chain 17" "chain 28" "chain 29")
 	grep -q "^PASS chain 1:" $(CHECKS_DIR)/scan_bad.txt && grep -q "^PASS chain 35:" $(CHECKS_DIR)/scan_bad.txt
 
-# control outputs after reset, in a four-state simulation of the RTL from X
+# control outputs after reset, in a four-state simulation of the RTL from X, once with the L2 ready
+# from time 0 and once with it stalled through the first reset (+l2_stalled)
 XRESET_BENCH := tests/xreset/pbd_xreset_tb.sv
 XRESET_FILES := $(RTL_FILES) $(SRAM_MODELS) tests/xreset/ICGx1_ASAP7_75t_R.sv $(XRESET_BENCH)
+XRESET_FAULT := tests/faults/skid_reset.patch
+XRESET_FAULT_DIR := $(CHECKS_DIR)/xreset_skid_reset
 
 check-xreset:
+	status=0; \
+	echo "L2 ready from time 0:"; \
 	python3 scripts/check_xreset.py --log $(CHECKS_DIR)/xreset.log -- \
-	  $(call four_state_simulation,pbd_xreset_tb,$(XRESET_FILES))
+	  $(call four_state_simulation,pbd_xreset_tb,$(XRESET_FILES)) || status=1; \
+	echo "L2 stalled through the first reset:"; \
+	python3 scripts/check_xreset.py --log $(CHECKS_DIR)/xreset_l2_stalled.log -- \
+	  $(call four_state_simulation,pbd_xreset_tb,$(XRESET_FILES)) +l2_stalled || status=1; \
+	exit $$status
 
+# a top that leaves two outputs unknown, and the RTL with the skid_reset fault, with the L2 stalled
 check-xreset-bad:
 	mkdir -p $(CHECKS_DIR)
 	! python3 scripts/check_xreset.py --log $(CHECKS_DIR)/xreset_bad.log -- \
@@ -363,6 +373,15 @@ check-xreset-bad:
 	  > $(CHECKS_DIR)/xreset_bad.txt
 	$(call expect_failures,$(CHECKS_DIR)/xreset_bad.txt,vx_miss ahb_resp)
 	grep -q "^PASS vx_valid:" $(CHECKS_DIR)/xreset_bad.txt
+	rm -rf $(XRESET_FAULT_DIR)
+	mkdir -p $(XRESET_FAULT_DIR)
+	cp --parents $(RTL_FILES) $(XRESET_FAULT_DIR)
+	patch -d $(XRESET_FAULT_DIR) -p1 --quiet < $(XRESET_FAULT)
+	! python3 scripts/check_xreset.py --log $(XRESET_FAULT_DIR)/xreset_l2_stalled.log -- \
+	  $(call four_state_simulation,pbd_xreset_tb,$(addprefix $(XRESET_FAULT_DIR)/,$(RTL_FILES)) $(SRAM_MODELS) \
+	  tests/xreset/ICGx1_ASAP7_75t_R.sv $(XRESET_BENCH)) +l2_stalled > $(CHECKS_DIR)/xreset_skid_reset.txt
+	$(call expect_failures,$(CHECKS_DIR)/xreset_skid_reset.txt,l2_req_valid)
+	test $$(grep -c '^FAIL' $(CHECKS_DIR)/xreset_skid_reset.txt) -eq 1
 
 .PHONY: equiv-place equiv-place-bad
 

@@ -91,6 +91,14 @@ fails = "bench:run/test=stop"
 patch = "tests/faults/ports_open.patch"
 fails = "bench:run/test=core_reset"
 
+# a request register that the core reset leaves alone; the RTL bench starts from zeros, so only the
+# four-state reset check with the L2 stalled through the first reset shows it
+[[fault]]
+name = "skid_reset"
+patch = "tests/faults/skid_reset.patch"
+command = "make check-xreset"
+says = "FAIL l2_req_valid"
+
 # the workload's power at TT and 0.833 ns, met in release 1.3 (runs r14 and s07)
 [[goal]]
 figure = "power_mw"

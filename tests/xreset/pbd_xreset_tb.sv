@@ -11,6 +11,7 @@ module pbd_xreset_tb;
   localparam int CHECK_HCLK_CYCLES = 226;
   localparam int ITEMS = 9;
   localparam int FABRIC_FIRST = 7;
+  localparam int L2_STALL_CYCLES = 200;
 
   // clocks and resets from time 0, every other input idle; nothing else is initialised
   logic clk = 0;
@@ -19,7 +20,7 @@ module pbd_xreset_tb;
   logic hresetn = 0;
 
   logic l2_req_valid;
-  logic l2_req_ready = 1;
+  logic l2_req_ready;
   logic [26:0] l2_req_addr;
   logic l2_rsp_valid = 0;
   logic l2_rsp_ready;
@@ -56,6 +57,27 @@ module pbd_xreset_tb;
   always #(HCLK_PERIOD / 2) hclk = ~hclk;
 
   pbd dut (.*);
+
+  // The L2 takes requests from the start, or with +l2_stalled holds l2_req_ready low from time 0
+  // until L2_STALL_CYCLES clk edges after rst_n rises, as an L2 that is busy or in its own reset
+  // while pbd powers up. The reset is unknown at its first edges, and an if on an unknown reset
+  // takes its else branch, so with the L2 ready those edges can empty a request register that the
+  // reset leaves alone. With the L2 stalled the register keeps its power-up value through the reset.
+  bit l2_stalled;
+
+  initial begin
+    l2_stalled = $test$plusargs("l2_stalled");
+    l2_req_ready = !l2_stalled;
+    if (l2_stalled) begin
+      $display("L2 ready low from time 0 until %0d clk edges after rst_n rises", L2_STALL_CYCLES);
+      wait (rst_n === 1'b1);
+      repeat (L2_STALL_CYCLES) @(posedge clk);
+      @(negedge clk);
+      l2_req_ready = 1;
+    end else begin
+      $display("L2 ready from time 0");
+    end
+  end
 
   // control outputs, core ones first
   string names [ITEMS] = '{"l2_req_valid", "l2_rsp_ready", "tl_dec_ready", "tl_fet_ready", "tl_done_valid",

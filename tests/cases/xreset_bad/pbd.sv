@@ -34,8 +34,8 @@ module pbd (
   output logic [31:0]  ahb_rdata,
   output logic         ahb_resp,
   input  logic         scan_en,
-  input  logic [31:0]  scan_in,
-  output logic [31:0]  scan_out
+  input  logic [35:0]  scan_in,
+  output logic [35:0]  scan_out
 );
 
   logic reset;
