@@ -229,7 +229,8 @@ the project and expects the check or test named in ``signoff/pbd.toml`` to
 fail. The four faults below are caught by the testbench, and each undoes a
 fix of the design review. A fifth, ``withdrawn_macro``, plants the withdrawn
 store macro for ``make check-macros`` and needs the synthesized and placed
-netlists.
+netlists. A sixth, ``skid_reset``, is caught by ``make check-xreset`` (see
+`Power-up state`_).
 
 .. list-table:: Planted faults
    :header-rows: 1
@@ -266,6 +267,30 @@ reads outstanding whenever STATUS is read. ``ports_open`` is caught only
 through STOP. With STOP at 0 its only effect is that the ports open a few
 edges early after a core reset, which the testbench cannot tell from a fast
 control transfer.
+
+Power-up state
+~~~~~~~~~~~~~~
+
+``skid_reset`` removes the core reset of ``skid_valid``, the flag of the
+second L2 request register in ``pbd_fetcher`` (line 184). A flag that
+powers up at 1 then survives the first reset, and at the first edge after
+it ``l2_req_valid`` rises with an address that no command asked for. The
+testbench cannot show it. The two-state simulator starts every flop at 0,
+and the interface document allows a core reset only while STATUS.L2_IDLE
+reads 1. In the RTL, ``l2_idle`` needs as many L2 returns as requests, and a
+request in the skid has been counted and not returned, so the skid is empty
+at every core reset that the interface allows.
+
+``make check-xreset`` catches it. Its four-state simulation starts every
+flop unknown, and runs twice: with ``l2_req_ready`` high from time 0, and
+with it low until 200 ``clk`` edges after ``rst_n`` rises (``+l2_stalled``).
+The reset itself is unknown at its first edges, and an ``if`` on an unknown
+reset takes its else branch. With the L2 ready, those edges clear the
+unreset flag, so the first setting passes the fault. In the second setting
+the flag stays unknown through the reset, and ``l2_req_valid`` is unknown at
+196 of the 600 samples after it (run r25). ``make check-xreset-bad`` plants the patch
+in a copy of the RTL and passes only if ``l2_req_valid`` is then the one
+item that fails.
 
 Results
 =======
@@ -514,8 +539,11 @@ if the check fails there on every item named.
      - A generated netlist with broken chains and flops off the chains.
    * - ``check-xreset``
      - A four-state simulation of the RTL from unknown state, in which
-       every control output is known at every sample after reset.
-     - A top that leaves ``vx_miss`` and ``ahb_resp`` unknown.
+       every control output is known at every sample after reset, once
+       with the L2 ready from time 0 and once with ``l2_req_ready`` low
+       through the first reset. CI runs it.
+     - A top that leaves ``vx_miss`` and ``ahb_resp`` unknown, and the RTL
+       with the ``skid_reset`` fault, with the L2 stalled. CI runs both.
    * - ``check-floorplan``
      - The placed design and the flow's settings against the floorplan
        targets, and the final layout against the scan targets: utilization, 3:2 core and die, macro set, orientation,

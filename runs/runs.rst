@@ -315,6 +315,16 @@ first column.
      - .
      - .
      - 0.727, 0.800, 1.000, 1.000 vertices a cycle (all four below LANES/8)
+   * - :doc:`r25_skid_reset`
+     - 8f889d4 (RTL of 31d5453)
+     - the four-state reset check with the L2 stalled, and the skid_reset fault
+     - .
+     - .
+     - not run
+     - .
+     - .
+     - .
+     - fault caught: l2_req_valid unknown at 196 of 600 samples
 
 Sign-off runs have records of their own: :doc:`signoff_s01`, :doc:`signoff_s02`,
 :doc:`signoff_s03`, :doc:`signoff_s04`, :doc:`signoff_s05`, :doc:`signoff_s06`,

@@ -38,8 +38,11 @@ the sign-offs), `make`, `make handoff` and `make signoff SIGNOFF_FLAGS=--release
 configurations with 8 threads, which compared every recorded figure with sign-off runs s10 (pbd,
 on the same final DEF, sha256 d7f89c57...) and s11 (pbd_compact, final DEF sha256 577934db...),
 and the project's own checks that the same target runs after it. The commits after 0c01f70 add the
-release's records, change documents and add the decode-rate check at other `LANES` values (run
-r24); none changes an RTL, testbench, constraint, flow or sign-off file. The pbd_compact column gives
+release's records, change documents, add the decode-rate check at other `LANES` values (run r24),
+and add to the four-state reset check a run with the L2 stalled through the first reset, with a
+sixth planted fault, `skid_reset`, that only it catches (run r25); none changes an RTL, `tb/`,
+constraint or flow file or a figure of this table, and the sign-off configurations gain only that
+fault. The pbd_compact column gives
 s11's figures, which its release run equalled on the same final DEF. The bench, gate simulation, coverage, mutants and power workload run
 at the grade's 0.833 ns. Slack is the worst over both modes; setup is judged at SS 0.63 V 100 C and
 hold at SS, TT and FF, with extracted parasitics, 5% OCV and the specification's uncertainties. The
@@ -98,6 +101,15 @@ Open): `tb/pending` takes only rows that name a sign-off check, so they stand he
 (run r24, below, Open); those values are not built, and no sign-off item measures them.
 
 Closed:
+- The L2 request skid at power-up (run r25, `runs/r25_skid_reset.rst`). A `skid_valid` that powers
+  up at 1 and is not reset would send an L2 read after the first reset that no command asked for.
+  The RTL bench cannot show that: its simulator starts every flop at 0, and a core reset is allowed
+  only while L2_IDLE reads 1, when the skid is empty. `make check-xreset` now also runs with
+  `l2_req_ready` low through the first reset, and with the reset of `skid_valid` removed
+  (`tests/faults/skid_reset.patch`) `l2_req_valid` is unknown at 196 of its 600 samples; the run
+  with the L2 ready from time 0 passes that fault. CI runs the check and its bad cases, and
+  sign-off's fault check plants the patch (5 of 6 faults passed in r25's faults-only runs;
+  `withdrawn_macro` needs the built netlists, which r25 did not build).
 - The derivative pbd_compact (release 1.6). One flow builds both outlines: what depends on the
   outline (core steps, macro places and orientations, back-gap blockages, pin spans, write bands,
   spare plan, placement density and the ECO round's slew limit) is read from
@@ -694,7 +706,8 @@ of the placed netlist, the early sign-off checks on the placed DEF, and the floo
 check (which builds the final layout), `pbd_compact` through placement with its floorplan and
 scan-chain check on the placed layout, the bad cases of `make power-cause`, `make power-idle`,
 `make check-spares`, `make hold-tree`, `make eco-paths-check`, `make congestion-region` and `make
-bench-lanes`, and ends with a line `N passed, N failed`.
+bench-lanes`, the four-state reset check (`make check-xreset`) and its bad cases, and ends with a
+line `N passed, N failed`.
 
 ## Tools
 
