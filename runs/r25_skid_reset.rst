@@ -53,3 +53,9 @@ The fault with the L2 ready from time 0 passes ``l2_req_valid`` (read on
 the working tree before commit 8f889d4, not in this clone). The reset is
 unknown at its first edges, and with ``l2_req_ready`` high the else
 branch of ``if (reset)`` empties the skid there.
+
+CI (``bash .ci/run`` with an empty ``HOME``) on a fresh clone of 8f889d4
+passed 18 of 18 steps in 765 s, among them ``xreset`` (22 PASS lines, no
+FAIL) and ``xreset-bad-input`` (``l2_req_valid`` failing with the fault,
+and ``vx_miss`` and ``ahb_resp`` with the bad top). The commit after it,
+a9f9035, changes documents and this record only.

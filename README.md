@@ -109,7 +109,8 @@ Closed:
   (`tests/faults/skid_reset.patch`) `l2_req_valid` is unknown at 196 of its 600 samples; the run
   with the L2 ready from time 0 passes that fault. CI runs the check and its bad cases, and
   sign-off's fault check plants the patch (5 of 6 faults passed in r25's faults-only runs;
-  `withdrawn_macro` needs the built netlists, which r25 did not build).
+  `withdrawn_macro` needs the built netlists, which r25 did not build). CI on a fresh clone of
+  8f889d4 passed 18 of 18 steps in 765 s.
 - The derivative pbd_compact (release 1.6). One flow builds both outlines: what depends on the
   outline (core steps, macro places and orientations, back-gap blockages, pin spans, write bands,
   spare plan, placement density and the ECO round's slew limit) is read from
